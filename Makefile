@@ -12,7 +12,7 @@ include flow/backend.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help test function early floorplan-check reset-domain-check reset-domain-bad floorplan-check-bad signoff picture clean
+.PHONY: help test function early floorplan-check reset-domain-check reset-domain-bad reset-domain-sync-bad floorplan-check-bad signoff picture clean
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, flow to placement, early sign-off, floorplan"
@@ -45,6 +45,13 @@ build/reset_domain_bad.json: tests/cases/reset_domain_bad.sv
 	yosys -q -p "read_slang $<; synth -flatten -top reset_domain_bad; write_json $@"
 
 reset-domain-bad: build/reset_domain_bad.json
+	$(PYTHON) scripts/reset_domain_check.py $<; test $$? -eq 1
+
+build/reset_domain_sync_bad.json: tests/cases/reset_domain_sync_bad.sv
+	@mkdir -p build
+	yosys -q -p "read_slang $<; synth -flatten -top reset_domain_sync_bad; write_json $@"
+
+reset-domain-sync-bad: build/reset_domain_sync_bad.json
 	$(PYTHON) scripts/reset_domain_check.py $<; test $$? -eq 1
 
 floorplan-check-bad: $(STITCH_ODB)

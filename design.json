@@ -4,6 +4,7 @@
     "rtl/iecc_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/run_sync.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/secded_syndrome.sv",
     "rtl/secded_correct.sv",
@@ -62,7 +63,8 @@
       "+test=core_reset",
       "+test=lite_reset",
       "+test=protocol",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=review_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -82,9 +82,8 @@ set_max_delay 7.52 -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizer retimes the release of core_rst_n, so no hold check applies.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# lite_rst_n is asserted asynchronously and released into lite_clk through its
-# own two-flop synchronizer, so it is bounded the same way.
+# lite_rst_n reaches only the first of the two lite_clk flops that make the
+# lite run signal, which retime both its edges, so it is bounded the same way
+# and has no hold check.
 set_max_delay 7.52 -ignore_clock_latency -from [get_ports lite_rst_n]
-# The lite synchronizer retimes the release of lite_rst_n, so no hold check
-# applies.
 set_false_path -hold -from [get_ports lite_rst_n]

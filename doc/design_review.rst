@@ -172,3 +172,34 @@ have not run yet.
      - None possible in the kit. Fast-corner hold on macro pins uses that
        view beside the -40 C cells, and the documents say so.
      - Fast-corner hold in sign-off (*clock-tree stage*)
+   * - 20
+     - Lines X and Y share check line C. A read of Y accepted after the
+       handshake for a write of X fetches C before the scheduler takes C's
+       update. The old C lands in a valid, fresh slot, and later reads of X
+       check new data against old bits until the slot is evicted.
+     - Serious
+     - The front end raises ``chk_inv_valid`` only with no read presented,
+       and presents no new read until the scheduler has taken the data write
+       and the update.
+     - ``test=review_cases`` (update taken 12 cycles after the handshake)
+   * - 21
+     - A register that the other reset domain samples is reset synchronously
+       from a one-flop copy of an asynchronously asserted reset, or reads
+       asynchronously reset registers of its own domain. A lone reset just
+       before an edge can leave a table strobe, address or data bit mixed or
+       metastable while the other domain runs.
+     - Serious
+     - Run signals from two flops without asynchronous clear. The lite slave
+       is reset only by its run signal, and the lite side reads registered
+       copies of the core read-back and interrupt.
+     - ``make reset-domain-check``, ``make reset-domain-sync-bad``,
+       ``test=lite_reset``
+   * - 22
+     - With only the core domain in reset, a control write is accepted,
+       dropped before the table, and answered with OKAY. Software then
+       enables a table with a zero limit.
+     - Serious
+     - A transfer that meets a core reset, in a window defined at the ports,
+       gets SLVERR and has no effect. The B response waits until the core
+       reset has reached the lite side.
+     - ``test=review_cases``, ``test=core_reset``

@@ -42,8 +42,8 @@ the ``csr_*`` paths are then two-cycle paths of core_clk in that phase.
 
 - ``lite_clk_en`` must never be high in two cycles in a row. If it is, the
   second cycle makes no lite edge and ``IRQ_STATUS.PHASE`` is set.
-- ``lite_clk_en`` must toggle while ``lite_rst_n`` is released, because the
-  lite reset synchronizer is clocked by lite_clk.
+- ``lite_clk_en`` must toggle while ``lite_rst_n`` is asserted and while it
+  is released, because the lite reset is sampled on lite_clk.
 - In shift mode the clock gate is held open and ``lite_clk_en`` is ignored.
 
 Port timing
@@ -85,6 +85,13 @@ is synchronized inside the block. The SoC must keep these rules.
 - A lite reset loses the AXI4-Lite transfers in flight, so the control
   interconnect must be reset with it or time such transfers out. Traffic
   goes on through a lite reset.
+- The lite reset is sampled on lite_clk for both assertion and release.
+  ``lite_clk_en`` must toggle for at least three lite cycles (six core
+  cycles) while ``lite_rst_n`` is low, at power-on as well, or the reset
+  does not take effect.
+- A control transfer that meets a core reset is answered with SLVERR and
+  has no effect. Software that sees SLVERR waits for ``STATUS.DRAINING`` to
+  clear and then writes the table again.
 
 Invalidation ordering
 ---------------------
@@ -96,19 +103,30 @@ of every write only when the SoC keeps these rules.
 1. Before the write path changes a check line, it presents the check
    line's address on ``chk_inv`` and waits for the handshake.
 2. It sends the write's check-line update and its data write to the
-   scheduler only after that handshake, and ahead of any command for those
-   lines that the scheduler receives later.
-3. The scheduler keeps same-address order among data reads and writes, and
+   scheduler only after that handshake.
+3. The front end raises ``chk_inv_valid`` only in a cycle in which it
+   presents no read on ``req_*``, and presents no new read from then until
+   the scheduler has taken both the data write and the check-line update.
+4. The scheduler keeps same-address order among data reads and writes, and
    among check fetches and updates.
-4. The front end sends the data read of every accepted request to the
-   scheduler before the next ``chk_inv`` handshake. A read that must see an
-   earlier write is presented on ``req_*`` only after that write's
-   handshake.
+5. The front end sends the data read of every accepted request to the
+   scheduler before the next ``chk_inv`` handshake.
 
 Rule 2 applies to the data write as well as the update. If the data write
 reached the scheduler before the handshake, a read accepted in between
 would fetch its check line before the update and its data after the write,
 and a correct line would be "corrected" and returned with OKAY.
+
+Rule 3 closes the window between the handshake and the update. Take lines
+X and Y on one check line C. If a read of Y were accepted after the
+handshake for a write of X but before the scheduler took C's update, its
+fetch could overtake the update and bring the old C into a slot that is
+valid and not stale. Later reads of X would then check new data against
+old check bits until the slot is evicted. With rule 3 every fetch after the
+handshake comes from a read accepted after the update. The rule also keeps
+a stream of reads from holding off ``chk_inv_ready``. The testbench drives
+its front end and write path this way, with the scheduler taking a write up
+to 12 cycles after its handshake.
 
 Power
 -----

@@ -165,10 +165,12 @@ and low in cycle ``t - 1``. The SoC toggles ``lite_clk_en`` every cycle. If
 it is high in two cycles in a row the second high cycle makes no lite edge,
 and ``IRQ_STATUS.PHASE`` is set.
 
-Both resets are asserted asynchronously and released through a two-flop
-synchronizer in their own clock domain, so a release is seen two edges of
-that domain's clock after the pin rises. The lite domain therefore leaves
-reset only while ``lite_clk_en`` toggles.
+The core reset is asserted asynchronously and released through a two-flop
+synchronizer, so a release is seen two core edges after the pin rises. The
+lite reset is sampled by two flops on lite_clk for both assertion and
+release, so it takes effect only on lite_clk edges, and only while
+``lite_clk_en`` toggles. A lite reset pulse that no lite_clk edge samples
+has no effect.
 
 Core reset (``core_rst_n`` low):
 
@@ -185,17 +187,30 @@ Core reset (``core_rst_n`` low):
   the pins within ``RESET_DRAIN_CYCLES`` cycles of the release.
 - ``req_ready`` then also waits for ``CTRL.TABLE_EN``, which software sets
   after it has written the table.
-- The control port refuses new transfers (all ``csr_*ready`` low) while the
-  core domain is in reset. The lite side sees the core reset through a core
-  register, so the port stops accepting within two lite cycles of
-  ``core_rst_n`` falling and accepts again within eight core cycles of it
-  rising, during the drain. A transfer accepted before the reset reached
-  the lite side completes with OKAY, and a write in it has no effect.
+- The control port sees the core reset through two core flops, two to
+  four cycles late. A lite edge at core edge ``L`` sees it when
+  ``core_rst_n`` was low in any of cycles ``L - 4`` to ``L - 2``. From the
+  lite edge after one that saw it, all ``csr_*ready`` are low, so a
+  handshake at lite edge ``c`` is refused whenever ``core_rst_n`` was low in
+  any of cycles ``c - 6`` to ``c - 4``. The port accepts again within eight
+  core cycles of ``core_rst_n`` rising, during the drain.
+- A transfer that meets a core reset is answered with SLVERR and has no
+  effect. For a write with its first handshake (AW or W) in cycle ``F``
+  and its last in cycle ``C``, that is when ``core_rst_n`` was low in any
+  cycle from ``F - 4`` to ``C + 2``. For a read with its AR handshake in
+  cycle ``A`` it is when ``core_rst_n`` was low in any cycle from ``A - 4``
+  to ``A``, and ``csr_rdata`` is then 0. Every other transfer is answered
+  with OKAY. A write answered with OKAY took effect, and a later core reset
+  clears it with the rest.
 
 Lite reset (``lite_rst_n`` low):
 
-- ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low, ``csr_bvalid``,
-  ``csr_rvalid`` and ``csr_irq`` are low, and transfers in flight are lost.
+- Number the lite_clk edges at which ``lite_rst_n`` is sampled low 1, 2, 3
+  and so on. From edge 2 on, ``csr_awready``, ``csr_wready``,
+  ``csr_arready``, ``csr_bvalid``, ``csr_rvalid`` and ``csr_irq`` are low,
+  so no handshake completes after edge 2. Transfers not answered by then
+  are lost, and a write whose last handshake was at edge 1 or 2 may or may
+  not take effect.
 - Requests, returns, the R channel, the table, the counters and the log go on
   unchanged.
 - Number the lite_clk edges at which ``lite_rst_n`` is sampled high 1, 2,
@@ -368,8 +383,10 @@ handshake, so a stream of requests cannot hold off an invalidation.
 The block can keep this order only if the parts around it keep theirs:
 
 - the write path sends both its data write and its check-line update to the
-  scheduler after the ``chk_inv`` handshake, and the update is ordered ahead
-  of every fetch accepted after the handshake;
+  scheduler after the ``chk_inv`` handshake, and no request is accepted
+  from the cycle in which ``chk_inv_valid`` rises until the scheduler has
+  taken both, so the update is ordered ahead of every fetch accepted after
+  the handshake;
 - the front end passes each accepted read to the scheduler so that it is
   ordered against writes to its line as its acceptance cycle is ordered
   against their handshakes;
@@ -401,10 +418,12 @@ Registers
 ---------
 
 The control port decodes ``csr_awaddr[11:2]`` and ``csr_araddr[11:2]``.
-Every response is OKAY. Reads of an address with no register return 0 and
+Every response is OKAY except for a transfer that meets a core reset (see
+*Clocks and resets*). Reads of an address with no register return 0 and
 writes to one are ignored. Byte lanes with ``csr_wstrb`` low are not
-written. A write takes effect on core_clk before its B response, and a
-read returns the value at a core edge after its AR handshake.
+written. A write takes effect on core_clk two core cycles after its last
+handshake, and its B response follows two core cycles later. A read returns
+the values held in the core cycle that follows its AR handshake.
 
 .. list-table::
    :header-rows: 1

@@ -40,7 +40,8 @@ ecc_decoder            Two (72,64) decoders and one (137,128) decoder on each be
 read_output            Credit-counted beat FIFO (eight beats) and the registered R channel.
 control_regs           AXI4-Lite slave on lite_clk. ``CTRL``, interrupt registers, counters, error
                        log, phase-error detection and drain counter on core_clk.
-Wrappers               ``sram_2p_256x32``, ``clock_gate`` (sg13g2_slgcp_1) and ``reset_sync``.
+Wrappers               ``sram_2p_256x32``, ``clock_gate`` (sg13g2_slgcp_1), ``reset_sync`` and
+                       ``run_sync``.
 =====================  ===========================================================================
 
 Pairing
@@ -204,17 +205,34 @@ between the two are ordinary synchronous paths. Only the AXI4-Lite slave
 runs on lite_clk. A table write crosses to core_clk as a one-cycle strobe,
 and error events never cross at all.
 
-Each reset is asserted asynchronously and released through a two-flop
-``reset_sync`` in its own domain. ``core_rst_n`` covers every core_clk
-register, the table included. ``lite_rst_n`` covers the AXI4-Lite slave
-only. What each does alone at the ports is given in the interface note.
+The core reset is asserted asynchronously and released through a two-flop
+``reset_sync``. It covers every core_clk register, the table included.
+``lite_rst_n`` covers the AXI4-Lite slave only. What each does alone at the
+ports is given in the interface note.
 
-Registers whose outputs reach the other reset domain take a synchronous
-reset, so that an asynchronous assertion in one domain never changes them
-between clock edges while the other domain is running. On the core side
-these are the table, ``CTRL``, the interrupt registers, the counters, the
-log and the status bits read by the lite side. On the lite side they are
-the registers that carry a write to the core side.
+An asynchronous assertion changes reset nets and asynchronously reset
+registers between clock edges. A register of the other domain that samples
+such a signal, or a register that samples one, can be caught in its setup
+window while that domain runs on. We keep at least two registers on every
+such path, as in a synchronizer.
+
+- Each domain has a run signal from a ``run_sync`` (two flops without an
+  asynchronous clear), so it asserts and releases on clock edges. The core
+  one samples the synchronized core reset.
+- The whole AXI4-Lite slave is reset synchronously by the lite run signal,
+  so the lite domain has no asynchronous reset. Its ready, valid and
+  interrupt outputs are gated by the run signal, so they drop at the
+  second lite edge that samples ``lite_rst_n`` low.
+- The lite side reads only three core registers: the core run signal, a
+  registered copy of the read-back multiplexer and a registered interrupt
+  line. The registers behind the multiplexer (table, ``CTRL``, interrupt
+  registers, counters, log) are one register away, so a value that one of
+  them takes in a core reset settles for a cycle before it is read.
+- A write that meets a core reset is answered with SLVERR. The B response
+  waits two core cycles after the table strobe, until a core reset that
+  could have cleared the strobe has reached the lite side.
+
+``scripts/reset_domain_check.py`` checks this rule on the netlist.
 
 After a core reset is released the block drains for
 ``RESET_DRAIN_CYCLES`` = 64. ``req_ready``, ``chk_req_valid`` and
@@ -429,6 +447,10 @@ Run                        What it drives
 ``test=protocol``          Dropped beats (free slot, fifth beat, slot at or above ``WINDOW_DEPTH``,
                            check beat without a fetch).
 ``test=model_cases``       The Murphi counterexamples as directed cases.
+``test=review_cases``      A write whose check-line update reaches the scheduler 12 cycles after the
+                           handshake, with neighbour reads held back; data returning for twelve
+                           misses while ``chk_req_ready`` is low; control transfers around core
+                           resets.
 =========================  ==========================================================================
 
 The window and directory protocol is model-checked in Murphi before its RTL
@@ -441,8 +463,10 @@ Their sizes, results and the decisions they forced are in the model note
 Our own scripts cover what the sign-off command does not:
 
 - ``scripts/reset_domain_check.py`` (``make reset-domain-check``, in CI)
-  reads the synthesized netlist and fails on any asynchronously reset
-  register whose output reaches a register of the other reset domain.
+  reads the synthesized netlist and fails when a reset net or an
+  asynchronously reset register of one domain reaches a register of the
+  other domain through fewer than two registers. It fails on
+  ``make reset-domain-bad`` and ``make reset-domain-sync-bad``.
 - ``scripts/check_floorplan.tcl`` (``make floorplan-check``, in CI) holds the
   placed design to utilization, keep-outs, pin sides, macro orientation,
   chains and routing layers.

@@ -60,7 +60,7 @@ proc serpentine {items upward} {
 }
 
 # SCAN FLOPS
-set synchronizers {u_core_reset_sync u_control_regs.u_lite_reset_sync}
+set synchronizers {u_core_reset_sync u_control_regs.u_lite_run_sync u_control_regs.u_core_run_sync}
 set items {core {} lite {}}
 set count 0
 foreach inst [$block getInsts] {

@@ -5,7 +5,7 @@ module control_regs
   parameter int WINDOW_DEPTH = 40
 ) (
   input  logic        core_clk,
-  // Both resets are also sampled as data to make the synchronous resets of registers read across domains.
+  // The synchronized core reset is also sampled as data, to make the run signal of the core side.
   // verilator lint_off SYNCASYNCNET
   input  logic        core_rst_n,         // synchronized core reset
   // verilator lint_on SYNCASYNCNET
@@ -72,14 +72,13 @@ module control_regs
   localparam logic [7:0] MAP_VERSION      = 8'h01;
 
   logic        lite_clk;
-  // verilator lint_off SYNCASYNCNET
-  logic        lite_rst_sync_n;
-  // verilator lint_on SYNCASYNCNET
+  logic        lite_run;
   logic        lite_gate_enable;
   logic        lite_clk_en_q;
   logic        lite_edge_q;
   logic        phase_error;
-  logic        core_run_q;
+  logic        core_run;
+  logic        unused_test_mode;
 
   logic        write_pulse;
   logic [9:0]  write_index;
@@ -87,6 +86,7 @@ module control_regs
   logic [3:0]  write_strb;
   logic [9:0]  read_index;
   logic [31:0] read_data;
+  logic [31:0] read_data_q;
   logic        write_take;
 
   logic        table_write_q;
@@ -103,7 +103,7 @@ module control_regs
   logic [4:0]  irq_enable_q;
   logic [4:0]  irq_set;
   logic [4:0]  irq_clear;
-  logic        irq_pending;
+  logic        irq_pending_q;
   logic        idle_q;
   logic        draining_q;
   logic        draining_status_q;
@@ -135,25 +135,30 @@ module control_regs
     .gated_clk   (lite_clk)
   );
 
-  reset_sync u_lite_reset_sync (
-    .clk       (lite_clk),
-    .rst_n_in  (lite_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (lite_rst_sync_n)
+  // RUN SIGNALS
+  // Scan flops control both run signals directly, so neither needs a test-mode bypass.
+  assign unused_test_mode = test_mode;
+
+  // The lite side has no asynchronous reset, so a lite reset takes effect on lite_clk edges only.
+  run_sync u_lite_run_sync (
+    .clk      (lite_clk),
+    .rst_n_in (lite_rst_n),
+    .run      (lite_run)
   );
 
-  // REGISTERED CORE RESET
-  // Registers that the lite side reads are reset synchronously by this copy, and the lite side samples it, so an
-  // asynchronous assertion of the core reset never changes them between edges.
-  always_ff @(posedge core_clk) begin
-    core_run_q <= core_rst_n;
-  end
+  // Every core register that the lite side samples changes only on an edge, and registers with
+  // an asynchronous reset are at least two flops away from it.
+  run_sync u_core_run_sync (
+    .clk      (core_clk),
+    .rst_n_in (core_rst_n),
+    .run      (core_run)
+  );
 
   // AXI4-LITE SLAVE
   lite_slave u_lite_slave (
     .clk         (lite_clk),
-    .rst_n       (lite_rst_sync_n),
-    .core_run    (core_run_q),
+    .run         (lite_run),
+    .core_run    (core_run),
     .csr_awvalid (csr_awvalid),
     .csr_awready (csr_awready),
     .csr_awaddr  (csr_awaddr),
@@ -177,8 +182,8 @@ module control_regs
     .write_data  (write_data),
     .write_strb  (write_strb),
     .read_index  (read_index),
-    .read_data   (read_data),
-    .irq_pending (irq_pending)
+    .read_data   (read_data_q),
+    .irq_pending (irq_pending_q)
   );
 
   // WRITE STROBES
@@ -233,7 +238,7 @@ module control_regs
   assign irq_clear = irq_status_write_q ? write_data[4:0] : 5'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!core_run_q) begin
+    if (!core_run) begin
       table_en_q        <= 1'b0;
       irq_status_q      <= '0;
       irq_enable_q      <= '0;
@@ -252,8 +257,15 @@ module control_regs
     end
   end
 
-  assign table_en    = table_en_q;
-  assign irq_pending = |(irq_status_q & irq_enable_q);
+  assign table_en = table_en_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_run) begin
+      irq_pending_q <= 1'b0;
+    end else begin
+      irq_pending_q <= |(irq_status_q & irq_enable_q);
+    end
+  end
 
   // COUNTERS AND LOG
   // The counters take the events one cycle late, because the decoder drives them from its correction logic.
@@ -271,7 +283,7 @@ module control_regs
 
   error_counter u_ce_counter (
     .clk    (core_clk),
-    .rst_n  (core_run_q),
+    .rst_n  (core_run),
     .clear  (ce_clear_q),
     .events (ce_events_q),
     .count  (ce_count)
@@ -279,7 +291,7 @@ module control_regs
 
   error_counter u_ue_counter (
     .clk    (core_clk),
-    .rst_n  (core_run_q),
+    .rst_n  (core_run),
     .clear  (ue_clear_q),
     .events (ue_events_q),
     .count  (ue_count)
@@ -287,7 +299,7 @@ module control_regs
 
   error_counter u_prot_counter (
     .clk    (core_clk),
-    .rst_n  (core_run_q),
+    .rst_n  (core_run),
     .clear  (prot_clear_q),
     .events ({1'b0, prot_event_q}),
     .count  (prot_count)
@@ -295,7 +307,7 @@ module control_regs
 
   error_log u_error_log (
     .clk           (core_clk),
-    .rst_n         (core_run_q),
+    .rst_n         (core_run),
     .clear         (log_clear_q),
     .err_ce        (err_ce),
     .err_ue        (err_ue),
@@ -331,6 +343,12 @@ module control_regs
         default:          read_data = '0;
       endcase
     end
+  end
+
+  // The table lanes and the strobes may change between edges in a core reset, so the lite side
+  // reads a registered copy.
+  always_ff @(posedge core_clk) begin
+    read_data_q <= read_data;
   end
 
 endmodule

@@ -1,8 +1,8 @@
 // AXI4-Lite slave of the control port, clocked by lite_clk.
 module lite_slave (
   input  logic        clk,                // lite_clk
-  input  logic        rst_n,              // synchronized lite reset
-  input  logic        core_run,           // core domain out of reset, from a core register
+  input  logic        run,                // lite domain out of reset, from run_sync
+  input  logic        core_run,           // core domain out of reset, from run_sync
 
   input  logic        csr_awvalid,
   output logic        csr_awready,
@@ -28,8 +28,8 @@ module lite_slave (
   output logic [31:0] write_data,
   output logic [3:0]  write_strb,
   output logic [9:0]  read_index,         // word address
-  input  logic [31:0] read_data,
-  input  logic        irq_pending
+  input  logic [31:0] read_data,          // registered on core_clk
+  input  logic        irq_pending         // registered on core_clk
 );
 
   logic        aw_fire;
@@ -39,19 +39,26 @@ module lite_slave (
   logic        w_have;
   logic        write_complete;
   logic        write_lost;
+  logic        write_open;
+  logic        write_busy;
+  logic        b_set;
+  logic        read_error;
 
-  logic        lite_run_q;
   logic        port_open_q;
   logic        aw_full_q;
   logic        w_full_q;
   logic        write_cancel_q;
   logic        write_pulse_q;
+  logic        write_wait_q;
   logic        b_valid_q;
+  logic        b_error_q;
   logic [9:0]  aw_index_q;
   logic [31:0] w_data_q;
   logic [3:0]  w_strb_q;
   logic        read_pending_q;
+  logic        read_cancel_q;
   logic        r_valid_q;
+  logic        r_error_q;
   logic [31:0] r_data_q;
   logic [9:0]  ar_index_q;
   logic        irq_q;
@@ -62,9 +69,11 @@ module lite_slave (
 
   // HANDSHAKES
   // One write and one read at a time, and nothing while either domain is in reset.
-  assign csr_awready = port_open_q & ~aw_full_q & ~write_pulse_q & ~b_valid_q;
-  assign csr_wready  = port_open_q & ~w_full_q & ~write_pulse_q & ~b_valid_q;
-  assign csr_arready = port_open_q & ~read_pending_q & ~r_valid_q;
+  assign write_busy = write_pulse_q | write_wait_q | b_valid_q;
+
+  assign csr_awready = run & port_open_q & ~aw_full_q & ~write_busy;
+  assign csr_wready  = run & port_open_q & ~w_full_q & ~write_busy;
+  assign csr_arready = run & port_open_q & ~read_pending_q & ~r_valid_q;
 
   assign aw_fire = csr_awvalid & csr_awready;
   assign w_fire  = csr_wvalid & csr_wready;
@@ -73,20 +82,32 @@ module lite_slave (
   assign aw_have        = aw_full_q | aw_fire;
   assign w_have         = w_full_q | w_fire;
   assign write_complete = aw_have & w_have;
+  assign write_open     = aw_have | w_have | write_pulse_q | write_wait_q;
 
-  // A write that overlapped a core reset is answered without reaching the registers.
+  // A write that overlapped a core reset is answered with SLVERR. One that had not reached the
+  // registers is answered at once, the others one lite cycle after their strobe, once a core reset
+  // that could have cleared the strobe has reached this side.
   assign write_lost = write_cancel_q | ~core_run;
+  assign b_set      = write_wait_q | (write_complete & write_lost);
+  assign read_error = read_cancel_q | ~core_run;
 
   // PORT STATE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Every register here takes the lite reset synchronously from run, so a lite reset never changes
+  // what the core samples between edges.
+  always_ff @(posedge clk) begin
+    if (!run) begin
       port_open_q    <= 1'b0;
       aw_full_q      <= 1'b0;
       w_full_q       <= 1'b0;
       write_cancel_q <= 1'b0;
+      write_pulse_q  <= 1'b0;
+      write_wait_q   <= 1'b0;
       b_valid_q      <= 1'b0;
+      b_error_q      <= 1'b0;
       read_pending_q <= 1'b0;
+      read_cancel_q  <= 1'b0;
       r_valid_q      <= 1'b0;
+      r_error_q      <= 1'b0;
       r_data_q       <= '0;
       irq_q          <= 1'b0;
     end else begin
@@ -100,44 +121,33 @@ module lite_slave (
         w_full_q  <= w_have;
       end
 
-      if (write_complete) begin
+      if (b_set) begin
         write_cancel_q <= 1'b0;
-      end else if ((aw_have | w_have) & ~core_run) begin
+      end else if (write_open & ~core_run) begin
         write_cancel_q <= 1'b1;
       end
 
-      if (write_pulse_q | (write_complete & write_lost)) begin
+      write_pulse_q <= write_complete & ~write_lost;
+      write_wait_q  <= write_pulse_q;
+
+      if (b_set) begin
         b_valid_q <= 1'b1;
+        b_error_q <= write_lost;
       end else if (csr_bready) begin
         b_valid_q <= 1'b0;
       end
 
       read_pending_q <= ar_fire;
+      read_cancel_q  <= ar_fire & ~core_run;
       if (read_pending_q) begin
         r_valid_q <= 1'b1;
+        r_error_q <= read_error;
+        r_data_q  <= read_error ? 32'd0 : read_data;
       end else if (csr_rready) begin
         r_valid_q <= 1'b0;
       end
 
-      if (read_pending_q) begin
-        r_data_q <= read_data;
-      end
-
       irq_q <= irq_pending;
-    end
-  end
-
-  // WRITE PULSE
-  // The core samples this register, so it is reset synchronously by a registered copy of the reset.
-  always_ff @(posedge clk) begin
-    lite_run_q <= rst_n;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!lite_run_q) begin
-      write_pulse_q <= 1'b0;
-    end else begin
-      write_pulse_q <= write_complete & ~write_lost;
     end
   end
 
@@ -156,12 +166,14 @@ module lite_slave (
   end
 
   // OUTPUTS
-  assign csr_bvalid = b_valid_q;
-  assign csr_bresp  = 2'b00;
-  assign csr_rvalid = r_valid_q;
+  // Responses and the interrupt drop one lite cycle before the registers clear, together with
+  // the ready outputs.
+  assign csr_bvalid = run & b_valid_q;
+  assign csr_bresp  = {b_error_q, 1'b0};
+  assign csr_rvalid = run & r_valid_q;
   assign csr_rdata  = r_data_q;
-  assign csr_rresp  = 2'b00;
-  assign csr_irq    = irq_q;
+  assign csr_rresp  = {r_error_q, 1'b0};
+  assign csr_irq    = run & irq_q;
 
   assign write_pulse = write_pulse_q;
   assign write_index = aw_index_q;

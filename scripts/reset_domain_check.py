@@ -1,13 +1,20 @@
 #!/usr/bin/env python3
-"""Fail when a register with an asynchronous reset feeds a register of the other reset domain.
+"""Fail when a signal of one reset domain that can change between clock edges reaches a register
+of the other domain through fewer than two registers.
 
 Input: Yosys JSON (write_json) of the flattened design, with Yosys' own flip-flops (synth -flatten)
 or mapped to kit cells (CLK, D, RESET_B, SET_B, SCD, SCE, Q). Every cell needs port directions,
 so kit cells and macros are read with read_liberty -lib. Scan pins are not followed.
 
 A register is in the domain of each reset port that its asynchronous reset traces back to,
-through logic and the synchronizer flip-flops. Otherwise it is in the domain of its synchronous
-reset (Yosys $sdff cells), else of the reset registers on its clock net, else of the first port.
+through logic and the synchronizer flip-flops, or that its D logic reads directly (the first flop
+of a run signal). Otherwise it is in the domain of its synchronous reset (Yosys $sdff cells), else
+of the registers of known domain on its clock net, else of the first port.
+
+An asynchronous assertion changes the reset nets and the outputs of asynchronously reset registers
+between edges. A register of the other domain must not sample such a signal, nor a register that
+samples one, because either may be caught in its setup window. With two registers in between, the
+first has a whole cycle to settle, as in a synchronizer.
 """
 import argparse
 import json
@@ -135,6 +142,15 @@ reset_nets = {domain: set() for domain in domains}
 for bit in tree_bits:
     for domain in reset_sources([bit], True)[0]:
         reset_nets[domain].add(bit)
+for bit, domain in port_bits.items():
+    reset_nets[domain].add(bit)
+
+# A register without an asynchronous reset whose D logic reads a reset net is the first flop of
+# a run signal, or a register reset synchronously by that net.
+first_stage = {}
+for cell_name, register in registers.items():
+    _, seen = reset_sources(register["data"], False)
+    first_stage[cell_name] = {domain for domain in domains if seen & reset_nets[domain]}
 
 clock_domain = {}
 for cell_name, register in registers.items():
@@ -146,18 +162,21 @@ for cell_name, register in registers.items():
     _, seen = reset_sources(register["sync"], False)
     sync_domain = {domain for domain in domains if seen & reset_nets[domain]}
     by_clock = set().union(*(clock_domain.get(bit, set()) for bit in register["clock"]))
-    domain_of[cell_name] = async_domain[cell_name] or sync_domain or by_clock or {domains[0]}
+    domain_of[cell_name] = async_domain[cell_name] or first_stage[cell_name] or sync_domain or by_clock or None
 
-# PATHS FROM ASYNCHRONOUSLY RESET REGISTERS
-violations = []
-for domain in domains:
-    origin = {}
-    queue = deque()
-    for cell_name, register in registers.items():
-        if domain in async_domain[cell_name]:
-            for bit in register["out"]:
-                origin.setdefault(bit, cell_name)
-                queue.append(bit)
+known_clock = {}
+for cell_name, register in registers.items():
+    if domain_of[cell_name]:
+        for bit in register["clock"]:
+            known_clock.setdefault(bit, set()).update(domain_of[cell_name])
+for cell_name, register in registers.items():
+    if not domain_of[cell_name]:
+        by_clock = set().union(*(known_clock.get(bit, set()) for bit in register["clock"]))
+        domain_of[cell_name] = by_clock or {domains[0]}
+
+# PATHS FROM SIGNALS THAT CHANGE BETWEEN EDGES
+def spread(origin, queue):
+    """Follow nets forward through logic, keeping the first source found for each net."""
     while queue:
         bit = queue.popleft()
         for cell_name in readers.get(bit, []):
@@ -165,15 +184,48 @@ for domain in domains:
                 if out not in origin:
                     origin[out] = origin[bit]
                     queue.append(out)
+
+
+def label(cell_name):
+    return names.get(registers[cell_name]["out"][0], cell_name)
+
+
+violations = []
+for domain in domains:
+    # Level 0: reset nets and asynchronously reset registers of the domain, and the logic they feed.
+    level0 = {}
+    queue = deque()
+    for bit in reset_nets[domain]:
+        level0[bit] = f"{names.get(bit, bit)} ({domain} reset net)"
+        queue.append(bit)
+    for cell_name, register in registers.items():
+        if domain in async_domain[cell_name]:
+            for bit in register["out"]:
+                level0.setdefault(bit, f"{label(cell_name)} ({domain}, asynchronous)")
+                queue.append(bit)
+    spread(level0, queue)
+
+    # Level 1: registers of the domain that sample level 0, and the logic they feed.
+    level1 = {}
+    queue = deque()
+    for cell_name, register in registers.items():
+        if domain not in domain_of[cell_name] or domain in async_domain[cell_name]:
+            continue
+        source = next((level0[bit] for bit in register["data"] if bit in level0), None)
+        if source:
+            for bit in register["out"]:
+                if bit not in level0:
+                    level1.setdefault(bit, f"{source} -> {label(cell_name)}")
+                    queue.append(bit)
+    spread(level1, queue)
+
     for cell_name, register in registers.items():
         if domain in domain_of[cell_name]:
             continue
-        for bit in register["data"]:
-            if bit in origin:
-                source = origin[bit]
-                violations.append(f"{names.get(registers[source]['out'][0], source)} ({domain}, asynchronous)"
-                                  f" -> {names.get(register['out'][0], cell_name)}"
-                                  f" ({','.join(sorted(domain_of[cell_name]))})")
+        for levels in (level0, level1):
+            source = next((levels[bit] for bit in register["data"] if bit in levels), None)
+            if source:
+                violations.append(f"{source} -> {label(cell_name)} ({','.join(sorted(domain_of[cell_name]))})")
                 break
 
 # REPORT
@@ -182,10 +234,13 @@ asynchronous = {domain: sum(domain in found for found in async_domain.values()) 
 print(f"reset_domain_check: {len(registers)} registers in {top}")
 for domain in domains:
     print(f"  {domain}: {counts[domain]} registers, {asynchronous[domain]} with an asynchronous reset")
-if not registers or not all(asynchronous.values()):
-    fail("a reset domain has no asynchronously reset register, so the netlist was not traced")
+traced = {domain: sum(domain in async_domain[name] or domain in first_stage[name] for name in registers)
+          for domain in domains}
+if not registers or not all(traced.values()):
+    fail("a reset domain has no register traced to its reset port, so the netlist was not traced")
 for line in sorted(set(violations)):
     print(f"  VIOLATION {line}")
 if violations:
-    fail(f"{len(set(violations))} register(s) fed across reset domains by an asynchronously reset register", 1)
+    fail(f"{len(set(violations))} register(s) of one reset domain fed by fewer than two registers from a signal"
+         f" that the other domain's reset changes between edges", 1)
 print("reset_domain_check: PASS")

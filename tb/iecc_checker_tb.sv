@@ -137,6 +137,9 @@ module iecc_checker_tb;
   int lite_rise_cycle;
   int stale_from_cycle;
   int accept_deadline;
+  int core_low_first [$];             // cycles in which core_rst_n was low, as intervals
+  int core_low_last [$];
+  int lite_low_edges;
 
   // LITE CLOCK ENABLE
   bit lite_hold_low;
@@ -160,6 +163,9 @@ module iecc_checker_tb;
   // WRITE PATH
   iecc_write write_queue [$];
   iecc_write write_current;
+  iecc_write write_applying [$];      // handshaken, not yet taken by the scheduler
+  int update_delay;
+  bit front_write_hold;
   int write_count;
 
   // SCHEDULER AND PHY
@@ -228,6 +234,10 @@ module iecc_checker_tb;
   logic [31:0] writer_data;
   logic [3:0] writer_strobe;
   bit writer_late;
+  bit writer_w_hold;
+  int writer_first_cycle;
+  int writer_complete_cycle;
+  int writer_errors;
   bit writer_aw_done;
   bit writer_w_done;
   int writer_generation;
@@ -241,6 +251,8 @@ module iecc_checker_tb;
   logic [11:0] reader_address;
   bit reader_ar_done;
   bit reader_lost;
+  int reader_ar_cycle;
+  int reader_errors;
   logic [31:0] reader_result;
   int reader_r_cycle;
   int reader_op_start;
@@ -397,9 +409,18 @@ module iecc_checker_tb;
     return cycle <= core_rise_cycle + RESET_DRAIN_CYCLES - 1;
   endfunction
 
+  // True when core_rst_n was low in any cycle from first to last.
+  function automatic bit core_low_in(int first, int last);
+    foreach (core_low_first[i]) begin
+      if (core_low_first[i] <= last && core_low_last[i] >= first) return 1;
+    end
+    return 0;
+  endfunction
+
+  // The lite side sees the core reset two to four cycles late, so a lite edge must refuse
+  // transfers when the edge before it saw the reset.
   function automatic bit core_port_blocked();
-    if (core_rise_cycle < 0) return cycle >= core_assert_cycle;
-    return cycle <= core_rise_cycle + 1;
+    return core_low_in(cycle - 6, cycle - 4);
   endfunction
 
   function automatic bit core_normal();
@@ -440,16 +461,20 @@ module iecc_checker_tb;
       core_rst_n = 1'b0;
       core_assert_cycle = cycle;
       core_rise_cycle = -1;
+      core_low_first.push_back(cycle);
+      core_low_last.push_back(32'h7FFF_FFFF);
       on_core_reset();
     end else if (!core_rst_n && core_reset_target) begin
       core_rst_n = 1'b1;
       core_rise_cycle = cycle;
+      core_low_last[core_low_last.size() - 1] = cycle - 1;
       $display("INFO cycle %0d: core_rst_n released", cycle);
     end
     if (lite_rst_n && !lite_reset_target) begin
       lite_rst_n = 1'b0;
       lite_assert_cycle = cycle;
       lite_rise_cycle = -1;
+      lite_low_edges = 0;
     end else if (!lite_rst_n && lite_reset_target) begin
       lite_rst_n = 1'b1;
       lite_rise_cycle = cycle;
@@ -478,7 +503,8 @@ module iecc_checker_tb;
     if (!core_rst_n) begin
       presented = null;
     end else if (presented == null) begin
-      if (front_queue.size() > 0 && !front_pause) begin
+      // No new read from chk_inv_valid until the scheduler has taken the write and its update.
+      if (front_queue.size() > 0 && !front_pause && !(front_write_hold && (write_current != null || write_applying.size() > 0))) begin
         bit gap;
         gap = rng.chance(front_gap_percent);
         if (!gap) begin
@@ -507,6 +533,7 @@ module iecc_checker_tb;
     request = presented;
     presented = null;
     slot = int'(req_slot);
+    if (front_write_hold && write_applying.size() > 0) fail($sformatf("bench fault: read of %07h accepted before the scheduler took a write", request.line));
     if (!table_en_seen && cycle > table_en_grace) fail($sformatf("request for line %07h accepted while CTRL.TABLE_EN is clear", request.line));
     if (slot >= window_depth) fail($sformatf("request accepted into slot %0d, beyond WINDOW_DEPTH %0d", slot, window_depth));
     owner = slot_owner[slot % 64];
@@ -572,7 +599,7 @@ module iecc_checker_tb;
     if (!core_rst_n) begin
       if (write_current != null) write_current.done_cycle = -2;
       write_current = null;
-    end else if (write_current == null && write_queue.size() > 0) begin
+    end else if (write_current == null && write_queue.size() > 0 && !(front_write_hold && presented != null)) begin
       write_current = write_queue.pop_front();
     end
     chk_inv_valid = (write_current != null);
@@ -595,7 +622,11 @@ module iecc_checker_tb;
       end
     end
 
-    if (write_current.change_data) model.memory.write(write_current.line, write_current.value);
+    if (write_current.change_data && update_delay == 0) model.memory.write(write_current.line, write_current.value);
+    if (write_current.change_data && update_delay > 0) begin
+      write_current.apply_cycle = cycle + update_delay;
+      write_applying.push_back(write_current);
+    end
     model.invalidate(write_current.check_address, write_current.check_flips);
     for (int k = 0; k < CHECK_SLOTS; k++) begin
       if (slot_copy[k] != null && slot_stale_cycle[k] < 0) begin
@@ -605,6 +636,14 @@ module iecc_checker_tb;
     write_current.done_cycle = cycle;
     write_current = null;
     write_count++;
+  endfunction
+
+  // The scheduler takes a write's data and check-line update update_delay cycles after its handshake.
+  function automatic void apply_writes();
+    while (write_applying.size() > 0 && write_applying[0].apply_cycle <= cycle) begin
+      model.memory.write(write_applying[0].line, write_applying[0].value);
+      void'(write_applying.pop_front());
+    end
   endfunction
 
   // SCHEDULER AND PHY
@@ -997,7 +1036,7 @@ module iecc_checker_tb;
     if (lite_edge) begin
       if (writer_busy) begin
         if (writer_aw_done) csr_awvalid = 1'b0;
-        if (writer_w_done) csr_wvalid = 1'b0;
+        if (writer_w_done || writer_w_hold) csr_wvalid = 1'b0;
         else csr_wvalid = 1'b1;
       end
       if (reader_busy && reader_ar_done) csr_arvalid = 1'b0;
@@ -1018,7 +1057,8 @@ module iecc_checker_tb;
       writer_late = rng.chance(25);
       csr_awvalid = 1'b1;
       csr_awaddr = writer_address;
-      csr_wvalid = !writer_late;
+      csr_wvalid = !writer_late && !writer_w_hold;
+      writer_first_cycle = -1;
       csr_wdata = writer_data;
       csr_wstrb = writer_strobe;
     end
@@ -1089,15 +1129,20 @@ module iecc_checker_tb;
     if (csr_awvalid && csr_awready && writer_busy && !writer_aw_done) begin
       if (blocked) fail("csr_awready high while the core domain is in reset");
       writer_aw_done = 1;
+      if (writer_first_cycle < 0) writer_first_cycle = cycle;
+      if (writer_w_done) writer_complete_cycle = cycle;
     end
     if (csr_wvalid && csr_wready && writer_busy && !writer_w_done) begin
       if (blocked) fail("csr_wready high while the core domain is in reset");
       writer_w_done = 1;
+      if (writer_first_cycle < 0) writer_first_cycle = cycle;
+      if (writer_aw_done) writer_complete_cycle = cycle;
       write_accepted();
     end
     if (csr_arvalid && csr_arready && reader_busy && !reader_ar_done) begin
       if (blocked) fail("csr_arready high while the core domain is in reset");
       reader_ar_done = 1;
+      reader_ar_cycle = cycle;
     end
   endfunction
 
@@ -1116,8 +1161,20 @@ module iecc_checker_tb;
       if (!(writer_busy && aw_before && w_before)) begin
         fail("B response with no write outstanding");
       end else if (csr_bready) begin
-        if (csr_bresp != RESP_OKAY) fail($sformatf("write of %03h answered with BRESP %0d", writer_address, csr_bresp));
-        write_completed();
+        bit caught;
+        caught = core_low_in(writer_first_cycle - CAUGHT_BEFORE, writer_complete_cycle + WRITE_CAUGHT_AFTER);
+        if (csr_bresp != (caught ? RESP_SLVERR : RESP_OKAY)) begin
+          fail($sformatf("write of %03h answered with BRESP %0d, handshakes in cycles %0d and %0d, core reset %0d to %0d",
+                          writer_address, csr_bresp, writer_first_cycle, writer_complete_cycle,
+                          core_assert_cycle, core_rise_cycle));
+        end
+        if (caught) begin
+          writer_errors++;
+          table_pending = 0;
+          table_en_seen = model.status.table_enable;
+        end else begin
+          write_completed();
+        end
         writer_busy = 0;
       end
     end
@@ -1125,7 +1182,16 @@ module iecc_checker_tb;
       if (!(reader_busy && ar_before)) begin
         fail("R response with no read outstanding");
       end else if (csr_rready) begin
-        if (csr_rresp != RESP_OKAY) fail($sformatf("read of %03h answered with RRESP %0d", reader_address, csr_rresp));
+        bit caught;
+        caught = core_low_in(reader_ar_cycle - CAUGHT_BEFORE, reader_ar_cycle);
+        if (csr_rresp != (caught ? RESP_SLVERR : RESP_OKAY) || (caught && csr_rdata != 32'd0)) begin
+          fail($sformatf("read of %03h answered with RRESP %0d and %08h, AR in cycle %0d, core reset %0d to %0d",
+                          reader_address, csr_rresp, csr_rdata, reader_ar_cycle, core_assert_cycle, core_rise_cycle));
+        end
+        if (caught) begin
+          reader_errors++;
+          reader_lost = 1;
+        end
         reader_r_cycle = cycle;
         reader_result = csr_rdata;
         reader_busy = 0;
@@ -1137,6 +1203,7 @@ module iecc_checker_tb;
   function automatic void drive_phase();
     cycle++;
     apply_resets();
+    apply_writes();
     drive_lite_enable();
     drive_requests();
     drive_invalidations();
@@ -1154,7 +1221,8 @@ module iecc_checker_tb;
       if (chk_inv_ready) fail("chk_inv_ready high during core reset or drain");
       if (axi_rvalid) fail("axi_rvalid high during core reset or drain");
     end
-    if (!lite_rst_n && cycle > lite_assert_cycle) begin
+    // The lite reset takes effect at the second lite edge that samples it low.
+    if (!lite_rst_n && lite_low_edges >= 2) begin
       if (csr_awready || csr_wready || csr_arready) fail("a csr ready is high during lite reset");
       if (csr_bvalid || csr_rvalid) fail("a csr response is valid during lite reset");
       if (csr_irq) fail("csr_irq high during lite reset");
@@ -1177,6 +1245,7 @@ module iecc_checker_tb;
     if (cycle == core_assert_cycle && cycle > 8) $display("INFO cycle %0d: core_rst_n asserted, lite_clk_en %0d", cycle, lite_clk_en);
     if (cycle == lite_assert_cycle && cycle > 8) $display("INFO cycle %0d: lite_rst_n asserted, lite_clk_en %0d", cycle, lite_clk_en);
     check_static();
+    if (lite_edge && !lite_rst_n) lite_low_edges++;
     sample_invalidations();
     sample_fetches();
     aw_before = writer_aw_done;
@@ -2431,7 +2500,7 @@ module iecc_checker_tb;
       front_pause = 1;
       front_queue.delete();
       if (round == 0) begin
-        // A write accepted before the reset completes with OKAY and has no effect.
+        // A write whose handshakes end just before the reset is answered with SLVERR and has no effect.
         start_write(REG_IRQ_ENABLE, 32'h0A);
         while (!(writer_busy && writer_aw_done && writer_w_done)) tick();
       end else if (round == 1) begin
@@ -2514,13 +2583,12 @@ module iecc_checker_tb;
         start_read(REG_LOG_STATUS);
         while (!(writer_busy && (writer_aw_done || writer_w_done))) tick();
         while (lite_clk_en) tick();
-      end else begin
-        lite_hold_low = 1;
-        tick(4);
       end
       lite_reset_target = 0;
       for (int i = 0; i < 20; i++) void'(issue(pick_line(), random_data_flips(10, 70, 0)));
       tick(8);
+      // The reset has been sampled by three lite edges, and the release comes with lite_clk_en stopped.
+      if (round == 2) lite_hold_low = 1;
 
       // RELEASE WITH A READ AND A REQUEST IN THE FIRST CYCLE
       front_pause = 1;
@@ -2751,6 +2819,110 @@ module iecc_checker_tb;
     check_quiet_registers("M6");
   endtask
 
+  task automatic test_review_cases();
+    iecc_request held [$];
+    int retired_before;
+    int accepted;
+
+    setup_standard(5'h00);
+    fetch_ready_percent = 100;
+    rready_percent = 100;
+    front_gap_percent = 0;
+
+    // WRITE, THEN A READ OF A NEIGHBOUR ON THE SAME CHECK LINE
+    // The scheduler takes each write 12 cycles after its handshake, and the front end holds new
+    // reads until then. The neighbour's fetch must return the new check line, so the reads of
+    // the written line that hit it are clean.
+    phy_settings(1, 0, 0, 1, 4, 1, 4);
+    update_delay = 12;
+    for (int n = 0; n < 4; n++) begin
+      line_addr_t written;
+      iecc_write update;
+      iecc_request neighbour;
+      written = 26'h000_1100 + line_addr_t'(8 * n);
+      void'(issue(written));
+      wait_idle();
+      update = queue_write(written);
+      wait_write(update);
+      neighbour = issue(written + 1);
+      wait_accepted(neighbour);
+      if (neighbour.accept_cycle < update.apply_cycle) begin
+        fail($sformatf("read of %07h accepted in cycle %0d, before the scheduler took the write in cycle %0d",
+                        neighbour.line, neighbour.accept_cycle, update.apply_cycle));
+      end
+      while (cycle <= update.apply_cycle) tick();
+      void'(issue(written));
+      void'(issue(written + 2));
+      void'(issue(written));
+      wait_idle();
+    end
+    update_delay = 0;
+    check_quiet_registers("reads after a write with a late update");
+
+    // DATA BACK WHILE THE FETCHES WAIT
+    // chk_req_ready stays low while twelve reads that miss on twelve check lines are accepted,
+    // and their data returns from the cycle after acceptance.
+    phy_settings(1, 0, 0, 0, 0, 1, 4);
+    retired_before = retired_count;
+    fetch_hold = 1;
+    held.delete();
+    for (int i = 0; i < 12; i++) held.push_back(issue(26'h000_4000 + line_addr_t'(8 * i)));
+    tick(200);
+    accepted = 0;
+    foreach (held[i]) begin
+      if (held[i].accept_cycle < 0) continue;
+      accepted++;
+      if (held[i].data_done_cycle < 0) fail($sformatf("data of %s not returned while the fetches wait", describe(held[i])));
+    end
+    $display("INFO cycle %0d: %0d of %0d reads accepted while chk_req_ready is low", cycle, accepted, held.size());
+    if (accepted < 10) fail($sformatf("only %0d reads accepted while chk_req_ready is low", accepted));
+    if (retired_count != retired_before) fail("a line left before its check line was fetched");
+    fetch_hold = 0;
+    wait_idle();
+    check_quiet_registers("data back while the fetches wait");
+
+    // CONTROL TRANSFERS AROUND A CORE RESET
+    // Every response is checked against its window, so these only have to put transfers on
+    // both sides of the reset edges.
+    for (int offset = 0; offset < 4; offset++) begin
+      writer_w_hold = 1;
+      start_write(REG_IRQ_ENABLE, 32'h1F);
+      while (!(writer_busy && writer_aw_done)) tick();
+      core_reset_target = 0;
+      tick(10 + offset);
+      core_reset_target = 1;
+      tick(20);
+      writer_w_hold = 0;
+      wait_writer();
+      csr_expect(REG_IRQ_ENABLE, "IRQ_ENABLE after a write whose W came after a core reset");
+
+      start_write(REG_IRQ_ENABLE, 32'h15);
+      while (!(writer_busy && writer_aw_done && writer_w_done)) tick();
+      tick(offset);
+      core_reset_target = 0;
+      start_read(REG_INFO);
+      tick(12);
+      core_reset_target = 1;
+      wait_writer();
+      wait_reader();
+      tick(RESET_DRAIN_CYCLES + 8);
+      csr_expect(REG_IRQ_ENABLE, "IRQ_ENABLE after a write that met a core reset");
+      start_read(REG_INFO, cycle + offset);
+      tick(offset + 1);
+      core_reset_target = 0;
+      tick(8);
+      core_reset_target = 1;
+      wait_reader();
+      tick(RESET_DRAIN_CYCLES + 8);
+    end
+    $display("INFO cycle %0d: %0d writes and %0d reads answered with SLVERR", cycle, writer_errors, reader_errors);
+    if (writer_errors < 6 || reader_errors < 2) begin
+      fail($sformatf("only %0d writes and %0d reads were caught by the directed core resets", writer_errors, reader_errors));
+    end
+    csr_expect(REG_IRQ_ENABLE, "IRQ_ENABLE after the core resets");
+    csr_expect(REG_CE_COUNT, "CE_COUNT after the core resets");
+  endtask
+
   task automatic finish_test();
     wait_idle();
     for (int k = 0; k < 64; k++) begin
@@ -2780,6 +2952,7 @@ module iecc_checker_tb;
       "lite_reset": test_lite_reset();
       "protocol": test_protocol();
       "model_cases": test_model_cases();
+      "review_cases": test_review_cases();
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -2810,6 +2983,17 @@ module iecc_checker_tb;
     core_rise_cycle = -1;
     lite_assert_cycle = 5;
     lite_rise_cycle = -1;
+    core_low_first.push_back(0);
+    core_low_last.push_back(32'h7FFF_FFFF);
+    lite_low_edges = 0;
+    update_delay = 0;
+    front_write_hold = 1;
+    writer_w_hold = 0;
+    writer_first_cycle = -1;
+    writer_complete_cycle = -1;
+    writer_errors = 0;
+    reader_ar_cycle = -1;
+    reader_errors = 0;
     stale_from_cycle = 0;
     accept_deadline = 0;
     lite_hold_low = 0;

@@ -21,6 +21,12 @@ package iecc_model_pkg;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  // A control transfer is answered with SLVERR, and has no effect, when core_rst_n is low in
+  // any cycle of its window: from CAUGHT_BEFORE cycles before its first handshake to
+  // WRITE_CAUGHT_AFTER cycles after the last handshake of a write, or to the AR handshake of a read.
+  localparam int CAUGHT_BEFORE      = 4;
+  localparam int WRITE_CAUGHT_AFTER = 2;
+
   // REGISTER OFFSETS
   localparam logic [11:0] REG_CTRL = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -483,8 +489,10 @@ package iecc_model_pkg;
     line_addr_t check_address;
     line_t check_flips;
     int done_cycle;
+    int apply_cycle;                  // cycle in which the scheduler takes the data and the update
 
     function new();
+      apply_cycle = -1;
       change_data = 0;
       line = '0;
       value = '0;
