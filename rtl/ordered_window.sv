@@ -82,7 +82,9 @@ module ordered_window
   logic        look_known;
   logic        look_done;
   logic [1:0]  look_mode;
-  logic [5:0]  look_check;
+  logic [5:0]  look_check;                       // check slot of the candidate, registered
+  logic [5:0]  look_following;                   // entry after the candidate
+  logic [5:0]  following_check;
   logic [1:0]  look_beats;
   logic [7:0]  look_id;
   logic [25:0] look_line;
@@ -234,7 +236,7 @@ module ordered_window
     look_known = 1'b0;
     look_done  = 1'b0;
     look_mode  = '0;
-    look_check = '0;
+    following_check = '0;
     look_beats = '0;
     look_id    = '0;
     look_line  = '0;
@@ -244,11 +246,26 @@ module ordered_window
       look_known = look_known | (look_select[i] & entry_known[i]);
       look_done  = look_done | (look_select[i] & entry_done[i]);
       look_mode  = look_mode | ({2{look_select[i]}} & entry_mode[i]);
-      look_check = look_check | ({6{look_select[i]}} & entry_check[i]);
+      following_check = following_check | ({6{look_select[(i + WINDOW_DEPTH - 1) % WINDOW_DEPTH]}} & entry_check[i]);
       look_beats = look_beats | ({2{look_select[i]}} & entry_beats[i]);
       look_id    = look_id | ({8{look_select[i]}} & entry_id[i]);
       look_line  = look_line | ({26{look_select[i]}} & entry_line[i]);
       look_field = look_field | ({4{look_select[i]}} & entry_field[i]);
+    end
+  end
+
+  // The candidate's check slot is kept in a register of its own, so that the present lookup starts from a flop
+  // and not from the entry multiplexer. It follows the candidate when a line is loaded into the head, and the
+  // directory's result when it arrives for the candidate.
+  assign look_following = (look == 6'(LAST_SLOT)) ? 6'd0 : look + 6'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_check <= 6'd0;
+    end else if (load_head) begin
+      look_check <= (info_valid & (info_slot == look_following)) ? info_check_slot : following_check;
+    end else if (info_valid & (info_slot == look)) begin
+      look_check <= info_check_slot;
     end
   end
 
