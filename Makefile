@@ -66,12 +66,21 @@ picture:
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # SIGN-OFF
-# Builds the block from the stitched placement to GDS and the hand-off views,
-# runs the own checks on the final database and netlist, then the sign-off
-# command.
-signoff: views
+# Builds the block from a clean checkout to GDS and the hand-off views, runs
+# the own checks on the final database and netlist, then the sign-off
+# command, and writes the run's record whatever the verdict. The first full
+# pass routes even when the global route misses its verdict, so ROUTE_FORCE
+# is set here; the verdict stands in the record.
+SIGNOFF_REPORT := build/signoff/$(FLOW_DESIGN)/report.json
+RUN_RECORD ?= runs/signoff_record.rst
+
+signoff:
+	$(MAKE) views ROUTE_FORCE=1
 	$(MAKE) clock-report scan-sim xcheck utilization SCAN_ODB=$(FINAL_ODB) SCAN_RUN=final
-	signoff run $(CONFIG) -j $(THREADS)
+	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	signoff run $(CONFIG) -j $(THREADS); status=$$?; \
+	  $(PYTHON) scripts/run_record.py $(FLOW_OUT) $(SIGNOFF_REPORT) $(RUN_RECORD) || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf build/*

@@ -72,11 +72,25 @@ $(FINAL_GDS) $(FINAL_V): $(FINAL_ODB) ;
 views: $(VIEWS)
 
 $(FLOW_STAMPS)/views.stamp: $(FLOW_STAMPS)/finish.stamp flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/finish.stamp,$(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl)
+	$(call flow_stamp,cat $(FLOW_STAMPS)/finish.stamp; echo AGING_DERATE=$(AGING_DERATE),$(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl flow/age_liberty.py)
 
-$(VIEW_DIR)/$(FLOW_DESIGN)_slow.lib: $(FINAL_ODB) $(FLOW_STAMPS)/views.stamp
-	$(call backend_openroad,flow/views.tcl,7_views_slow,slow,VIEW=slow)
-	$(call backend_openroad,flow/views.tcl,7_views_fast,fast,VIEW=fast)
+# AGED LIBRARIES
+# Requirements: an extra 5% late derate on cell delay for aging.
+AGING_DERATE := 1.05
+AGED_DIR := $(FLOW_OUT)/aged
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+AGED_LIBS := $(addprefix $(AGED_DIR)/,$(notdir $(KIT_LIBS)))
+
+$(AGED_LIBS): flow/age_liberty.py
+	@mkdir -p $(AGED_DIR)
+	$(PYTHON) flow/age_liberty.py $(AGING_DERATE) $(filter %/$(notdir $@),$(KIT_LIBS)) $@
+
+$(VIEW_DIR)/$(FLOW_DESIGN)_slow.lib: $(FINAL_ODB) $(FLOW_STAMPS)/views.stamp $(AGED_LIBS)
+	$(call backend_openroad,flow/views.tcl,7_views_slow,slow,VIEW=slow AGED_LIB_DIR=$(AGED_DIR))
+	$(call backend_openroad,flow/views.tcl,7_views_fast,fast,VIEW=fast AGED_LIB_DIR=$(AGED_DIR))
 	$(call backend_openroad,flow/views.tcl,7_views_func,slow,VIEW=func)
 	$(call backend_openroad,flow/views.tcl,7_views_shift,slow,VIEW=shift)
 

@@ -188,7 +188,8 @@ foreach iterm [$port_net getITerms] {
 # root: a chain of buffers north through the gap and east to the registers,
 # then one leaf buffer per group of at most eight registers. The number of
 # stages is set so that the late arrival at the slow corner lies between
-# 1.60 and 1.75 ns, the window for a mean insertion delay of 2.1 ns.
+# 1.45 and 1.60 ns, the early part of the plan's window of 1.45 to 1.75 ns,
+# because the fetch outputs leave 2.62 ns after the edge at the pin.
 set east_groups {}
 set group {}
 foreach inst [lsort -command {apply {{a b} {
@@ -294,20 +295,20 @@ while 1 {
   lassign [east_arrivals] earliest latest
   puts [format "East branch, %d stages: %.3f to %.3f ns" $stages $earliest $latest]
   lappend tried $stages
-  if {$earliest < 1.60 && $latest < 1.75} {
-    set next [expr {$stages + max(1, round((1.66 - $earliest) / 0.12))}]
-  } elseif {$latest > 1.75 && $earliest > 1.60} {
-    set next [expr {$stages - max(1, round(($latest - 1.69) / 0.12))}]
+  if {$earliest < 1.45 && $latest < 1.60} {
+    set next [expr {$stages + max(1, round((1.51 - $earliest) / 0.10))}]
+  } elseif {$latest > 1.60 && $earliest > 1.45} {
+    set next [expr {$stages - max(1, round(($latest - 1.54) / 0.10))}]
   } else {
     break
   }
   if {$next in $tried || $next < 2} {
-    error "the east branch does not settle between 1.60 and 1.75 ns"
+    error "the east branch does not settle between 1.45 and 1.60 ns"
   }
   remove_east_branch
   set stages $next
 }
-if {$earliest < 1.60 || $latest > 1.75} {
+if {$earliest < 1.45 || $latest > 1.60} {
   error [format "east branch spans %.3f to %.3f ns" $earliest $latest]
 }
 
@@ -567,8 +568,9 @@ estimate_parasitics -placement
 # SRAM CLOCKS
 # The macro clock pins join the tree in four groups, one per channel, each
 # through a buffer of its own. The buffer's input goes to a tree net that
-# brings the pins 0.05 to 0.3 ns ahead of the mean flop arrival, inside the
-# 0.4 ns that the macros may lead, with room left for routing to shift it.
+# brings the pins 0.18 to 0.38 ns ahead of the mean flop arrival, inside the
+# 0.4 ns that the macros may lead, because the read path from the macros is
+# the longest in the block and their inputs have time to spare.
 set flop_sum 0.0
 set flop_count 0
 foreach iterm [$block getITerms] {
@@ -579,7 +581,7 @@ foreach iterm [$block getITerms] {
   }
 }
 set flop_mean [expr {$flop_sum / $flop_count}]
-set sram_target [expr {$flop_mean - 0.15}]
+set sram_target [expr {$flop_mean - 0.28}]
 
 set candidates {}
 foreach inst [$block getInsts] {
@@ -595,7 +597,7 @@ foreach iterm $sram_clock_pins {
 }
 # Each group tries the twelve tree nets with room for one more load and of
 # lowest estimated cost, where the buffer is taken as 0.2 ns, and keeps the
-# first that lands its pins in the window, or else the one nearest 0.15 ns.
+# first that lands its pins in the window, or else the one nearest 0.28 ns.
 proc hang_group {group net index} {
   global middle_buffer
   lassign [centroid $group] x y
@@ -631,18 +633,18 @@ foreach group [cluster_points $sram_points 200.0] {
     set net [lindex $choice 1]
     set output [hang_group $group $net $index]
     set lead [expr {$flop_mean - [late_arrival [lindex $group 0 2]]}]
-    if {$lead >= 0.05 && $lead <= 0.3} {
+    if {$lead >= 0.18 && $lead <= 0.38} {
       set placed 1
       break
     }
-    if {$nearest eq "" || abs($lead - 0.15) < [lindex $nearest 0]} {
-      set nearest [list [expr {abs($lead - 0.15)}] $net]
+    if {$nearest eq "" || abs($lead - 0.28) < [lindex $nearest 0]} {
+      set nearest [list [expr {abs($lead - 0.28)}] $net]
     }
     unhang_group $group $output
   }
   if {!$placed} {
     hang_group $group [lindex $nearest 1] $index
-    puts "[[lindex $group 0 2] getName] and its group miss the window of 0.05 to 0.3 ns"
+    puts "[[lindex $group 0 2] getName] and its group miss the window of 0.18 to 0.38 ns"
   }
   incr index
 }

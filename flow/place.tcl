@@ -15,6 +15,30 @@ unset_case_analysis [get_ports test_mode]
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 save_stage 3_1_global
 
+# PORT REGISTERS
+# A register that drives a request, R-channel or fetch output is moved
+# beside its pin before repair, because the east outputs leave less than a
+# nanosecond after the clock reaches them. The legalizer finds the nearest
+# free sites later.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set inset [expr {round(4.0 * $dbu)}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [regexp {^(csr_|scan_)} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  set inst [[$net getFirstOutput] getInst]
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "Port registers moved beside their pins: $moved"
+
 # TIE CELLS
 # Tie loads are grouped again now that the cells have positions, so that no
 # tie net spans the die.

@@ -15,6 +15,14 @@ set corner_libs [dict create \
              $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib] \
   fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]]
+
+# The hand-off models are written from aged copies of the libraries, whose
+# cell delays carry the aging derate.
+if {[info exists ::env(AGED_LIB_DIR)]} {
+  dict for {corner libs} $corner_libs {
+    dict set corner_libs $corner [lmap lib $libs {file join $::env(AGED_LIB_DIR) [file tail $lib]}]
+  }
+}
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
 define_corners {*}$corners
 foreach corner $corners {

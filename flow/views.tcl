@@ -26,9 +26,13 @@ read_spef $spef
 
 # TIMING MODEL
 # Only the session's own corner is loaded, so the model carries that
-# corner's clock-to-output and no other. Note that write_timing_model does
-# not apply set_timing_derate, so these tables carry no aging derate.
+# corner's clock-to-output and no other. write_timing_model does not apply
+# set_timing_derate, so the session reads aged copies of the libraries
+# (AGED_LIB_DIR), whose cell delays carry the aging derate.
 if {$view in {slow fast}} {
+  if {![info exists ::env(AGED_LIB_DIR)]} {
+    error "the $view model needs the aged libraries (AGED_LIB_DIR)"
+  }
   write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
 }
 
