@@ -56,6 +56,11 @@ save_stage 3_2_repair
 # SETUP REPAIR
 # The clock tree, routing and extraction move setup by several tenths of a
 # nanosecond, so the placed design is repaired with margin on ideal clocks.
+# The mode pins are held as in the functional mode again, because their
+# trees are not functional paths, and repair otherwise strings buffers on
+# scan_en to meet an input delay that only the functional mode gives it.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.1 -max_passes 5
 report_design_area
 

@@ -60,7 +60,14 @@ proc serpentine {items upward} {
 }
 
 # SCAN FLOPS
-set synchronizers {u_core_reset_sync u_control_regs.u_lite_run_sync u_control_regs.u_core_run_sync}
+# Synchronizers as pairs of first and second stage; synthesis names a second
+# stage that drives a port of its module after that port's net.
+set synchronizers {
+  {u_core_reset_sync.first_stage_reg u_core_reset_sync.second_stage_reg}
+  {u_control_regs.u_lite_run_sync.first_stage_reg u_control_regs.lite_run_reg}
+  {u_control_regs.u_core_run_sync.first_stage_reg u_control_regs.core_run_reg}
+}
+set synchronizer_names [concat {*}$synchronizers]
 set items {core {} lite {}}
 set count 0
 foreach inst [$block getInsts] {
@@ -70,7 +77,7 @@ foreach inst [$block getInsts] {
   }
   dict set branch_of $inst [clock_branch $inst]
   incr count
-  if {![regexp {^(.*)\.(first|second)_stage_reg$} [$inst getName] -> prefix] || $prefix ni $synchronizers} {
+  if {[$inst getName] ni $synchronizer_names} {
     dict lappend items [dict get $branch_of $inst] [list {*}[$inst getLocation] [list $inst]]
   }
 }
@@ -78,11 +85,11 @@ foreach inst [$block getInsts] {
 # The first stage of a synchronizer feeds only its second stage, in the
 # chain too, so that the crossing stays clean in every mode.
 set synchronizer_flops {}
-foreach prefix $synchronizers {
-  set first [$block findInst $prefix.first_stage_reg]
-  set second [$block findInst $prefix.second_stage_reg]
+foreach pair $synchronizers {
+  set first [$block findInst [lindex $pair 0]]
+  set second [$block findInst [lindex $pair 1]]
   if {$first eq "NULL" || $second eq "NULL"} {
-    error "synchronizer $prefix not found"
+    error "synchronizer $pair not found"
   }
   dict lappend items [dict get $branch_of $first] [list {*}[$first getLocation] [list $first $second]]
   lappend synchronizer_flops $first $second
