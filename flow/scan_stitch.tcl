@@ -239,13 +239,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $report
 
 # CHECKS
+foreach pair $synchronizers {
+  lassign $pair first_name second_name
+  foreach iterm [[[[$block findInst $first_name] findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $second_name} {
+      error "first stage $first_name drives [[$iterm getInst] getName]"
+    }
+  }
+}
 foreach inst $synchronizer_flops {
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
     set load [$iterm getInst]
-    if {[string match *first_stage_reg [$inst getName]] && $iterm ne [$inst findITerm Q]
-        && ![string match *second_stage_reg [$load getName]]} {
-      error "first stage [$inst getName] drives [$load getName]"
-    }
     if {[string match scan_out_gate_* [$load getName]]} {
       error "chain ends on synchronizer flop [$inst getName]"
     }
