@@ -29,11 +29,14 @@ if {$step eq "global"} {
 
   # GLOBAL ROUTE
   # Crowding Metal2 slows detailed routing most on this kit, so its
-  # capacity is cut hardest.
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.15
+  # capacity is cut hardest. Cuts of 0.65 and 0.5 on Metal2 and Metal3 left
+  # Metal4 and Metal5 three quarters empty while the router spent 31 minutes
+  # detouring out of overflow, and setup read -4.29 ns; 0.45 and 0.35 routed
+  # without overflow in 2 minutes at -1.70 ns (run 07).
+  set_global_routing_layer_adjustment Metal2 0.45
+  set_global_routing_layer_adjustment Metal3 0.35
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.1
   pin_access
   utl::teeStringBegin
   global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -allow_congestion -verbose
