@@ -131,8 +131,7 @@ if {$step eq "detailed"} {
   # DETAILED ROUTE
   # Nothing is routed above Metal5, which the block's power grid shares with
   # its straps. TopMetal2 stays free for the SoC.
-  set route_args [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  set route_args [list -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args
 
   # Antenna diodes found now cost another detailed route, so one round is
