@@ -79,3 +79,13 @@ area at that stage (um2, without macros).
      - not run
      - not measured
      - 06_scripted_tree.rst
+   * - 07
+     - 3d55734 RTL, flow scripts of 6a65357
+     - clock tree, global route (two cut settings, before repair)
+     - -1.70 (tree: -0.50)
+     - -359
+     - -0.23 (tree: +0.08 after 1,500 hold buffers)
+     - 0
+     - not run
+     - not measured
+     - 07_tree_on_current_rtl.rst
