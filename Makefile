@@ -70,7 +70,8 @@ picture:
 # the own checks on the final database and netlist, then the sign-off
 # command, and writes the run's record whatever the verdict. The first full
 # pass routes even when the global route misses its verdict, so ROUTE_FORCE
-# is set here; the verdict stands in the record.
+# is set here; the verdict stands in the record. signoff renews
+# runs/signoff.csv, whose figures its record check compares later runs with.
 SIGNOFF_REPORT := build/signoff/$(FLOW_DESIGN)/report.json
 RUN_RECORD ?= runs/signoff_record.rst
 
@@ -78,7 +79,7 @@ signoff:
 	$(MAKE) views ROUTE_FORCE=1
 	$(MAKE) clock-report scan-sim xcheck utilization SCAN_ODB=$(FINAL_ODB) SCAN_RUN=final
 	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
-	signoff run $(CONFIG) -j $(THREADS); status=$$?; \
+	signoff run $(CONFIG) -j $(THREADS) --record; status=$$?; \
 	  $(PYTHON) scripts/run_record.py $(FLOW_OUT) $(SIGNOFF_REPORT) $(RUN_RECORD) || status=1; \
 	  exit $$status
 
