@@ -406,7 +406,9 @@ Retire latency is defined at the ports. For the line of request ``n``:
 The line is complete at the head in cycle
 ``H(n) = max(A(n) + 8, D(n) + 2, K(n) + 2, F(n - 1) - 1)``, and its retire
 latency is ``F(n) - H(n)``. It must be at most 6 cycles while ``axi_rready``
-is high from ``H(n)`` on. The design gives 5. Lines leave at one line
+is high from ``H(n)`` on. The block gives 5, also when the check line's
+fourth beat is the last term of ``H(n)``, and the bench holds it to 5.
+Lines leave at one line
 every four cycles while their data beats arrive back to back and their
 check lines are already buffered.
 

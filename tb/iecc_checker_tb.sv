@@ -6,6 +6,7 @@ module iecc_checker_tb;
   localparam int ERROR_LIMIT = 12;
   localparam int STALL_LIMIT = 5000;
   localparam int LATENCY_LIMIT = 6;
+  localparam int RETIRE_STAGES = 5;             // head complete to first R beat
   localparam int CHECK_SLOTS = 64;
   localparam int SLOT_MARGIN = 16;
   localparam line_addr_t SPARE_CHECK_LINE = 26'h3F0_0000;
@@ -195,6 +196,7 @@ module iecc_checker_tb;
   int last_fetch_cycle [longint];
   int fourth_cycles [longint][$];
   int fetch_total;
+  line_addr_t line_using [int];       // a data line on each check line of the slot sweeps
   longint first_fetch_order [$];
   bit fetch_waiting;
   logic [25:0] fetch_waiting_addr;
@@ -908,7 +910,9 @@ module iecc_checker_tb;
     int head;
     longint key;
     int check_cycle;
+    bit check_last;
 
+    check_last = 0;
     if (request.data_done_cycle < 0 || request.data_done_cycle >= cycle) begin
       fail($sformatf("first R beat of %s before its fourth data beat", describe(request)));
       return;
@@ -930,6 +934,7 @@ module iecc_checker_tb;
         fail($sformatf("first R beat of %s before any copy of its check line had arrived", describe(request)));
         return;
       end
+      check_last = check_cycle + 2 > head && check_cycle + 2 > last_first_cycle - 1;
       if (check_cycle + 2 > head) head = check_cycle + 2;
     end
     if (last_first_cycle >= 0 && last_first_cycle - 1 > head) head = last_first_cycle - 1;
@@ -940,6 +945,14 @@ module iecc_checker_tb;
     if (request.latency > LATENCY_LIMIT) begin
       fail($sformatf("retire latency %0d for %s: complete at the head in cycle %0d, first R beat in cycle %0d",
                       request.latency, describe(request), head, cycle));
+    end
+
+    // A line whose check line comes in last is complete in the cycle after its fourth check
+    // beat is taken, and leaves through the retire stages without waiting. The R FIFO holds
+    // nothing of an earlier line then, unless axi_rready fell after that line's first beat.
+    if (check_last && (last_first_cycle < 0 || last_rready_low < last_first_cycle) && request.latency > RETIRE_STAGES) begin
+      fail($sformatf("retire latency %0d for %s with its check line last (fourth check beat in cycle %0d, first R beat in cycle %0d)",
+                      request.latency, describe(request), check_cycle, cycle));
     end
   endfunction
 
@@ -1230,6 +1243,11 @@ module iecc_checker_tb;
     if (writer_busy && cycle - writer_op_start > 3000) stop_run($sformatf("watchdog: write of %03h open for 3000 cycles", writer_address));
     if (reader_busy && cycle - reader_op_start > 3000) stop_run($sformatf("watchdog: read of %03h open for 3000 cycles", reader_address));
     if (cycle > max_cycles) stop_run($sformatf("watchdog: test still running after %0d cycles", max_cycles));
+    if (presented != null) begin
+      if (cycle - presented.present_cycle > STALL_LIMIT) begin
+        stop_run($sformatf("watchdog: read of line %07h presented for %0d cycles and not accepted", presented.line, STALL_LIMIT));
+      end
+    end
     if (window.size() > 0 && cycle - last_progress_cycle > STALL_LIMIT) begin
       stop_run($sformatf("watchdog: no R beat for %0d cycles with %0d reads outstanding, head %s",
                          STALL_LIMIT, window.size(), describe(window[0])));
@@ -1855,6 +1873,133 @@ module iecc_checker_tb;
     clear_events();
   endtask
 
+  // The last window slot is loaded into the head while the read behind it, in slot 0, is
+  // still passing the directory, at each spacing of the two acceptances from 1 to 8 cycles.
+  // Slots 0 and 1 held reads of other check lines one lap earlier, so a read that is paired
+  // with the check slot of the earlier read shows in its data. Lap 0 only sets up slots 0 and 1.
+  task automatic window_wrap();
+    line_addr_t filler;
+    line_addr_t first_of [2];
+    filler = 26'h000_1000;
+    first_of = '{26'h000_1010, 26'h000_1028};
+
+    // WARM THE CHECK LINES
+    phy_settings(1, 0, 0, 0, 0, 0, 0);
+    void'(issue(filler));
+    for (int set = 0; set < 2; set++) begin
+      for (int n = 0; n < 3; n++) void'(issue(first_of[set] + line_addr_t'(8 * n)));
+    end
+    wait_idle();
+
+    // LAPS
+    for (int lap = 0; lap <= 8; lap++) begin
+      iecc_request last_slot;
+      iecc_request wrapped [$];
+      line_addr_t first;
+      int gap;
+      int fillers;
+      gap = (lap == 0) ? 12 : lap;
+      first = first_of[lap % 2];
+      fillers = (window_depth - 1 - next_slot + window_depth) % window_depth;
+      for (int i = 0; i < fillers; i++) void'(issue(filler + line_addr_t'(i % 8), one_flip(rng.below(512))));
+      wait_idle();
+      last_slot = issue(first + line_addr_t'(lap % 8), one_flip(rng.below(512)));
+      wait_accepted(last_slot);
+      while (cycle < last_slot.accept_cycle + gap - 1) tick();
+      for (int n = 1; n < 3; n++) wrapped.push_back(issue(first + line_addr_t'(8 * n + lap % 8), one_flip(rng.below(512))));
+      wait_idle();
+      if (last_slot.slot != window_depth - 1 || wrapped[0].slot != 0 || wrapped[0].accept_cycle != last_slot.accept_cycle + gap) begin
+        fail($sformatf("bench fault: wrap lap %0d has slots %0d and %0d accepted in cycles %0d and %0d",
+                        lap, last_slot.slot, wrapped[0].slot, last_slot.accept_cycle, wrapped[0].accept_cycle));
+      end
+    end
+    check_quiet_registers("window wrap");
+    clear_events();
+  endtask
+
+  // Each check line comes back after its data line, with its four beats back to back, and
+  // the first R beat must follow K + 2 by the five retire stages (case P3). The first 64
+  // check lines after a core reset each take an empty check slot, so every slot is used once.
+  task automatic check_line_last();
+    int packed_field [3];
+    bit used [CHECK_SLOTS];
+    packed_field = '{3, 7, 10};
+    phy_settings(1, 0, 0, 0, 0, 12, 12);
+    for (int i = 0; i < CHECK_SLOTS; i++) begin
+      line_addr_t line;
+      line_addr_t check_line;
+      iecc_request request;
+      iecc_fetch fetch;
+      if (i % 2 == 0) line = 26'h000_1000 + line_addr_t'(8 * (i / 2) + (i / 2) % 8);
+      else line = 26'h000_2000 + line_addr_t'(14 * (i / 2) + packed_field[(i / 2) % 3]);
+      check_line = protecting_line(line);
+      line_using[int'(check_line)] = line;
+      request = issue(line);
+      wait_fetch(check_line);
+      fetch = open_fetch(model.check_key(check_line));
+      wait_idle();
+      if (fetch == null) begin
+        fail($sformatf("P3: fetch of %07h for %s not seen", check_line, describe(request)));
+        continue;
+      end
+      if (used[fetch.slot]) fail($sformatf("P3: check slot %0d taken twice by the first %0d check lines after the reset", fetch.slot, i + 1));
+      used[fetch.slot] = 1;
+      if (fetch.fourth_cycle + 2 <= request.accept_cycle + 8 || fetch.fourth_cycle <= request.data_done_cycle) begin
+        fail($sformatf("bench fault: P3 check line of %s is not last (fourth check beat in cycle %0d)", describe(request), fetch.fourth_cycle));
+      end else if (request.first_r_cycle != fetch.fourth_cycle + 2 + RETIRE_STAGES) begin
+        fail($sformatf("P3: first R beat of %s in cycle %0d, fourth check beat in cycle %0d, so expected in cycle %0d",
+                        describe(request), request.first_r_cycle, fetch.fourth_cycle, fetch.fourth_cycle + 2 + RETIRE_STAGES));
+      end
+    end
+    check_quiet_registers("P3");
+  endtask
+
+  // Each check slot in turn holds a copy that an invalidation makes stale while an earlier
+  // read still holds it. A read accepted after the invalidation must fetch the line again.
+  // The write changes the data and its check bits, so a read that shared the stale copy
+  // would also fail on its data. Each new copy takes the slot freed in the step before, so
+  // the slots not yet visited keep their copies.
+  task automatic stale_copy_per_slot();
+    bit visited [CHECK_SLOTS];
+    int count;
+    phy_settings(1, 0, 0, 1, 4, 1, 4);
+    for (int step = 0; step < CHECK_SLOTS + 8; step++) begin
+      int k;
+      line_addr_t check_line;
+      iecc_request holder;
+      iecc_request later;
+      longint fresh_key;
+      k = -1;
+      for (int j = 0; j < CHECK_SLOTS; j++) begin
+        if (k >= 0 || visited[j] || !copy_valid(j) || fetch_outstanding[j] != null) continue;
+        if (line_using.exists(int'(slot_copy[j].address))) k = j;
+      end
+      if (k < 0) break;
+      check_line = slot_copy[k].address;
+      holder = issue(line_using[int'(check_line)], one_flip(rng.below(512)));
+      holder.hold_data = 1;
+      wait_accepted(holder);
+      wait_write(queue_write(line_using[int'(check_line)]));
+      fresh_key = model.check_key(check_line);
+      later = issue(line_using[int'(check_line)], one_flip(rng.below(512)));
+      wait_accepted(later);
+      while (!fetch_count.exists(fresh_key) && cycle < later.accept_cycle + 100) tick();
+      if (!fetch_count.exists(fresh_key)) begin
+        fail($sformatf("no new fetch of %07h for %s, accepted after the invalidation while check slot %0d held the old copy",
+                        check_line, describe(later), k));
+      end else if (slot_copy[k].key == fresh_key) begin
+        fail($sformatf("new fetch of %07h into check slot %0d, whose old copy is still held by %s", check_line, k, describe(holder)));
+      end
+      holder.hold_data = 0;
+      wait_idle();
+      visited[k] = 1;
+    end
+    count = 0;
+    foreach (visited[k]) count += visited[k];
+    if (count != CHECK_SLOTS) fail($sformatf("bench fault: a stale copy was held in only %0d of %0d check slots", count, CHECK_SLOTS));
+    check_quiet_registers("stale copy in every check slot");
+  endtask
+
   // TESTS
   task automatic test_workload();
     int first;
@@ -2117,6 +2262,7 @@ module iecc_checker_tb;
 
     // WINDOW SLOTS REUSED ACROSS MODES, DATA RIGHT AFTER ACCEPTANCE
     window_reuse();
+    window_wrap();
 
     // UNPROTECTED AND UNMAPPED LINES PASS ERRORS THROUGH
     void'(issue(26'h000_3010, one_flip(77) | one_flip(78)));
@@ -2725,6 +2871,11 @@ module iecc_checker_tb;
     line = 26'h000_1080;
     other_line = 26'h000_1081;
     check_line = protecting_line(line);
+
+    // P3 AND A STALE COPY IN EVERY CHECK SLOT
+    check_line_last();
+    stale_copy_per_slot();
+    phy_settings(1, 0, 0, 1, 4, 1, 4);
 
     // M1 INVALIDATION OF A PENDING COPY
     wait_write(queue_invalidate(check_line));
