@@ -14,17 +14,20 @@ CLOCK_REPORT_ODB ?= $(FINAL_ODB)
 ROUTE_SETUP_LIMIT ?= -0.10
 ROUTE_FORCE ?= 0
 
-# The stages from the tree on run with four threads whatever THREADS says,
-# so that a rerun routes the same way.
+# The stages from the tree on run with a fixed number of threads whatever
+# THREADS says, so that a rerun routes the same way: four, and eight for
+# detailed routing, which takes most of the time.
 BACKEND_THREADS := 4
+ROUTE_THREADS := 8
 
-# Run one OpenROAD step at the corners given, into its log with its time.
+# Run one OpenROAD step at the corners given, into its log with its time,
+# with BACKEND_THREADS or the thread count given fifth.
 define backend_openroad
 	@mkdir -p $(FLOW_LOGS)
 	@echo "openroad $(1) -> $(FLOW_LOGS)/$(2).log"
 	@start=$$(date +%s); \
-	$(FLOW_ENV) THREADS=$(BACKEND_THREADS) CORNERS="$(3)" $(4) \
-	  openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS) $(1) \
+	$(FLOW_ENV) THREADS=$(or $(5),$(BACKEND_THREADS)) CORNERS="$(3)" $(4) \
+	  openroad -no_init -no_splash -exit -threads $(or $(5),$(BACKEND_THREADS)) $(1) \
 	  > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }; \
 	echo "Elapsed $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(2).log
 endef
@@ -53,7 +56,7 @@ $(FLOW_STAMPS)/route.stamp: $(FLOW_STAMPS)/grt.stamp flow-force
 	$(call flow_stamp,cat $(FLOW_STAMPS)/grt.stamp,flow/route.tcl)
 
 $(ROUTE_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.stamp
-	$(call backend_openroad,flow/route.tcl,5_2_route,slow fast,ROUTE_STEP=detailed ROUTE_FORCE=$(ROUTE_FORCE))
+	$(call backend_openroad,flow/route.tcl,5_2_route,slow fast,ROUTE_STEP=detailed ROUTE_FORCE=$(ROUTE_FORCE),$(ROUTE_THREADS))
 
 # FILL, CHECKS, GDS AND NETLIST
 finish: $(FINAL_GDS)
