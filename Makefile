@@ -68,20 +68,22 @@ picture:
 # SIGN-OFF
 # Builds the block from a clean checkout to GDS and the hand-off views, runs
 # the own checks on the final database and netlist, then the sign-off
-# command, and writes the run's record whatever the verdict. The first full
-# pass routes even when the global route misses its verdict, so ROUTE_FORCE
-# is set here; the verdict stands in the record. signoff renews
-# runs/signoff.csv, whose figures its record check compares later runs with.
+# command, and writes the run's record whatever the verdict. An own check
+# that fails does not stop the sign-off run, but fails the target. The first
+# full pass routes even when the global route misses its verdict, so
+# ROUTE_FORCE is set here, and the verdict stands in the record. signoff
+# renews runs/signoff.csv, which its record check compares later runs with.
 SIGNOFF_REPORT := build/signoff/$(FLOW_DESIGN)/report.json
 RUN_RECORD ?= runs/signoff_record.rst
 
 signoff:
 	$(MAKE) views ROUTE_FORCE=1
-	$(MAKE) clock-report scan-sim xcheck utilization SCAN_ODB=$(FINAL_ODB) SCAN_RUN=final
-	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
-	signoff run $(CONFIG) -j $(THREADS) --record; status=$$?; \
-	  $(PYTHON) scripts/run_record.py $(FLOW_OUT) $(SIGNOFF_REPORT) $(RUN_RECORD) || status=1; \
-	  exit $$status
+	status=0; \
+	$(MAKE) -k clock-report scan-sim xcheck utilization SCAN_ODB=$(FINAL_ODB) SCAN_RUN=final || status=1; \
+	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
+	$(PYTHON) scripts/run_record.py $(FLOW_OUT) $(SIGNOFF_REPORT) $(RUN_RECORD) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
