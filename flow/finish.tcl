@@ -50,6 +50,9 @@ regsub {<lef-files></lef-files>} $technology \
 set channel [open $out_dir/final.lyt w]
 puts -nonewline $channel $technology
 close $channel
+# The kit's macro GDS holds these bit-cell frame cells empty, as the
+# platform also allows.
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 exec klayout -zz -rd design_name=$design -rd in_def=$out_dir/final.def \
   -rd in_files=[join [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit/sg13g2_sram/gds/$sram.gds]] \
   -rd seal_file= -rd tech_file=$out_dir/final.lyt -rd layer_map=$map \
