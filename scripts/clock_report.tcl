@@ -47,6 +47,9 @@ while {[llength $pending]} {
     set inst [$load getInst]
     if {[is_leaf $inst]} {
       lappend leaf_pins $load
+    } elseif {[$inst getFirstOutput] eq "NULL"} {
+      # Antenna diodes load the net and end it.
+      continue
     } else {
       set trunk 1
       lappend pending [[$inst getFirstOutput] getNet]
