@@ -39,3 +39,9 @@ set_input_delay {*}$tester -max 20.0 [all_inputs -no_clocks]
 set_input_delay {*}$tester -min 0.0 [all_inputs -no_clocks]
 set_output_delay -clock scan_clk -max 20.0 [all_outputs]
 set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+
+# RESETS
+# lite_rst_n reaches only the D pin of the first lite run flop, which
+# scan_en keeps on its scan input throughout shift, so its hold check has
+# nothing to protect.
+set_false_path -hold -from [get_ports lite_rst_n]
