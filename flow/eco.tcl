@@ -19,11 +19,14 @@ foreach net [$block getNets] {
 puts "Nets renamed apart from their drivers: $renamed"
 
 # EXTRACTED PARASITICS
-# The routed nets are judged with their extracted parasitics, because
-# detours of the detailed router leave slews that the global-route
-# estimate did not show.
+# The routed nets are judged with their extracted parasitics, read back
+# from SPEF as the sign-off reads them. Annotated directly, the extraction
+# leaves out the coupling capacitance, and a flop output that the SPEF gives
+# a slew of 1.8 ns shows under 0.31 ns.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out_dir/5_3_eco_before.spef
+read_spef $out_dir/5_3_eco_before.spef
 puts "Before the ECO:"
 report_check_types -max_slew -max_capacitance -max_fanout
 report_worst_slack -max -digits 3
@@ -40,7 +43,7 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first, then setup at the slow corner in the
 # functional mode, then hold at both corners with the mode pins free.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.03 -max_passes 3
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
@@ -88,6 +91,8 @@ save_stage 5_3_eco
 
 # TIMING AFTER THE ECO
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out_dir/5_3_eco_after.spef
+read_spef $out_dir/5_3_eco_after.spef
 puts "After the ECO:"
 report_check_types -max_slew -max_capacitance -max_fanout
 report_worst_slack -max -digits 3
