@@ -70,6 +70,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets on block pins and macro pins are routed afresh as well, because the
+# first route reaches these off-grid pins with segments that the detailed
+# router cannot read back (DRT-1010).
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set edge 1
+    }
+  }
+  if {$edge} {
+    dict set changed_nets [$net getName] $net
+  }
+}
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
