@@ -1,6 +1,20 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 5_3_eco
+load_stage 5_route
 set block [ord::get_db_block]
+
+# NET NAMES
+# The tree script gives each of its buffers' output nets the buffer's own
+# name, which neither a netlist nor a SPEF file can hold beside the
+# instance, so those nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_clock
+    incr renamed
+  }
+}
+puts "Nets renamed apart from their drivers: $renamed"
 
 # FILL
 # Plain fill only, because the kit's decap cells break M1.b beside some
