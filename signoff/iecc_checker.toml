@@ -23,3 +23,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched into eight chains after it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage_reg", "u_core_reset_sync.second_stage_reg"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the two-flop reset synchronizer of the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["lite_rst_n"]
+to = ["u_control_regs.u_lite_run_sync.first_stage_reg"]
+modes = ["func"]
+reason = "lite_rst_n reaches only the first of the two lite_clk flops without asynchronous clear that make the lite run signal"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rresp[0]", "csr_bresp[0]", "csr_rresp[0]"]
+reason = "every response is OKAY (2'b00) or SLVERR (2'b10), so bit 0 is always 0"
