@@ -100,7 +100,10 @@ $(VIEW_DIR)/$(FLOW_DESIGN)_slow.lib: $(FINAL_ODB) $(FLOW_STAMPS)/views.stamp $(A
 $(filter-out $(VIEW_DIR)/$(FLOW_DESIGN)_slow.lib,$(VIEWS)): $(VIEW_DIR)/$(FLOW_DESIGN)_slow.lib ;
 
 # CLOCK REPORT
-# One session for each corner; either fails the target.
-clock-report: $(CLOCK_REPORT_ODB)
-	$(call backend_openroad,scripts/clock_report.tcl,clock_report_slow,slow,CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB))
-	$(call backend_openroad,scripts/clock_report.tcl,clock_report_fast,fast,CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB))
+# One session for each corner; either fails the target, and both run.
+.PHONY: clock-report-slow clock-report-fast
+
+clock-report: clock-report-slow clock-report-fast
+
+clock-report-slow clock-report-fast: clock-report-%: $(CLOCK_REPORT_ODB)
+	$(call backend_openroad,scripts/clock_report.tcl,clock_report_$*,$*,CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB))
