@@ -42,3 +42,8 @@ reason = "lite_rst_n reaches only the first of the two lite_clk flops without as
 what = "constant_output"
 names = ["axi_rresp[0]", "csr_bresp[0]", "csr_rresp[0]"]
 reason = "every response is OKAY (2'b00) or SLVERR (2'b10), so bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "requests are whole 64-byte lines, so the byte offset is not read; control accesses are whole words, and no register field reaches above bit 25"
