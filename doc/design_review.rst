@@ -5,13 +5,15 @@ The plan was reviewed before any design work by reviewers who had no part
 in it. They worked concrete cases through it and recomputed its budgets,
 and each row gives a fault that they showed, with the fix now in the plan.
 
-The last column names the run that covers each row. At commit 401bd8e
-every named bench run passes, ``make model`` finds no error in either
-model, ``scripts/reset_domain_check.py`` passes on the synthesized netlist
-and fails on ``tests/cases/reset_domain_bad.sv``, and a trial global route
-of the placed design (runs/02) shows no overflow in the west strip. Rows
-marked *clock-tree stage* can only run once the clock tree is built, and
-have not run yet.
+The last column names the run that covers each row. Rows 1 to 19 come
+from that review; rows 20 to 22 come from a second reading of the plan
+and the requirements, in which nothing was run. At commit de7fb70 all
+twelve bench runs pass, ``make model`` finds no error in either model,
+``scripts/reset_domain_check.py`` passes on the synthesized netlist and
+fails on both bad cases in ``tests/cases``, and a trial global route of the
+placed design (runs/02) shows no overflow in the west strip. The rows that
+needed a clock tree are judged by the first full pass (runs/08), whose
+misses stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +92,9 @@ have not run yet.
        branch for the east output registers at 1.45 to 1.75 ns, built by
        script before the tree. The lower end holds only with a mean at or
        below 1.95 ns.
-     - Clock-tree run with a latency listing of the east port registers
-       against the mean (*clock-tree stage*)
+     - ``make clock-report`` on the routed block (runs/08): east registers
+       1.51 to 1.54 ns, mean 1.950 ns, latest sink 2.468 ns, so the latest
+       misses its 2.2 ns budget (listed in runs/08)
    * - 8
      - The table (about 1,300 bits) in the south-west corner with its
        compares in the north-west needs about 830 vertical tracks through
@@ -171,7 +174,8 @@ have not run yet.
      - Lesser
      - None possible in the kit. Fast-corner hold on macro pins uses that
        view beside the -40 C cells, and the documents say so.
-     - Fast-corner hold in sign-off (*clock-tree stage*)
+     - Fast-corner hold in sign-off (runs/08): no macro pin among the
+       hold misses, which are scan-shift hops in the window
    * - 20
      - Lines X and Y share check line C. A read of Y accepted after the
        handshake for a write of X fetches C before the scheduler takes C's

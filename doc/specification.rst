@@ -415,6 +415,31 @@ flow's synthesis gives 43,087 cells and 763,051 um2 (runs/02), and 40,924
 cells and 765,925 um2 after the timing changes of the directory and
 tracker described under Pairing.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 3d53c58. The reset and control-port changes
+of design-review rows 20 to 22 and the window change that run 07 called
+for are the last ones, and from here on an RTL change needs a reason from a report, a review or a
+failing test. The figures below come from the flow's synthesis and
+floorplan of that RTL in run 08 (``make signoff`` from a clean checkout).
+
+============================================  ==========================
+Figure                                        Value
+============================================  ==========================
+Cells at synthesis, buffers and ties aside    41,170
+Cell area at synthesis                        767,655 um2
+Macro area, eight macros                      770,133 um2
+Core, width x height                          2,106.24 x 1,402.38 um
+Core area                                     2,953,749 um2 (2.954 mm2)
+Die, width x height                           2,146.56 x 1,447.74 um
+Die area                                      3,107,661 um2 (3.108 mm2)
+Starting utilization                          52.06%
+============================================  ==========================
+
+The core is 3:2 to within the row and track grid. The die adds a margin
+of 20.16 um west and east, 22.68 um south and 22.68 um north for the pins.
+
 Verification
 ------------
 
