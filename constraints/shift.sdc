@@ -42,8 +42,8 @@ set_output_delay -clock scan_clk -min 0.0 [all_outputs]
 
 # RESETS
 # lite_rst_n reaches only the D pin of the first lite run flop, which
-# scan_en keeps on its scan input throughout shift. It is bounded by the
-# tester's half period as an asynchronous input, and its hold check has
-# nothing to protect.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports lite_rst_n]
+# scan_en keeps on its scan input throughout shift. It is bounded as an
+# asynchronous input by one core period, as in the functional mode, and
+# its hold check has nothing to protect.
+set_max_delay 7.52 -ignore_clock_latency -from [get_ports lite_rst_n]
 set_false_path -hold -from [get_ports lite_rst_n]
