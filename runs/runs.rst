@@ -89,3 +89,13 @@ area at that stage (um2, without macros).
      - not run
      - not measured
      - 07_tree_on_current_rtl.rst
+   * - 08
+     - RTL 3d53c58, flow 47e0a64
+     - GDS, views, whole sign-off (``make signoff``)
+     - -0.336
+     - -5.05
+     - -0.210 (fast, scan shift)
+     - 0 at first route, 1 gcell after repair
+     - 0 router violations; DRC see record
+     - 1,159,200 (cells with repair and tree)
+     - 08_first_full_pass.rst

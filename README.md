@@ -8,83 +8,123 @@ errors with SLVERR, and returns the lines on an AXI4 R channel in request
 order. It runs at 133 MHz on IHP SG13G2 under AEC-Q100 Grade 1 rules, with
 eight two-port 256x32 SRAM macros and a 40-entry ordered window.
 
-![Placed iecc_checker](doc/images/iecc_checker_placed.png)
+![Routed iecc_checker](doc/images/iecc_checker_routed.png)
 
-The picture is the placed and stitched design of run 04, written by
-`make picture`: staging and check-line macros in facing pairs along the
-north and south edges, request and R-channel pins on the west edge, PHY and
-fetch pins on the east edge, control, clock and scan pins on the south
-edge.
+The picture is the routed block of run 08, written by
+`scripts/layout_picture.tcl`: staging and check-line macros in facing
+pairs along the north and south edges, request and R-channel pins on the
+west edge, PHY and fetch pins on the east edge, control, clock and scan
+pins on the south edge.
 
-**Status: not signed off.** The design is placed, stitched and meets setup
-with ideal clocks. Clock trees have been built on an earlier RTL
-(runs 05 and 06), but routing, GDS and the whole `signoff run` have not been done,
-so no figure below comes from sign-off except those of the bench.
-Placement figures are from commit f6ff887 (run 04), bench figures from
-commit 3d55734.
+**Status: not signed off.** Run 08 (runs/08) is the first full pass:
+`make signoff` in a fresh clone built the block from the frozen RTL to a
+routed, filled GDS with its hand-off views, ran the own checks and the
+whole `signoff run` in both modes at every corner (from the finish stage
+on, in a copy of the clone's build after a fix, with the target's steps
+and `-j 12`; runs/08 says how). The verdict is SIGNOFF FAIL: 22 checks
+pass, and structure, crossings, antenna, slack, electrical and
+constrained fail. The structure, crossings and constrained failures were
+missing configuration entries, committed since, and those checks pass
+when run alone on the same database. Every other miss stands in
+`signoff/pending` with its figure and cause. Figures below come from run
+08 (flow scripts up to commit 47e0a64, RTL of 3d53c58) unless a row says
+otherwise; `runs/signoff_record.rst` and `runs/signoff.csv` were written
+by that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at the slow corner, OCV and aging derate | 7.52 ns | WNS +0.05 ns, placement parasitics, ideal clocks | runs/04 |
-| Setup and hold with the clock tree | 0 ns | at global route: setup -1.66 ns, hold -0.20 ns slow and -0.18 ns fast, earlier RTL, no extraction | runs/06 |
+| core_clk at the slow corner, OCV and aging derate | 7.52 ns | setup WNS -0.336 ns (36 endpoints, TNS -5.05 ns), `req_ready` output -0.157 ns | runs/08, sign-off |
+| Hold, both modes | 0 ns | -0.210 ns at the fast corner (21 scan-shift endpoints), -0.096 ns slow; removal of `core_rst_n` in shift -0.052 ns | runs/08, sign-off |
 | Throughput with check-line hits | 4.0 cycles a line | 4.00 | bench `test=workload` |
 | Retire latency | 6 cycles | 5 (largest over all runs) | bench, all runs |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.091 ns latest, skew 0.606 ns at the slow corner, placement estimates, earlier RTL | runs/06 |
-| Max transition, data and clock | 0.6 ns, 0.35 ns | no violation at placement (ideal clocks) | runs/04 |
-| Size | about 32,000 instances (estimate) | 40,924 cells at synthesis without buffers and ties, 53,657 instances after stitching | runs/04 |
-| Outline | 3:2 at 52% starting utilization | core 2104.80 x 1402.38 um, 52.04% | runs/04 |
-| Scan | 8 chains | 8 chains of 1,188 flops, shift simulation passes before the tree | runs/04 |
-| Static IR drop | 2% a rail | not run | |
-| Clock trunks on Metal4/Metal5 at double width | all trunk segments | not run | |
-| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, 99.4% lines and 98.8% branches, 27 of 30 and 18 of 20 | `signoff run --only` |
-| Sign-off | SIGNOFF PASS | not run | |
+| Insertion delay | 2.7 ns | latest 2.468 ns, mean 1.950 ns (slow, extracted) | runs/08, `make clock-report` |
+| Skew over all sinks | 0.6 ns | 0.957 ns (slow), the east output branch at 1.51 ns included; the sign-off's clock check passes | runs/08 |
+| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 250 mm pass, 2.3 mm on Metal2/Metal3 at single width on 203 segments | runs/08, `make clock-report` |
+| Max transition and capacitance | 0.6 ns, Liberty's limits | 275 pins over at the slow corner (up to 2.05 ns), macro B_DOUT up to 95 fF of 64 fF, A_ADDR up to 1.19 ns of 0.476 ns (typical corner) | runs/08, sign-off |
+| Antenna | no violation | one net (clock_level_4_0, ratio 247 of 200) | runs/08, sign-off |
+| DRC and LVS | clean | clean (the kit's decks find nothing, macros as black boxes, density not checked); LVS passes | runs/08, sign-off |
+| Static IR drop | 2% a rail | 0.11% (1.4 mV) on each rail, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | runs/08, sign-off |
+| Power on the workload | reported | 78.2 mW at the typical corner on the workload run (activity without cell delays, so glitches are left out) | runs/08, sign-off |
+| Size | about 32,000 instances (estimate) | 41,170 cells at synthesis without buffers and ties (WINDOW_DEPTH 40, the nearest accepted depth) | runs/08 |
+| Outline | 3:2 at 52% starting utilization | core 2106.24 x 1402.38 um, 52.06%; die 2146.56 x 1447.74 um | runs/08 |
+| Scan | 8 chains | 8 chains of 1,193 or 1,194 flops; shift simulation of the final netlist passes | runs/08 |
+| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.7% lines, 99.3% branches; 28 of 30 and 18 of 20 | sign-off of run 08 |
+
+## RTL freeze
+
+The RTL is frozen at commit 3d53c58. At that commit the flow's synthesis
+gives 41,170 cells (buffers and ties aside) and 767,655 um2 of cells, and
+with the 770,133 um2 of the eight macros a 3:2 core at 52% starting
+utilization is 2,106.24 x 1,402.38 um (2.954 mm2) in a die of
+2,146.56 x 1,447.74 um (3.108 mm2). The specification gives the table.
+From here on an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## What is closed and what is open
 
-Closed: the specification and port contract, the Murphi models of the
-ordering protocol (`make model`, no errors), the RTL at full size, the
-reference model and the eleven-run self-checking bench, coverage and
-mutants, the constraints of both modes, and the flow through placement
-with scan flops, eight stitched scan chains and the power grid. The own
-checks (reset domains, floorplan and chains, scan shift, four-state after
-reset, utilization) pass and each fails on its bad input (`make
-reset-domain-bad`, `floorplan-check-bad`, `scan-sim-broken`,
-`xcheck-undriven`).
+Closed: the specification and port contract; the Murphi models of the
+ordering protocol (`make model`, no errors); the RTL at full size, frozen;
+the reference model and the twelve-run self-checking bench, coverage and
+mutants; the constraints of both modes; the flow from synthesis through
+scan, the scripted clock tree, routing, fill and GDS to the hand-off views
+(LEF, SPEF, Liberty at both corners written from libraries aged by 5%, SDC
+of both modes); one `make signoff` from a clean checkout. The own checks
+(reset domains, floorplan and chains on the routed database, scan shift
+through every chain of the final netlist, four-state after reset,
+utilization, clock report) ran on it, and each fails on its bad input
+(`make reset-domain-bad`, `reset-domain-sync-bad`, `floorplan-check-bad`,
+`scan-sim-broken`, `xcheck-undriven`; the clock report was seen failing on
+scratch wires and on this layout). The sign-off passes design, size,
+placement, grid, equivalence, RTL match, bench, gate-level simulation,
+coverage, mutants, parasitics, corners, clocks, SDC, exceptions, routing,
+power, IR drop, LVS and DRC.
 
-Open: the clock tree on the current RTL, routing, fill, GDS and hand-off
-views (the scripts are written but have not run through); timing with
-propagated clocks and extracted parasitics at both corners; power and IR
-drop; DRC and LVS; the whole sign-off run. The RTL is not frozen. The size
-is above the estimate at the lowest accepted window depth (runs/01). The
-locked planned size of 64,000 cells differs from the requirements'
-estimate of about 32,000, which `signoff/pending` notes.
+Open, each in `signoff/pending`: setup at the slow corner in the tracker's
+region compare and the macro read path, and the `req_ready` output; hold
+on scan-shift hops in the window at the fast and typical corners, and
+removal of `core_rst_n` in shift; 275 slew misses and the macro pins' own
+slew and capacitance limits, which the flow does not see because its
+timing after routing reads the extraction without coupling; one antenna
+net. The whole run also failed the
+structure, crossings and constrained checks for want of configuration
+entries, which are committed since; on the same database those three
+checks pass when run alone. The own clock report fails on skew
+(0.957 ns against 0.6 ns with the east branch counted) and on 203 trunk
+segments that the router put on Metal2 and Metal3. An ECO stage on the
+routed database was tried and taken out (runs/08). The locked planned size
+of 64,000 cells differs from the requirements' estimate of about 32,000,
+which `signoff/pending` notes.
 
-Known weaknesses: the slot clock gates of the directory miss setup with a
-propagated clock on the earlier RTL (runs/05); three mutants in all and two
-in control logic survive at commit 3d55734: two that disable the
-same-cycle "last check beat" path (the bench accepts a retire latency of 6
-where the design gives 5, so that path is not pinned down), a registered
-error event without reset, the reset of the stale flags, and a
-count-is-zero flag of one slot.
+Known weaknesses: four mutants survive; by our reading none changes a
+port (an error event register without reset, the stale flags' reset, one
+slot's count-is-zero term, and the core reset in test mode), but that is
+reasoning, not a proof. The flow's STA after routing reads parasitics
+without coupling and shows none of the slew misses. The hand-off Liberty
+carries the aging derate on cell delay only, by scaling the kit's tables
+by 1.05 before the model is written, because `write_timing_model` ignores
+`set_timing_derate`.
 
 ## Use
 
 The sign-off command `signoff` is a tool that the project needs, beside
 Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and
 the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's
-`rumur`.
+`rumur`. Only SIGNOFF PASS from `signoff run signoff/iecc_checker.toml`
+signs the block off.
 
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: lock, design, bench and mutants; synthesis and placement; early sign-off of the placed database; the floorplan check; the reset-domain check |
-| `make place` | Synthesis, floorplan, scan flops, power grid and placement into `build/iecc_checker/` |
-| `make stitch` | Eight scan chains by location |
+| `make place`, `make stitch` | Synthesis, floorplan, scan flops, power grid and placement, then eight scan chains by location, into `build/iecc_checker/` |
+| `make cts`, `make route`, `make finish`, `make views` | Clock tree and repair, global and detailed routing, fill and GDS, hand-off views |
+| `make signoff` | All of the above, the own checks on the routed database, the whole `signoff run`, `runs/signoff_record.rst` and `runs/signoff.csv` (outside CI; about four hours, of which detailed routing and DRC take two) |
 | `make model` | The Murphi models (outside CI, about six minutes) |
-| `make scan-sim`, `make xcheck`, `make utilization` | Own checks: scan shift through every chain, four-state check after reset, utilization |
-| `make signoff` | The whole `signoff run` |
+| `make scan-sim`, `make xcheck`, `make utilization`, `make clock-report` | Own checks: scan shift through every chain, four-state check after reset, utilization, clock insertion, skew and trunk wiring |
+| `make reset-domain-bad`, `make reset-domain-sync-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven` | Each own check on a bad input, which it must fail |
 
 The test command is `make test THREADS=8`. `build/` may be a link to a
-folder elsewhere.
+folder elsewhere. Each stage runs again when the content of its inputs
+changes.
 
 ## Layout of the repository
 
@@ -95,7 +135,7 @@ folder elsewhere.
 | `model/` | Murphi models |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | Tcl flow and its make fragments |
-| `scripts/` | Own checks |
+| `scripts/` | Own checks and the run record |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Specification, interface, integration notes, design review, model checking |
 | `runs/` | Run table and records |
