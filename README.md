@@ -42,7 +42,7 @@ by that run.
 | Clock trunks on Metal4/Metal5 at double width | all trunk segments | 250 mm pass, 2.3 mm on Metal2/Metal3 at single width on 203 segments | runs/08, `make clock-report` |
 | Max transition and capacitance | 0.6 ns, Liberty's limits | 275 pins over at the slow corner (up to 2.05 ns), macro B_DOUT up to 95 fF of 64 fF, A_ADDR up to 1.19 ns of 0.476 ns (typical corner) | runs/08, sign-off |
 | Antenna | no violation | one net (clock_level_4_0, ratio 247 of 200) | runs/08, sign-off |
-| DRC and LVS | clean | clean (the kit's decks find nothing, macros as black boxes, density not checked); LVS passes | runs/08, sign-off |
+| DRC and LVS | clean | DRC finds nothing (the kit's decks, macros as black boxes, density not checked); LVS passes | runs/08, sign-off |
 | Static IR drop | 2% a rail | 0.11% (1.4 mV) on each rail, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | runs/08, sign-off |
 | Power on the workload | reported | 78.2 mW at the typical corner on the workload run (activity without cell delays, so glitches are left out) | runs/08, sign-off |
 | Size | about 32,000 instances (estimate) | 41,170 cells at synthesis without buffers and ties (WINDOW_DEPTH 40, the nearest accepted depth) | runs/08 |
