@@ -12,7 +12,7 @@ include flow/backend.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help test function early floorplan-check reset-domain-check reset-domain-bad reset-domain-sync-bad floorplan-check-bad signoff picture clean
+.PHONY: help test function early floorplan-check reset-domain-check reset-domain-bad reset-domain-sync-bad floorplan-check-bad constrained-bad signoff picture clean
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, flow to placement, early sign-off, floorplan"
@@ -58,6 +58,15 @@ floorplan-check-bad: $(STITCH_ODB)
 	CHECK_INPUT_ODB=$(STITCH_ODB) CHECK_BAD_ODB=build/bad_floorplan.odb \
 	  openroad -no_init -no_splash -exit tests/cases/bad_macro_orientation.tcl
 	CHECK_ODB=build/bad_floorplan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; test $$? -eq 1
+
+# The control inputs lose their input delays in a copy of the functional
+# SDC, and the flow's constraint check must stop on what they reach.
+constrained-bad: $(PLACED_ODB)
+	@mkdir -p build/checks
+	grep -v 'set_input_delay.*csr_\*' $(SDC_FUNC) > build/checks/unconstrained_bad.sdc
+	@! cmp -s $(SDC_FUNC) build/checks/unconstrained_bad.sdc || { echo "no input delay to remove"; exit 1; }
+	$(FLOW_ENV) BAD_SDC=build/checks/unconstrained_bad.sdc \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) tests/cases/unconstrained_bad.tcl
 
 # README PICTURE
 PICTURE_ODB ?= $(PLACED_ODB)

@@ -186,11 +186,25 @@ proc read_constraints {sdc} {
 # Unconstrained endpoints, unclocked registers, loops and the like stop the
 # stage. Scan inputs that are still open are the one exception, because the
 # chains are stitched after placement; they are counted and reported.
+proc path_delay_bounded {pin} {
+  set ends [find_timing_paths -to $pin -path_delay max]
+  if {[llength $ends] == 0} {
+    return 0
+  }
+  foreach path_end $ends {
+    if {[$path_end is_unconstrained] || ![$path_end is_path_delay]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc require_constrained {} {
   utl::redirectStringBegin
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   set log [utl::redirectStringEnd]
   set problems {}
+  set bounded {}
   set unstitched 0
   foreach line [split $log \n] {
     set line [string trim $line]
@@ -200,9 +214,18 @@ proc require_constrained {} {
       incr unstitched
       continue
     }
+    # check_setup also lists an endpoint whose only constraint is a
+    # set_max_delay from an unclocked input (an asynchronous reset into a
+    # run-signal synchronizer). Such an endpoint is bounded: accept it only
+    # when a constrained path-delay path reaches it.
+    if {$pin ne "NULL" && [path_delay_bounded $pin]} {
+      lappend bounded $line
+      continue
+    }
     lappend problems $line
   }
   puts "Open scan inputs awaiting stitching: $unstitched"
+  puts "Endpoints bounded only by set_max_delay: [llength $bounded] [lrange $bounded 0 9]"
   if {[llength $problems]} {
     error "check_setup: [join [lrange $problems 0 19] {; }]"
   }
