@@ -59,12 +59,12 @@ floorplan-check-bad: $(STITCH_ODB)
 	  openroad -no_init -no_splash -exit tests/cases/bad_macro_orientation.tcl
 	CHECK_ODB=build/bad_floorplan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; test $$? -eq 1
 
-# The control inputs lose their input delays in a copy of the functional
-# SDC, and the flow's constraint check must stop on what they reach.
+# The control outputs lose their output delays in a copy of the functional
+# SDC, and the flow's constraint check must stop on them.
 constrained-bad: $(PLACED_ODB)
 	@mkdir -p build/checks
-	grep -v 'set_input_delay.*csr_\*' $(SDC_FUNC) > build/checks/unconstrained_bad.sdc
-	@! cmp -s $(SDC_FUNC) build/checks/unconstrained_bad.sdc || { echo "no input delay to remove"; exit 1; }
+	grep -v 'set_output_delay.*csr_\*' $(SDC_FUNC) > build/checks/unconstrained_bad.sdc
+	@! cmp -s $(SDC_FUNC) build/checks/unconstrained_bad.sdc || { echo "no output delay to remove"; exit 1; }
 	$(FLOW_ENV) BAD_SDC=build/checks/unconstrained_bad.sdc \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) tests/cases/unconstrained_bad.tcl
 

@@ -1,6 +1,6 @@
 # Loads the placed database with a copy of the functional SDC that has lost
-# the input delays of the control inputs (BAD_SDC), and expects the flow's
-# constraint check to stop on the endpoints that those inputs reach.
+# the output delays of the control outputs (BAD_SDC), and expects the flow's
+# constraint check to stop on those ports.
 # Exit 0: the check stopped as it should. Exit 2: it let the bad SDC pass.
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 3_place
