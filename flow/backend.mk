@@ -2,6 +2,7 @@ CTS_INPUT_ODB ?= $(PLACED_ODB)
 CTS_ODB := $(FLOW_OUT)/4_cts.odb
 GRT_ODB := $(FLOW_OUT)/5_1_grt.odb
 ROUTE_ODB := $(FLOW_OUT)/5_route.odb
+ECO_ODB := $(FLOW_OUT)/5_3_eco.odb
 FINAL_ODB := $(FLOW_OUT)/final.odb
 FINAL_GDS := $(FLOW_OUT)/final.gds
 FINAL_V := $(FLOW_OUT)/final.v
@@ -32,7 +33,7 @@ define backend_openroad
 	echo "Elapsed $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(2).log
 endef
 
-.PHONY: cts route finish views clock-report
+.PHONY: cts route eco finish views clock-report
 
 # CLOCK TREE AND REPAIR
 cts: $(CTS_ODB)
@@ -58,13 +59,24 @@ $(FLOW_STAMPS)/route.stamp: $(FLOW_STAMPS)/grt.stamp flow-force
 $(ROUTE_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.stamp
 	$(call backend_openroad,flow/route.tcl,5_2_route,slow fast,ROUTE_STEP=detailed ROUTE_FORCE=$(ROUTE_FORCE),$(ROUTE_THREADS))
 
+# ECO ON EXTRACTED PARASITICS
+# Repair on the routed nets' extraction, read back from SPEF, and an
+# incremental route.
+eco: $(ECO_ODB)
+
+$(FLOW_STAMPS)/eco.stamp: $(FLOW_STAMPS)/route.stamp flow-force
+	$(call flow_stamp,cat $(FLOW_STAMPS)/route.stamp,$(SDC_FUNC) flow/eco.tcl)
+
+$(ECO_ODB): $(ROUTE_ODB) $(FLOW_STAMPS)/eco.stamp
+	$(call backend_openroad,flow/eco.tcl,5_3_eco,slow fast,,$(ROUTE_THREADS))
+
 # FILL, CHECKS, GDS AND NETLIST
 finish: $(FINAL_GDS)
 
-$(FLOW_STAMPS)/finish.stamp: $(FLOW_STAMPS)/route.stamp flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/route.stamp; klayout -v,flow/finish.tcl)
+$(FLOW_STAMPS)/finish.stamp: $(FLOW_STAMPS)/eco.stamp flow-force
+	$(call flow_stamp,cat $(FLOW_STAMPS)/eco.stamp; klayout -v,flow/finish.tcl)
 
-$(FINAL_ODB): $(ROUTE_ODB) $(FLOW_STAMPS)/finish.stamp
+$(FINAL_ODB): $(ECO_ODB) $(FLOW_STAMPS)/finish.stamp
 	$(call backend_openroad,flow/finish.tcl,6_finish,slow fast)
 
 $(FINAL_GDS) $(FINAL_V): $(FINAL_ODB) ;

@@ -1,0 +1,169 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 5_route
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set block [ord::get_db_block]
+
+# NET NAMES
+# The tree script gives each of its buffers' output nets the buffer's own
+# name, which a SPEF file cannot hold beside the instance.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_clock
+    incr renamed
+  }
+}
+puts "Nets renamed apart from their drivers: $renamed"
+
+# EXTRACTED PARASITICS
+# extract_parasitics does not annotate the timer, so the extraction is
+# written to SPEF and read back, as the sign-off reads it.
+proc read_extraction {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+proc eco_summary {label} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "%s: setup WNS %.3f ns, TNS %.2f ns (slow), hold WNS %.3f ns (slow) %.3f ns (fast), %d slew and %d capacitance violations" \
+    $label [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+    [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}] \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] min]}] \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}] $slew $cap]
+}
+
+define_process_corner -ext_model_index 0 nominal
+read_extraction $out_dir/5_3_eco_before.spef
+eco_summary "Before the ECO"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco_before.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/5_3_eco_before.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report_dir/5_3_eco_before.rpt
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# RESET RELEASE IN SHIFT
+# In shift, test_mode takes core_rst_n past its synchronizer to the flops'
+# reset pins, and the tester releases it at the clock edge, so its removal
+# check at the fast corner needs delay on the port's net. The functional
+# mode bounds the same net by one core period only.
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets core_rst_n] -buffer_name core_rst_n_hold_delay \
+  -net_name core_rst_n_delayed
+
+# REPAIR
+# Slew and capacitance first, then setup at the slow corner in the
+# functional mode, then hold at both corners with the mode pins free, all
+# on the extracted parasitics of the routed nets. The macros' input slew
+# limit is tighter at the fast corner (0.38 ns) than at the slow one, and
+# the typical corner's (0.476 ns), which is not loaded, lies between them
+# in slew, so the slew margin covers it.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 0.06 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+check_placement -verbose
+
+# CHANGED NETS
+# Every net on a new, moved or resized instance loses its wires, so that
+# the incremental router connects it afresh.
+set changed_nets {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+
+# The detailed router stops with DRT-1010 on a wire that runs neither
+# across nor along, which the first route can leave at off-grid pins. Such
+# nets are routed afresh as well, and one of their pins is reconnected so
+# that the global router gives them new guides.
+proc non_orthogonal_nets {block} {
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == 12} break
+      if {$op in {0 1 2 3}} {
+        set previous {}
+      } elseif {$op in {4 5}} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {[llength $previous] == 2 && [lindex $point 0] != [lindex $previous 0]
+            && [lindex $point 1] != [lindex $previous 1]} {
+          lappend found $net
+          break
+        }
+        set previous $point
+      }
+    }
+  }
+  return $found
+}
+set skewed [non_orthogonal_nets $block]
+foreach net $skewed {
+  dict set changed_nets [$net getName] $net
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: $changed instances new, moved or resized, [llength $skewed] nets with skewed wires,\
+  [dict size $changed_nets] nets routed afresh"
+# GRT-0183 can stop the incremental route here too (see route.tcl). The
+# design is then routed globally afresh, and every net gets new guides.
+if {[catch {global_route -end_incremental -allow_congestion} message]} {
+  if {![string match *GRT-0183* $message]} {
+    error $message
+  }
+  puts "Incremental route stopped by $message: routing globally again"
+  global_route -allow_congestion
+}
+
+# DETAILED ROUTE
+set route_args [list -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
+global_connect
+save_stage 5_3_eco
+
+# TIMING AFTER THE ECO
+read_extraction $out_dir/5_3_eco_after.spef
+eco_summary "After the ECO"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco_after.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/5_3_eco_after.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report_dir/5_3_eco_after.rpt
