@@ -19,33 +19,21 @@ proc slack_summary {} {
     [corner_slack slow min] [corner_slack fast min]]
 }
 
-# One repair step inside an incremental global route, with the cells
-# legalized before the route is closed. FastRoute in this OpenROAD build can
-# abort an incremental reroute with GRT-0183 (heap underflow in the 3D maze
-# route) on an ordinary net. The step then closes the incremental route,
-# routes the whole design again and repeats, keeping the edits already made.
-proc repair_incrementally {command} {
+# One repair step on global-route parasitics, then the cells are legalized
+# and the nets they touch routed again. The resizer reroutes the nets it
+# changes through its own incremental route. Wrapped in a second one, as in
+# run 08's script, FastRoute aborted a reroute with GRT-0183 (heap underflow
+# in the 3D maze route) on the first run on this machine, and the route
+# could not be closed again (GRT-0229).
+proc repair_step {command} {
   global log
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    global_route -start_incremental
-    set failed [catch {uplevel #0 $command} message]
-    if {$failed && ![string match *GRT-0183* $message]} {
-      error $message
-    }
-    detailed_placement
-    utl::teeStringBegin
-    global_route -end_incremental -allow_congestion
-    append log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    puts "Repair stopped by $message, attempt $attempt: routing globally again"
-    utl::teeStringBegin
-    global_route -allow_congestion
-    append log [utl::teeStringEnd]
-    estimate_parasitics -global_routing
-  }
-  error "repair stopped by GRT-0183 three times: $command"
+  uplevel #0 $command
+  global_route -start_incremental
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion
+  append log [utl::teeStringEnd]
+  estimate_parasitics -global_routing
 }
 
 if {$step eq "global"} {
@@ -86,11 +74,11 @@ if {$step eq "global"} {
   # TIMING AT GLOBAL ROUTE
   estimate_parasitics -global_routing
   puts "Global route, before repair: [slack_summary]"
-  repair_incrementally {repair_design -slew_margin 10 -cap_margin 10}
-  repair_incrementally {repair_timing -setup -setup_margin 0.03 -repair_tns 50 -max_passes 3}
+  repair_step {repair_design -slew_margin 10 -cap_margin 10}
+  repair_step {repair_timing -setup -setup_margin 0.03 -repair_tns 50 -max_passes 3}
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  repair_incrementally {repair_timing -hold -hold_margin 0.08 -allow_setup_violations}
+  repair_step {repair_timing -hold -hold_margin 0.08 -allow_setup_violations}
 
   # ANTENNAS
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
