@@ -21,10 +21,7 @@ proc slack_summary {} {
 
 # One repair step on global-route parasitics, then the cells are legalized
 # and the nets they touch routed again. The resizer reroutes the nets it
-# changes through its own incremental route. Wrapped in a second one, as in
-# run 08's script, FastRoute aborted a reroute with GRT-0183 (heap underflow
-# in the 3D maze route) on the first run on this machine, and the route
-# could not be closed again (GRT-0229).
+# changes through its own incremental route.
 proc repair_step {command} {
   global log
   uplevel #0 $command
@@ -71,6 +68,32 @@ if {$step eq "global"} {
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $report_dir/5_1_grt_west_strip.png
 
+  # FASTROUTE WORKAROUND
+  # FastRoute in this OpenROAD build aborts the incremental reroute of these
+  # nets with GRT-0183 (heap underflow in the 3D maze route), after which
+  # the global route cannot be closed (GRT-0229). Their cells are left
+  # untouched and fixed in place during the repair at this stage; the ECO
+  # after routing can still change them.
+  set fragile_nets {u_ordered_window.look_select\[4\]}
+  set fragile_insts {}
+  foreach name $fragile_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name to hold for FastRoute"
+    }
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend fragile_insts $inst
+      }
+    }
+  }
+  foreach inst $fragile_insts {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+  }
+
   # TIMING AT GLOBAL ROUTE
   estimate_parasitics -global_routing
   puts "Global route, before repair: [slack_summary]"
@@ -79,6 +102,14 @@ if {$step eq "global"} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_step {repair_timing -hold -hold_margin 0.08 -allow_setup_violations}
+
+  foreach name $fragile_nets {
+    [$block findNet $name] setDoNotTouch 0
+  }
+  foreach inst $fragile_insts {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
 
   # ANTENNAS
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
