@@ -74,7 +74,7 @@ if {$step eq "global"} {
   # the global route cannot be closed (GRT-0229). Their cells are left
   # untouched and fixed in place during the repair at this stage; the ECO
   # after routing can still change them.
-  set fragile_nets {u_ordered_window.look_select\[4\]}
+  set fragile_nets [list {u_ordered_window.look_select\[4\]}]
   set fragile_insts {}
   foreach name $fragile_nets {
     set net [$block findNet $name]
