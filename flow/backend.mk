@@ -16,10 +16,10 @@ ROUTE_SETUP_LIMIT ?= -0.10
 ROUTE_FORCE ?= 0
 
 # The stages from the tree on run with a fixed number of threads whatever
-# THREADS says, so that a rerun routes the same way: four, and eight for
-# detailed routing, which takes most of the time.
+# THREADS says, so that a rerun routes the same way: four, and twelve for
+# detailed routing and the ECO, which take most of the time.
 BACKEND_THREADS := 4
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 
 # Run one OpenROAD step at the corners given, into its log with its time,
 # with BACKEND_THREADS or the thread count given fifth.

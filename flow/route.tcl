@@ -112,14 +112,26 @@ if {$step eq "global"} {
   }
 
   # ANTENNAS
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  # Diodes only: in the first run on this machine the router also moved two
+  # nets up a layer (jumpers), and afterwards held no routes to estimate
+  # from (EST-0005). Should that recur, the design is routed globally again.
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -diode_only
   check_placement -verbose
   check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
 
   global_connect
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-  estimate_parasitics -global_routing
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    if {![string match *EST-0005* $message]} {
+      error $message
+    }
+    puts "No global routes after antenna repair: routing globally again"
+    utl::teeStringBegin
+    global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -allow_congestion
+    append log [utl::teeStringEnd]
+    estimate_parasitics -global_routing
+  }
 
   # The router's table gives the overflow of the first route. Repair and
   # antenna diodes reroute incrementally without a table, so the congestion
