@@ -50,7 +50,8 @@ def main():
     # FLOW FIGURES
     stages = []
     for log, stage in [("4_cts", "Clock tree and repair"), ("5_1_grt", "Global route and repair"),
-                       ("5_2_route", "Detailed route"), ("6_finish", "Fill, GDS, extraction")]:
+                       ("5_2_route", "Detailed route"), ("5_3_eco", "ECO on extracted parasitics"),
+                       ("6_finish", "Fill, GDS, extraction")]:
         text = read(logs / f"{log}.log")
         seconds = search(r"^Elapsed (\d+) s", text, f"{log}.log").group(1)
         stages.append((stage, seconds))
@@ -60,6 +61,13 @@ def main():
     drc_counts = re.findall(r"^\[INFO DRT-0199\]\s+Number of violations = (\d+)", route_log, re.MULTILINE)
     if not drc_counts:
         fail("no violation count in 5_2_route.log")
+    eco_log = read(logs / "5_3_eco.log")
+    eco_lines = [search(rf"^{label}: .*$", eco_log, "5_3_eco.log").group(0)
+                 for label in ("Before the ECO", "After the ECO")]
+    eco_changes = search(r"^ECO: .*$", eco_log, "5_3_eco.log").group(0)
+    eco_drc = re.findall(r"^\[INFO DRT-0199\]\s+Number of violations = (\d+)", eco_log, re.MULTILINE)
+    if not eco_drc:
+        fail("no violation count in 5_3_eco.log")
     finish_log = read(logs / "6_finish.log")
     corners = {}
     for corner in ("slow", "fast"):
@@ -99,6 +107,12 @@ def main():
         f"Global-route verdict: ``{verdict_line}``.",
         "",
         f"Detailed-route violations by iteration: {', '.join(drc_counts)}.",
+        "",
+        "ECO on the extraction read back from SPEF::",
+        "",
+        *(f"   {line}" for line in [*eco_lines[:1], eco_changes, *eco_lines[1:]]),
+        "",
+        f"ECO route violations by iteration: {', '.join(eco_drc)}.",
         "",
         table(("Corner", "Setup WNS (ns)", "Hold WNS (ns)"),
               [(corner, *values) for corner, values in corners.items()]),
