@@ -73,7 +73,22 @@ unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+
+# Cells that kept their master are locked while the new and resized ones
+# are legalized, so that their routed nets stay as they are.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # CHANGED NETS
