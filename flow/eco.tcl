@@ -1,8 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
+set step $::env(ECO_STEP)
 load_stage 5_route
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 set block [ord::get_db_block]
 
 # NET NAMES
@@ -19,13 +17,24 @@ foreach net [$block getNets] {
 puts "Nets renamed apart from their drivers: $renamed"
 
 # EXTRACTED PARASITICS
-# extract_parasitics does not annotate the timer, so the extraction is
-# written to SPEF and read back, as the sign-off reads it.
-proc read_extraction {spef} {
-  global platform
+# extract_parasitics drops the router's patches from the wires it reads, so
+# the routed database is extracted in a session of its own that saves
+# nothing, and the repair reads its SPEF. The sign-off extracts the slow
+# corner with resistance and capacitance about 11% above nominal and the
+# fast corner 11% below, so the nominal SPEF is scaled for each.
+define_process_corner -ext_model_index 0 nominal
+if {$step eq "extract"} {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  write_spef $out_dir/5_3_eco_before.spef
+  exit
+}
+
+proc read_corner_spefs {spef} {
+  foreach {corner scale} {slow 1.11 fast 0.89} {
+    set scaled [file rootname $spef]_$corner.spef
+    puts [exec python3 $::env(FLOW_DIR)/scale_spef.py $spef $scaled $scale $scale]
+    read_spef -corner $corner $scaled
+  }
 }
 
 proc eco_summary {label} {
@@ -38,8 +47,10 @@ proc eco_summary {label} {
     [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}] $slew $cap]
 }
 
-define_process_corner -ext_model_index 0 nominal
-read_extraction $out_dir/5_3_eco_before.spef
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+read_corner_spefs $out_dir/5_3_eco_before.spef
 eco_summary "Before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco_before.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/5_3_eco_before.rpt
@@ -177,7 +188,10 @@ global_connect
 save_stage 5_3_eco
 
 # TIMING AFTER THE ECO
-read_extraction $out_dir/5_3_eco_after.spef
+# The database is saved, so the patches that extraction drops are kept.
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out_dir/5_3_eco_after.spef
+read_corner_spefs $out_dir/5_3_eco_after.spef
 eco_summary "After the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco_after.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/5_3_eco_after.rpt
