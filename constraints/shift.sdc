@@ -35,8 +35,16 @@ set_load 0.015 [all_outputs]
 set tester [at_mean_arrival scan_clk]
 
 # EVERY PORT
-set_input_delay {*}$tester -max 20.0 [all_inputs -no_clocks]
-set_input_delay {*}$tester -min 0.0 [all_inputs -no_clocks]
+# lite_rst_n is asynchronous and bounded under RESETS below, so it gets no
+# tester delay, which that bound would otherwise count on top of its own.
+set tester_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "lite_rst_n"} {
+    lappend tester_inputs $port
+  }
+}
+set_input_delay {*}$tester -max 20.0 $tester_inputs
+set_input_delay {*}$tester -min 0.0 $tester_inputs
 set_output_delay -clock scan_clk -max 20.0 [all_outputs]
 set_output_delay -clock scan_clk -min 0.0 [all_outputs]
 
