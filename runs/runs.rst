@@ -99,3 +99,13 @@ area at that stage (um2, without macros).
      - 0 router violations; DRC see record
      - 1,159,200 (cells with repair and tree)
      - 08_first_full_pass.rst
+   * - 09
+     - RTL 3d53c58, flow a270fb8
+     - GDS with the ECO stage, views, whole sign-off (``make signoff``)
+     - -0.458
+     - -4.89
+     - -0.026 (fast, scan shift)
+     - 0 at first route, 2 gcells after the second
+     - 0 router violations; 245 clock nets open after the ECO (routing, LVS)
+     - 1,166,490 (as run 08: finish-stage area less the macros)
+     - 09_eco_on_extraction.rst

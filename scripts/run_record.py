@@ -44,7 +44,9 @@ def main():
     reports = flow_out / "reports"
 
     commit = git("rev-parse", "--short", "HEAD")
-    dirty = git("status", "--porcelain", "--untracked-files=no")
+    # signoff --record renews runs/signoff.csv just before this script runs.
+    dirty = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines()
+             if not line.endswith("runs/signoff.csv")]
     source = commit + (" with uncommitted changes" if dirty else "")
 
     # FLOW FIGURES
