@@ -174,8 +174,9 @@ misses stand in ``signoff/pending``.
      - Lesser
      - None possible in the kit. Fast-corner hold on macro pins uses that
        view beside the -40 C cells, and the documents say so.
-     - Fast-corner hold in sign-off (runs/08): no macro pin among the
-       hold misses, which are scan-shift hops in the window
+     - Fast-corner hold in sign-off (runs/08, runs/09): no macro pin
+       among the hold misses, which are scan-shift hops in the window
+       (two in run 09)
    * - 20
      - Lines X and Y share check line C. A read of Y accepted after the
        handshake for a write of X fetches C before the scheduler takes C's
