@@ -88,3 +88,7 @@ max = 4.0
 [[goal]]
 figure = "bench_max_retire_latency"
 max = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3107700
