@@ -8,8 +8,9 @@ set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 
 # CORE SIZE
-# The core is a 3:2 rectangle at 52% utilization, counting the logic at
-# synthesis (buffers and ties aside) and the eight macros.
+# The outline was fixed at RTL freeze, when the logic at synthesis (buffers
+# and ties aside) and the eight macros filled 52% of a 3:2 core. Later RTL
+# changes move the utilization, never the outline.
 set logic_area 0.0
 set macro_area 0.0
 set macros {}
@@ -29,10 +30,8 @@ if {[llength $macros] != 8} {
 
 set site_width 0.48
 set row_height 3.78
-set utilization 0.52
-set core_area [expr {($logic_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * 1.5) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set core_width 2106.24
+set core_height 1402.38
 
 # The margin holds the supply ring: 4 um offset, two 5 um rings and their
 # 2 um spacing, and at least 4 um to the die edge. It is a whole number of

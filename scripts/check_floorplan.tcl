@@ -1,7 +1,7 @@
 # PLAN
-set utilization 0.52
-set utilization_tolerance 0.01
-set aspect_ratio 1.5
+# The outline is fixed since RTL freeze; the utilization follows the RTL.
+set fixed_core {2106.24 1402.38}
+set fixed_die {2146.56 1447.74}
 set channel 80.0
 set row_gap 60.0
 set keep_out 10.0
@@ -71,11 +71,15 @@ foreach inst [$block getInsts] {
   }
 }
 set measured [expr {($logic_area + $macro_area) / ($core_width * $core_height)}]
-result utilization [expr {$logic_cells > 0 && abs($measured - $utilization) <= $utilization_tolerance}] \
-  [format "%.2f%% (%d cells, %.0f um2 at synthesis, %.0f um2 of macros, core %.2f x %.2f um)" \
-    [expr {100 * $measured}] $logic_cells $logic_area $macro_area $core_width $core_height]
-result outline [near [expr {$core_width / $core_height}] $aspect_ratio 0.01] \
-  [format "core aspect %.3f" [expr {$core_width / $core_height}]]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+result outline [expr {[near $core_width [lindex $fixed_core 0]] && [near $core_height [lindex $fixed_core 1]]
+                      && [near $die_width [lindex $fixed_die 0]] && [near $die_height [lindex $fixed_die 1]]}] \
+  [format "core %.2f x %.2f um, die %.2f x %.2f um (%.4f mm2)" $core_width $core_height \
+    $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+result utilization [expr {$logic_cells > 0 && $measured > 0.0 && $measured < 1.0}] \
+  [format "%.2f%% (%d cells, %.0f um2 at synthesis, %.0f um2 of macros)" \
+    [expr {100 * $measured}] $logic_cells $logic_area $macro_area]
 
 # MACROS
 # Staging macro k faces check-line macro k across the channel. Slices 0 and 1

@@ -1,5 +1,4 @@
-set target 0.52
-set tolerance 0.01
+set fixed_core {2106.24 1402.38}
 
 # LOGIC AT SYNTHESIS
 set cell_area {}
@@ -31,13 +30,14 @@ if {$macros == 0 || $core_area <= 0} {
   error "no macros or no core area in $::env(UTILIZATION_ODB)"
 }
 
+set core_width [expr {[$core dx] / $dbu}]
+set core_height [expr {[$core dy] / $dbu}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "%-20s %12.1f um2" "cells at synthesis" $cell_area]
 puts [format "%-20s %12.1f um2" "macros ($macros)" $macro_area]
-puts [format "%-20s %12.1f um2 (%.2f x %.2f um)" "core" $core_area [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]]
-puts [format "%-20s %12.2f %%   (target %.0f %%, within %.0f point)" "utilization" \
-  [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $tolerance}]]
-if {abs($utilization - $target) > $tolerance} {
-  error "utilization [format %.2f [expr {100 * $utilization}]] % is off the target"
+puts [format "%-20s %12.1f um2 (%.2f x %.2f um, fixed at %s um)" "core" $core_area $core_width $core_height [join $fixed_core " x "]]
+puts [format "%-20s %12.2f %%" "utilization" [expr {100 * $utilization}]]
+if {abs($core_width - [lindex $fixed_core 0]) > 0.005 || abs($core_height - [lindex $fixed_core 1]) > 0.005} {
+  error "core [format {%.2f x %.2f} $core_width $core_height] um is not the fixed outline"
 }
 puts "UTILIZATION PASS"
