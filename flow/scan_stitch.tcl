@@ -173,6 +173,97 @@ foreach inst [dict keys $branch_of] {
 }
 puts "Scan enables connected to scan_en now: $opened"
 
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop. The repair's fanout chains on it missed
+# the slew limit once routed, so the enable gets a planned tree instead:
+# groups of at most eight pins, split by halving across the wider extent,
+# each group driven from its centre, level by level up to the port buffer.
+# The old buffers behind the port buffer are taken out first.
+set enable_root $enable_port_net
+foreach iterm [$enable_port_net getITerms] {
+  if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]
+      && [llength [$enable_port_net getITerms]] == 1} {
+    set enable_root [[[$iterm getInst] findITerm X] getNet]
+  }
+}
+set enable_sinks {}
+set enable_buffers {}
+set pending [list $enable_root]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      lappend enable_buffers $inst
+      lappend pending [[$inst findITerm X] getNet]
+    } else {
+      lappend enable_sinks $iterm
+    }
+  }
+}
+foreach inst $enable_buffers {
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  if {[llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
+    odb::dbNet_destroy $output_net
+  }
+}
+
+proc split_groups {points count} {
+  if {$count <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $points]
+  set first [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $points]) * $first / $count))}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+set points {}
+foreach iterm $enable_sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  lappend points [list $x $y $iterm]
+}
+set level 0
+set masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+while {[llength $points] > 8} {
+  set next {}
+  set index 0
+  foreach group [split_groups $points [expr {([llength $points] + 7) / 8}]] {
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]]] / [llength $group])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]]] / [llength $group])}]
+    set name scan_enable_${level}_$index
+    set buffer [new_cell [lindex $masters [expr {min($level, 3)}]] $name $x $y]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm X] connect $net
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  puts "Scan enable level $level: $index buffers"
+  set points $next
+  incr level
+}
+foreach point $points {
+  set iterm [lindex $point 2]
+  $iterm disconnect
+  $iterm connect $enable_root
+}
+puts "Scan enable tree: [llength $enable_sinks] pins, $level levels, [llength $enable_buffers] old buffers removed"
+
 # TEST MODE
 # The chain ends use the net behind the test_mode port buffer.
 set test_net [[$block findBTerm test_mode] getNet]
