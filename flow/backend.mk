@@ -10,10 +10,15 @@ VIEW_DIR := $(FLOW_OUT)/views
 VIEWS := $(addprefix $(VIEW_DIR)/$(FLOW_DESIGN),.lef .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
 CLOCK_REPORT_ODB ?= $(FINAL_ODB)
 
-# Detailed routing starts only from a global route without overflow whose
-# setup slack at the slow corner is at least this; ROUTE_FORCE=1 overrides.
-ROUTE_SETUP_LIMIT ?= -0.10
+# Detailed routing starts only from a global route without overflow, with
+# hold met and setup slack at the slow corner of at least this, which the
+# route and extraction leave nearly unchanged; ROUTE_FORCE=1 overrides.
+ROUTE_SETUP_LIMIT ?= 0.10
 ROUTE_FORCE ?= 0
+
+# An ECO that leaves a net open or rewires a clock net fails its stage;
+# ECO_FALLBACK=1 hands on the routed database unchanged instead.
+ECO_FALLBACK ?= 0
 
 # The stages from the tree on run with a fixed number of threads whatever
 # THREADS says, so that a rerun routes the same way: four, and twelve for
@@ -39,7 +44,7 @@ endef
 cts: $(CTS_ODB)
 
 $(FLOW_STAMPS)/cts.stamp: $(CTS_INPUT_ODB) flow-force
-	$(call flow_stamp,openroad -version,$(CTS_INPUT_ODB) $(SDC_FUNC) flow/setup.tcl flow/cts.tcl)
+	$(call flow_stamp,openroad -version,$(CTS_INPUT_ODB) $(SDC_FUNC) flow/setup.tcl flow/layer_rc.tcl flow/cts.tcl)
 
 $(CTS_ODB): $(FLOW_STAMPS)/cts.stamp
 	$(call backend_openroad,flow/cts.tcl,4_cts,slow fast,CTS_INPUT_ODB=$(CTS_INPUT_ODB))
@@ -65,11 +70,11 @@ $(ROUTE_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.stamp
 eco: $(ECO_ODB)
 
 $(FLOW_STAMPS)/eco.stamp: $(FLOW_STAMPS)/route.stamp flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/route.stamp,$(SDC_FUNC) flow/eco.tcl flow/scale_spef.py)
+	$(call flow_stamp,cat $(FLOW_STAMPS)/route.stamp; echo ECO_FALLBACK=$(ECO_FALLBACK),$(SDC_FUNC) flow/eco.tcl flow/scale_spef.py flow/spef_opens.py)
 
 $(ECO_ODB): $(ROUTE_ODB) $(FLOW_STAMPS)/eco.stamp
 	$(call backend_openroad,flow/eco.tcl,5_3_eco_extract,slow,ECO_STEP=extract)
-	$(call backend_openroad,flow/eco.tcl,5_3_eco,slow fast,ECO_STEP=repair,$(ROUTE_THREADS))
+	$(call backend_openroad,flow/eco.tcl,5_3_eco,slow fast,ECO_STEP=repair ECO_FALLBACK=$(ECO_FALLBACK),$(ROUTE_THREADS))
 
 # FILL, CHECKS, GDS AND NETLIST
 finish: $(FINAL_GDS)
@@ -120,3 +125,14 @@ clock-report: clock-report-slow clock-report-fast
 
 clock-report-slow clock-report-fast: clock-report-%: $(CLOCK_REPORT_ODB)
 	$(call backend_openroad,scripts/clock_report.tcl,clock_report_$*,$*,CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB))
+
+# LAYER RC FIT
+# flow/layer_rc.tcl is regenerated from a routed database and its extraction
+# before the ECO, at the slow corner's scale.
+LAYER_RC_SOURCE ?= the current routed run
+.PHONY: layer-rc
+layer-rc: $(ROUTE_ODB) $(ECO_ODB)
+	LENGTHS_ODB=$(ROUTE_ODB) LENGTHS_OUT=$(FLOW_OUT)/wire_lengths.txt \
+	  openroad -no_init -no_splash -exit scripts/wire_lengths.tcl
+	$(PYTHON) scripts/fit_layer_rc.py $(FLOW_OUT)/5_3_eco_before.spef $(FLOW_OUT)/wire_lengths.txt 1.11 \
+	  flow/layer_rc.tcl "$(LAYER_RC_SOURCE)"

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(CTS_INPUT_ODB)
-source $platform/setRC.tcl
+source_layer_rc
 set_signal_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

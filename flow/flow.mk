@@ -70,7 +70,7 @@ PLACE_REPORT := $(FLOW_OUT)/reports/3_place_func_timing.rpt
 place: $(PLACE_REPORT)
 
 $(FLOW_STAMPS)/place.stamp: $(FLOORPLAN_ODB) flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/floorplan.stamp,$(SDC_FUNC) flow/setup.tcl flow/place.tcl)
+	$(call flow_stamp,cat $(FLOW_STAMPS)/floorplan.stamp,$(SDC_FUNC) flow/setup.tcl flow/layer_rc.tcl flow/place.tcl)
 
 $(PLACED_ODB): $(FLOW_STAMPS)/place.stamp
 	$(call flow_openroad,place.tcl,3_place)

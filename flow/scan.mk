@@ -7,7 +7,7 @@ SCAN_CHAINS := $(FLOW_OUT)/reports/scan_chains.txt
 stitch: $(STITCH_ODB)
 
 $(FLOW_STAMPS)/stitch.stamp: $(FLOW_STAMPS)/place.stamp flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/place.stamp,$(SDC_FUNC) flow/setup.tcl flow/scan_stitch.tcl)
+	$(call flow_stamp,cat $(FLOW_STAMPS)/place.stamp,$(SDC_FUNC) flow/setup.tcl flow/layer_rc.tcl flow/scan_stitch.tcl)
 
 $(STITCH_ODB): $(PLACED_ODB) $(FLOW_STAMPS)/stitch.stamp
 	$(call flow_openroad,scan_stitch.tcl,3_3_stitch)

@@ -31,11 +31,21 @@ foreach corner $corners {
   }
 }
 
+# WIRE RC
+# The platform's layer RC reads Metal5 at half the capacitance that the
+# extraction gives and every layer at about five times its resistance, so
+# the estimates before extraction take a fit to a routed run's extraction.
+proc source_layer_rc {} {
+  global platform
+  source $platform/setRC.tcl
+  source $::env(FLOW_DIR)/layer_rc.tcl
+}
+
 # STAGES
 proc load_stage {stage} {
   global out_dir platform
   read_db $out_dir/$stage.odb
-  source $platform/setRC.tcl
+  source_layer_rc
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_signal_layers
   }
