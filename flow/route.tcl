@@ -47,6 +47,12 @@ if {$step eq "global"} {
   # Metal4 and Metal5 three quarters empty while the router spent 31 minutes
   # detouring out of overflow, and setup read -4.29 ns; 0.45 and 0.35 routed
   # without overflow in 2 minutes at -1.70 ns (run 07).
+  # The same paths on the placement estimate, for the step from the tree's
+  # estimate to the global route's.
+  estimate_parasitics -placement
+  puts "Placement estimate, before global route: [slack_summary]"
+  report_checks -path_delay max -scenes slow -group_path_count 30 -format end > $report_dir/5_1_grt_paths_placement.rpt
+
   set_global_routing_layer_adjustment Metal2 0.45
   set_global_routing_layer_adjustment Metal3 0.35
   set_global_routing_layer_adjustment Metal4 0.1
@@ -97,6 +103,8 @@ if {$step eq "global"} {
   # TIMING AT GLOBAL ROUTE
   estimate_parasitics -global_routing
   puts "Global route, before repair: [slack_summary]"
+  report_checks -path_delay max -scenes slow -group_path_count 30 -format end > $report_dir/5_1_grt_paths_before_repair.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 3 -fields {cap slew fanout} -digits 3 >> $report_dir/5_1_grt_paths_before_repair.rpt
   repair_step {repair_design -slew_margin 10 -cap_margin 10}
   repair_step {repair_timing -setup -setup_margin 0.03 -repair_tns 50 -max_passes 3}
   unset_case_analysis [get_ports scan_en]
@@ -162,10 +170,12 @@ if {$step eq "global"} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/5_1_grt_timing.rpt
 
   # VERDICT
-  # Detailed routing starts only from a global route without overflow and
-  # with setup at the slow corner within ROUTE_SETUP_LIMIT of being met.
+  # Detailed routing starts only from a global route without overflow,
+  # with setup at the slow corner at least ROUTE_SETUP_LIMIT and hold met at
+  # both corners.
   set setup [corner_slack slow max]
-  set verdict [expr {$overflow == 0 && $setup >= $::env(ROUTE_SETUP_LIMIT) ? "pass" : "fail"}]
+  set hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
+  set verdict [expr {$overflow == 0 && $setup >= $::env(ROUTE_SETUP_LIMIT) && $hold >= 0 ? "pass" : "fail"}]
   set channel [open $report_dir/5_1_grt_verdict.txt w]
   puts $channel "$verdict: $summary"
   close $channel
