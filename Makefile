@@ -12,7 +12,7 @@ include flow/backend.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help test function early floorplan-check reset-domain-check reset-domain-bad reset-domain-sync-bad floorplan-check-bad constrained-bad signoff picture clean
+.PHONY: help test function early floorplan-check reset-domain-check reset-domain-bad reset-domain-sync-bad floorplan-check-bad constrained-bad open-net-bad signoff picture clean
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, flow to placement, early sign-off, floorplan"
@@ -68,6 +68,11 @@ constrained-bad: $(PLACED_ODB)
 	$(FLOW_ENV) BAD_SDC=build/checks/unconstrained_bad.sdc \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) tests/cases/unconstrained_bad.tcl
 
+# The ECO's open-net check must report the net of a small SPEF whose
+# resistors leave one load apart from its driver.
+open-net-bad:
+	$(PYTHON) flow/spef_opens.py tests/cases/open_net_bad.spef; test $$? -eq 1
+
 # README PICTURE
 PICTURE_ODB ?= $(PLACED_ODB)
 picture:
@@ -80,13 +85,15 @@ picture:
 # command, and writes the run's record whatever the verdict. An own check
 # that fails does not stop the sign-off run, but fails the target. The first
 # full pass routes even when the global route misses its verdict, so
-# ROUTE_FORCE is set here, and the verdict stands in the record. signoff
+# ROUTE_FORCE is set here, and the verdict stands in the record. Likewise an
+# ECO that fails its own check hands on the routed database (ECO_FALLBACK),
+# and its verdict stands in the record. signoff
 # renews runs/signoff.csv, which its record check compares later runs with.
 SIGNOFF_REPORT := build/signoff/$(FLOW_DESIGN)/report.json
 RUN_RECORD ?= runs/signoff_record.rst
 
 signoff:
-	$(MAKE) views ROUTE_FORCE=1
+	$(MAKE) views ROUTE_FORCE=1 ECO_FALLBACK=1
 	status=0; \
 	$(MAKE) -k clock-report scan-sim xcheck utilization SCAN_ODB=$(FINAL_ODB) SCAN_RUN=final || status=1; \
 	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \

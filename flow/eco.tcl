@@ -56,6 +56,52 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/5_3_eco_before.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report_dir/5_3_eco_before.rpt
 
+# NOTHING TO REPAIR
+# A clean extraction keeps the routed database as it is.
+proc eco_violations {} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0
+    || [sta::worst_slack_scene [sta::find_scene slow] min] < 0
+    || [sta::worst_slack_scene [sta::find_scene fast] min] < 0
+    || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+}
+set verdict_file [open $report_dir/5_3_eco_verdict.txt w]
+if {![eco_violations]} {
+  puts $verdict_file "ECO PASS: no violation on the extraction, routed database kept"
+  close $verdict_file
+  save_stage 5_3_eco
+  puts "ECO: nothing to repair"
+  exit
+}
+
+# CLOCK WIRING
+# The router moves clock wires of any type near a change, so every clock
+# net's wiring is recorded here and compared after the route.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set signature {}
+  while {[set op [$decoder next]] != 12} {
+    if {$op in {4 5}} {
+      lappend signature [[$decoder getLayer] getName] {*}[lrange [$decoder getPoint] 0 1]
+    } elseif {$op in {6 7}} {
+      lappend signature via
+    } else {
+      lappend signature $op
+    }
+  }
+  return $signature
+}
+set clock_wiring {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_wiring [$net getName] [wire_signature $net]
+  }
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -199,6 +245,15 @@ if {[check_antennas]} {
 }
 check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 global_connect
+
+set moved_clocks {}
+dict for {name signature} $clock_wiring {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [wire_signature $net] ne $signature} {
+    lappend moved_clocks $name
+  }
+}
+puts "Clock nets whose wiring the ECO route changed: [llength $moved_clocks] [lrange $moved_clocks 0 9]"
 save_stage 5_3_eco
 
 # TIMING AFTER THE ECO
@@ -210,3 +265,31 @@ eco_summary "After the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco_after.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/5_3_eco_after.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report_dir/5_3_eco_after.rpt
+
+# VERDICT
+# The ECO stands only with every net connected in its own extraction and
+# every clock net wired as routed. Otherwise the stage fails, or with
+# ECO_FALLBACK=1 hands on the routed database unchanged.
+set opens_ok [expr {![catch {exec python3 $::env(FLOW_DIR)/spef_opens.py $out_dir/5_3_eco_after.spef} opens_report]}]
+puts $opens_report
+set problems {}
+if {!$opens_ok} {
+  lappend problems "open nets in the extraction"
+}
+if {[llength $moved_clocks]} {
+  lappend problems "[llength $moved_clocks] clock nets rewired"
+}
+if {![llength $problems]} {
+  puts $verdict_file "ECO PASS: no open net, no clock net rewired"
+  close $verdict_file
+} elseif {[info exists ::env(ECO_FALLBACK)] && $::env(ECO_FALLBACK) eq "1"} {
+  puts $verdict_file "ECO FAIL: [join $problems {, }]; routed database handed on unchanged"
+  close $verdict_file
+  file copy -force $out_dir/5_route.odb $out_dir/5_3_eco.odb
+  puts "ECO FAIL: [join $problems {, }]; routed database handed on unchanged"
+} else {
+  puts $verdict_file "ECO FAIL: [join $problems {, }]"
+  close $verdict_file
+  file delete $out_dir/5_3_eco.odb
+  error "ECO FAIL: [join $problems {, }]"
+}
