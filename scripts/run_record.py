@@ -64,12 +64,17 @@ def main():
     if not drc_counts:
         fail("no violation count in 5_2_route.log")
     eco_log = read(logs / "5_3_eco.log")
-    eco_lines = [search(rf"^{label}: .*$", eco_log, "5_3_eco.log").group(0)
-                 for label in ("Before the ECO", "After the ECO")]
-    eco_changes = search(r"^ECO: .*$", eco_log, "5_3_eco.log").group(0)
-    eco_drc = re.findall(r"^\[INFO DRT-0199\]\s+Number of violations = (\d+)", eco_log, re.MULTILINE)
-    if not eco_drc:
-        fail("no violation count in 5_3_eco.log")
+    eco_verdict = read(reports / "5_3_eco_verdict.txt").strip()
+    if not re.match(r"^ECO (PASS|FAIL): ", eco_verdict):
+        fail(f"unparsed ECO verdict: {eco_verdict}")
+    eco_lines = [search(r"^Before the ECO: .*$", eco_log, "5_3_eco.log").group(0),
+                 search(r"^ECO: .*$", eco_log, "5_3_eco.log").group(0)]
+    eco_drc = []
+    if "nothing to repair" not in eco_lines[1]:
+        eco_lines.append(search(r"^After the ECO: .*$", eco_log, "5_3_eco.log").group(0))
+        eco_drc = re.findall(r"^\[INFO DRT-0199\]\s+Number of violations = (\d+)", eco_log, re.MULTILINE)
+        if not eco_drc:
+            fail("no violation count in 5_3_eco.log")
     finish_log = read(logs / "6_finish.log")
     corners = {}
     for corner in ("slow", "fast"):
@@ -112,9 +117,11 @@ def main():
         "",
         "ECO on the extraction read back from SPEF::",
         "",
-        *(f"   {line}" for line in [*eco_lines[:1], eco_changes, *eco_lines[1:]]),
+        *(f"   {line}" for line in eco_lines),
         "",
-        f"ECO route violations by iteration: {', '.join(eco_drc)}.",
+        f"ECO route violations by iteration: {', '.join(eco_drc) or 'no route'}.",
+        "",
+        f"ECO verdict: ``{eco_verdict}``.",
         "",
         table(("Corner", "Setup WNS (ns)", "Hold WNS (ns)"),
               [(corner, *values) for corner, values in corners.items()]),
