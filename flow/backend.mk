@@ -7,7 +7,8 @@ FINAL_ODB := $(FLOW_OUT)/final.odb
 FINAL_GDS := $(FLOW_OUT)/final.gds
 FINAL_V := $(FLOW_OUT)/final.v
 VIEW_DIR := $(FLOW_OUT)/views
-VIEWS := $(addprefix $(VIEW_DIR)/$(FLOW_DESIGN),.lef .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+VIEWS := $(addprefix $(VIEW_DIR)/$(FLOW_DESIGN),.gds .v .lef _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+SDC_MODEL := constraints/timing_model.sdc
 CLOCK_REPORT_ODB ?= $(FINAL_ODB)
 
 # Detailed routing starts only from a global route without overflow whose
@@ -84,11 +85,12 @@ $(FINAL_GDS) $(FINAL_V): $(FINAL_ODB) ;
 
 # HAND-OFF VIEWS
 # Each timing model is written in a session with its corner alone, and each
-# mode's constraints in a session of their own.
+# mode's constraints in a session of their own. The GDS and the netlist are
+# the finish stage's, copied beside the other views.
 views: $(VIEWS)
 
 $(FLOW_STAMPS)/views.stamp: $(FLOW_STAMPS)/finish.stamp flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/finish.stamp; echo AGING_DERATE=$(AGING_DERATE),$(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl flow/age_liberty.py)
+	$(call flow_stamp,cat $(FLOW_STAMPS)/finish.stamp; echo AGING_DERATE=$(AGING_DERATE),$(SDC_FUNC) $(SDC_SHIFT) $(SDC_MODEL) flow/views.tcl flow/age_liberty.py flow/scale_spef.py)
 
 # AGED LIBRARIES
 # Requirements: an extra 5% late derate on cell delay for aging.
@@ -104,13 +106,18 @@ $(AGED_LIBS): flow/age_liberty.py
 	@mkdir -p $(AGED_DIR)
 	$(PYTHON) flow/age_liberty.py $(AGING_DERATE) $(filter %/$(notdir $@),$(KIT_LIBS)) $@
 
-$(VIEW_DIR)/$(FLOW_DESIGN)_slow.lib: $(FINAL_ODB) $(FLOW_STAMPS)/views.stamp $(AGED_LIBS)
-	$(call backend_openroad,flow/views.tcl,7_views_slow,slow,VIEW=slow AGED_LIB_DIR=$(AGED_DIR))
-	$(call backend_openroad,flow/views.tcl,7_views_fast,fast,VIEW=fast AGED_LIB_DIR=$(AGED_DIR))
+# The netlist is copied last and stands for the whole set, so that a
+# session that fails leaves no view behind to look current.
+$(VIEW_DIR)/$(FLOW_DESIGN).v: $(FINAL_ODB) $(FLOW_STAMPS)/views.stamp $(AGED_LIBS) $(FINAL_GDS)
+	rm -f $(VIEWS)
+	$(call backend_openroad,flow/views.tcl,7_views_slow,slow,VIEW=slow AGED_LIB_DIR=$(AGED_DIR) SDC_MODEL=$(SDC_MODEL))
+	$(call backend_openroad,flow/views.tcl,7_views_fast,fast,VIEW=fast AGED_LIB_DIR=$(AGED_DIR) SDC_MODEL=$(SDC_MODEL))
 	$(call backend_openroad,flow/views.tcl,7_views_func,slow,VIEW=func)
 	$(call backend_openroad,flow/views.tcl,7_views_shift,slow,VIEW=shift)
+	cp $(FINAL_GDS) $(VIEW_DIR)/$(FLOW_DESIGN).gds
+	cp $(FINAL_V) $(VIEW_DIR)/$(FLOW_DESIGN).v
 
-$(filter-out $(VIEW_DIR)/$(FLOW_DESIGN)_slow.lib,$(VIEWS)): $(VIEW_DIR)/$(FLOW_DESIGN)_slow.lib ;
+$(filter-out $(VIEW_DIR)/$(FLOW_DESIGN).v,$(VIEWS)): $(VIEW_DIR)/$(FLOW_DESIGN).v ;
 
 # CLOCK REPORT
 # One session for each corner; either fails the target, and both run.
