@@ -20,6 +20,7 @@ help:
 	@echo "make place     synthesis, floorplan and placement"
 	@echo "make model     Murphi models of the ordering protocol (outside CI)"
 	@echo "make route     clock tree and routing; make finish: fill, GDS and netlist; make views: hand-off views"
+	@echo "make views-check  the views against the routed block; make views-check-bad: the same on a shifted model"
 	@echo "make signoff   the block to GDS, the own checks and the whole sign-off run"
 
 # FUNCTION
@@ -88,7 +89,7 @@ RUN_RECORD ?= runs/signoff_record.rst
 signoff:
 	$(MAKE) views ROUTE_FORCE=1
 	status=0; \
-	$(MAKE) -k clock-report scan-sim xcheck utilization SCAN_ODB=$(FINAL_ODB) SCAN_RUN=final || status=1; \
+	$(MAKE) -k clock-report scan-sim xcheck utilization views-check SCAN_ODB=$(FINAL_ODB) SCAN_RUN=final || status=1; \
 	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(PYTHON) scripts/run_record.py $(FLOW_OUT) $(SIGNOFF_REPORT) $(RUN_RECORD) || status=1; \

@@ -83,3 +83,33 @@ utilization: $(SYNTH_ODB) $(FLOORPLAN_ODB)
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 \
 	  || { cat $(CHECKS_DIR)/utilization.log; exit 1; }
 	@grep -v '^\[INFO' $(CHECKS_DIR)/utilization.log
+
+# HAND-OFF VIEWS AGAINST THE BLOCK
+# The block is timed at each corner in a session of its own; the view check
+# then compares the LEF, the SPEF of both corners and the timing models
+# with it.
+VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
+VIEWS_CHECK = $(PYTHON) scripts/check_views.py $(VIEW_DIR) $(FLOW_DESIGN) \
+  slow=$(VIEWS_CHECK_DIR)/block_slow.txt fast=$(VIEWS_CHECK_DIR)/block_fast.txt
+
+.PHONY: views-check views-check-bad
+
+$(VIEWS_CHECK_DIR)/block_%.txt: $(FINAL_ODB) $(VIEW_DIR)/$(FLOW_DESIGN).v $(SDC_FUNC) scripts/views_timing.tcl
+	@mkdir -p $(@D)
+	@echo "openroad scripts/views_timing.tcl -> $(@D)/block_$*.log"
+	@$(FLOW_ENV) CORNERS=$* VIEWS_TIMING=$@.new VIEWS_SPEF=$(VIEW_DIR)/$(FLOW_DESIGN)_$*.spef \
+	  $(if $(filter slow,$*),VIEWS_PINS=1) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/views_timing.tcl > $(@D)/block_$*.log 2>&1 || { tail -n 20 $(@D)/block_$*.log; exit 1; }
+	@mv $@.new $@
+
+views-check: $(VIEWS_CHECK_DIR)/block_slow.txt $(VIEWS_CHECK_DIR)/block_fast.txt
+	$(VIEWS_CHECK) --report $(VIEWS_CHECK_DIR)/views_check.txt
+
+# One clock-to-output arc of the slow model is 5% late in a copy, and the
+# check must fail on that arc.
+views-check-bad: $(VIEWS_CHECK_DIR)/block_slow.txt $(VIEWS_CHECK_DIR)/block_fast.txt
+	$(PYTHON) tests/cases/shift_liberty_arc.py $(VIEW_DIR)/$(FLOW_DESIGN)_slow.lib $(VIEWS_CHECK_DIR)/shifted_slow.lib axi_rvalid 1.05
+	$(VIEWS_CHECK) --liberty slow=$(VIEWS_CHECK_DIR)/shifted_slow.lib --report $(VIEWS_CHECK_DIR)/views_check_bad.txt \
+	  > $(VIEWS_CHECK_DIR)/views_check_bad.log; test $$? -eq 1
+	grep '^FAIL slow clock to axi_rvalid rise' $(VIEWS_CHECK_DIR)/views_check_bad.log
+	@echo "views-check-bad: the shifted arc was caught"
