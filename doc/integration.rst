@@ -4,17 +4,285 @@ Integration notes for iecc_checker
 One ``iecc_checker`` serves each LPDDR4 x16 channel. It sits between the
 controller front end, the scheduler and the PHY read path, and its
 AXI4-Lite port hangs on the SoC control bus. It is delivered as a hard
-block. The behaviour at its ports and registers is defined in *Interface of
-iecc_checker*, and its internal design in *Specification of iecc_checker*.
-This note lists what the SoC must do around the block.
+block of 2,146.56 x 1,447.74 um with signals on Metal1 to Metal5, its
+supply pins on TopMetal1 and TopMetal2 left free. The behaviour at its
+ports and registers is defined in *Interface of iecc_checker*, and its
+internal design in *Specification of iecc_checker*. This note gives what
+the SoC must provide around the block.
 
-Requests and tags
------------------
+Every figure names the run it comes from. "Run 09" is the routed database
+of runs/09 and its sign-off. "Run 09 views" are the hand-off views that
+``make views`` of this revision writes from that database, and the
+block's own timing that ``make views-check`` measures on it. None of them
+is final: run 09 is not signed off (see *Open items*), and the figures
+will be replaced by those of the run that is.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and 0.72 um deep at the die edge (0.8 um deep
+for ``core_clk`` and ``core_rst_n``), on Metal3 along the east and west
+edges and on Metal2 along the south edge. The north edge has no pin,
+since the staging and check-line macros are flush with it. Positions are
+the pin centres along the edge, from the south-west corner (run 09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Position (um)
+   * - East
+     - Metal3
+     - ``phy_data``
+     - 128
+     - y 184.4 to 1,232.3
+   * - East
+     - Metal3
+     - ``chk_inv_*``, ``chk_req_*``, ``phy_tag``, ``phy_valid``
+     - 71
+     - y 623.3 to 770.3
+   * - West
+     - Metal3
+     - ``axi_r*``
+     - 141
+     - y 688.4 to 982.4
+   * - West
+     - Metal3
+     - ``req_*``
+     - 48
+     - y 1,196.6 to 1,295.3
+   * - South
+     - Metal2
+     - ``csr_*``, ``lite_clk_en``, ``lite_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - 127
+     - x 30.7 to 333.1
+   * - South
+     - Metal2
+     - ``core_rst_n``, ``core_clk``
+     - 2
+     - x 1,107.4 and 1,117.4
+
+The 517 signal pins are the same in the LEF, the netlist, both Liberty
+models and the routed database (``make views-check``, run 09 views).
+``core_clk`` enters in the central gap between the south macro pairs, and
+its trunk runs north from there.
+
+Clocks
+------
+
+``core_clk`` is the only clock pin. It carries 133 MHz (7.52 ns) in
+functional operation and the tester's 25 MHz scan clock in shift mode.
+
+The control port runs at 66.5 MHz on lite_clk, which the block makes from
+core_clk by removing every other pulse in a clock gate. ``lite_clk_en``
+carries the phase of the SoC's divided clock. It is high in the core cycle
+that ends with a lite_clk rising edge and low in the cycle before, so it
+toggles every cycle. The SoC control clock must be that divided clock,
+with its rising edges on the core edges that ``lite_clk_en`` marks. In the
+SoC constraints the ``csr_*`` paths are two-cycle paths of core_clk in
+that phase.
+
+- ``lite_clk_en`` must never be high in two cycles in a row. If it is, the
+  second cycle makes no lite edge and ``IRQ_STATUS.PHASE`` is set.
+- ``lite_clk_en`` must toggle while ``lite_rst_n`` is asserted and after it
+  is released, because the lite reset is sampled on lite_clk.
+- In shift mode the clock gate is held open and ``lite_clk_en`` is ignored.
+
+Clock latency
+~~~~~~~~~~~~~
+
+Input budgets count from the mean clock arrival at the block's registers,
+so the SoC tree must deliver ``core_clk`` to the block pin early by the
+block's insertion delay, balanced against the SoC registers that talk to
+the block. Output budgets count from the pin, and the Liberty
+clock-to-output arcs include the insertion delay.
+
+=========  ==================  ====================  ===================  =====
+Corner     Mean arrival at     Model clock tree      Block's own, min to  Run
+           the registers       path, min to max      max
+=========  ==================  ====================  ===================  =====
+Slow       1.344 ns            1.001 to 1.813 ns     0.997 to 1.808 ns    09
+Typical    0.859 ns            no model              not measured         09
+Fast       0.584 ns            0.438 to 0.843 ns     0.437 to 0.841 ns    09
+=========  ==================  ====================  ===================  =====
+
+The mean is the sign-off's figure, midway between its early and late
+arrivals under 5% OCV and 5% aging on cells. The model and the block's
+own figures carry the aging derate alone, rising edge, with the macro
+clock pins as the earliest sinks. Note that run 09's tree has 245 clock
+nets that the ECO's route left open, so these arrivals are likely
+understated. Run 08, whose tree was whole, had a mean of
+1.950 ns and a latest sink at 2.468 ns at the slow corner (runs/08), and
+the plan holds the mean at or below 2.1 ns and the latest sink at 2.2 ns.
+The SoC tree should be balanced to the figures of the signed-off run.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers inside the block. ``core_rst_n`` covers everything on
+core_clk, the layout table included. ``lite_rst_n`` covers only the
+AXI4-Lite slave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset alone
+     - What it clears
+     - What goes on
+   * - ``core_rst_n``
+     - Window, directory, retire pipeline, R FIFO, layout table, ``CTRL``, interrupt registers, counters and error log. ``axi_rvalid`` and ``chk_req_valid`` fall within two core cycles. After the release the block drains for 64 core cycles with ``req_ready``, ``chk_req_valid`` and ``chk_inv_ready`` low, dropping every PHY beat.
+     - The lite side stays out of reset, but all ``csr_*ready`` are low while the core side is in reset, and a transfer that meets the reset is answered with SLVERR and has no effect.
+   * - ``lite_rst_n``
+     - The AXI4-Lite slave. From the second lite edge that samples it low, no handshake completes, and transfers not yet answered are lost.
+     - Requests, returns, the R channel, the table, counters and log are untouched.
+
+At power-on:
+
+1. Hold ``core_rst_n`` and ``lite_rst_n`` low with ``core_clk`` running and
+   ``lite_clk_en`` toggling for at least three lite cycles (six core
+   cycles), or the lite reset does not take effect. Reset the scheduler
+   with the block.
+2. Release both, in either order. The core release is seen two core edges
+   after the pin rises. The control port can complete its first handshake
+   at the fourth lite edge that samples ``lite_rst_n`` high, and not
+   before the core side is out of reset (within eight core cycles of
+   ``core_rst_n`` rising).
+3. Software waits for ``STATUS.DRAINING`` to clear, writes the regions and
+   sets ``CTRL.TABLE_EN``. ``req_ready`` rises within 12 cycles of that
+   write's B response.
+
+The SoC must keep these rules for a core reset at any time:
+
+- The scheduler is reset whenever ``core_rst_n`` is asserted, so that it
+  sends no command for the block's tags after the reset.
+- Every return of a command sent before ``core_rst_n`` rose reaches the
+  pins within ``RESET_DRAIN_CYCLES`` (64 core cycles, 481 ns) after it
+  rises. The specification derives that figure assuming at most eight
+  reads past the point where a scheduler reset can cancel them, and at
+  most 12 core cycles in the PHY read path. If the SoC exceeds either, the
+  constant is raised.
+- Requests accepted before a core reset never return on the R channel, so
+  the R-channel master must be reset with the block or treat them as lost.
+- After a core reset the table is empty, and software programs it again
+  as in step 3.
+- A lite reset loses the AXI4-Lite transfers in flight, so the control
+  interconnect must be reset with it or time such transfers out.
+
+Port timing
+-----------
+
+Input delays count from the mean clock arrival inside the block, and
+output delays from the ``core_clk`` pin. Each port is driven by an
+sg13g2_buf_4 and loaded with 15 fF; a heavier load takes more of the
+budget, as the Liberty tables show. In shift mode every port is held to
+20 ns against the 40 ns scan clock.
+
+======================  =====  ============================  ============================
+Ports                   Edge   Input delay (func)            Output delay (func)
+======================  =====  ============================  ============================
+``phy_*``, ``chk_*``    East   4.9 ns                        4.9 ns
+``req_*``               West   3.4 ns                        3.4 ns
+``axi_r*``              West   3.0 ns                        3.0 ns
+``csr_*``               South  7.52 ns on lite_clk           7.52 ns on lite_clk
+``lite_clk_en``         South  3.76 ns
+``scan_*``              South  3.76 ns                       3.76 ns
+======================  =====  ============================  ============================
+
+The Liberty models give the block's side of each budget. The table lists
+the largest setup and hold at each interface, and the latest
+clock-to-output at 15 fF, all against the rising edge at the ``core_clk``
+pin (run 09 views, aging derate, no OCV).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow / fast
+     - Hold, slow / fast
+     - Clock to output, slow / fast
+   * - ``phy_*``
+     - 1.280 / 0.390 ns
+     - 0.680 / 0.325 ns
+     -
+   * - ``chk_req_ready``
+     - 0.328 / 0.064 ns
+     - 0.443 / 0.237 ns
+     -
+   * - ``chk_inv_valid``, ``chk_inv_addr``
+     - 0.109 / 0.022 ns
+     - 0.296 / 0.137 ns
+     -
+   * - ``req_valid``, ``req_id``, ``req_addr``
+     - 1.868 / 0.730 ns
+     - 0.057 / 0.056 ns
+     -
+   * - ``axi_rready``
+     - 1.505 / 0.542 ns
+     - 0.171 / 0.100 ns
+     -
+   * - ``csr_*`` inputs
+     - 0.985 / 0.362 ns
+     - 0.879 / 0.399 ns
+     -
+   * - ``lite_clk_en``
+     - 0.738 / 0.281 ns
+     - 0.252 / 0.162 ns
+     -
+   * - ``chk_req_*`` outputs
+     -
+     -
+     - 2.070 / 0.884 ns
+   * - ``chk_inv_ready``
+     -
+     -
+     - 2.056 / 0.883 ns
+   * - ``req_ready``, ``req_slot``
+     -
+     -
+     - 3.058 / 1.249 ns
+   * - ``axi_r*`` outputs
+     -
+     -
+     - 2.527 / 1.015 ns
+   * - ``csr_*`` outputs
+     -
+     -
+     - 3.151 / 1.279 ns
+
+The hold figures are positive because the block's clock arrives late:
+with the SoC tree balanced as above, they are covered by the SoC's own
+insertion delay. What the models do not say:
+
+- They are of the functional mode only. Shift timing at the SoC uses the
+  shift SDC's 20 ns budgets, and ``scan_out`` has no arc in the models
+  because ``test_mode`` holds it low.
+- Each output has one clock-to-output arc, the latest path. The earliest
+  path is up to 0.739 ns earlier at the slow corner (``csr_wready``) and
+  0.289 ns at the fast corner (``csr_awready``), and about 0.05 ns on most
+  outputs (run 09 views), so a hold check at the SoC on the block's
+  outputs reads the latest arrival and is optimistic by that much.
+- The ``csr_*`` arcs are against core_clk. The two-cycle relation of the
+  control port is the SoC's constraint.
+- ``core_rst_n`` and ``lite_rst_n`` have a setup arc only, from the bound
+  of one core period that the block keeps on them.
+- The models carry the 5% aging derate, applied by scaling the cell delay
+  tables of the kit's libraries, and no OCV, which the SoC applies.
+- The fast model is computed with the SRAM macro's -55 C view beside the
+  -40 C cells, the only fast view that the kit has for the macro, and the
+  SoC's fast-corner analysis inherits that pairing.
+
+Scheduler and front end
+-----------------------
 
 The front end presents each read on ``req_*``. In the cycle of acceptance
-``req_slot`` shows the window slot that the request takes. The front end
-sends the data read to the scheduler with tag ``{0, req_slot}``, exactly
-once for each accepted request.
+``req_slot`` shows the window slot that the request takes, and the front
+end sends the data read to the scheduler with tag ``{0, req_slot}``,
+exactly once for each accepted request.
 
 The block sends its own check-line fetches on ``chk_req`` with
 ``chk_req_tag = {1, k}``, where ``k`` is a check slot. The scheduler
@@ -29,72 +297,8 @@ after its request was accepted. Outside the drain that follows a core
 reset, a beat that matches no waiting request or fetch is dropped and
 counted in ``PROT_COUNT``, which always points to an integration fault.
 
-Control port and lite_clk_en
-----------------------------
-
-The control port runs at 66.5 MHz on lite_clk, which the block makes from
-core_clk by removing every other pulse. ``lite_clk_en`` carries the phase of
-the SoC divided clock. It is high in the core cycle that ends with a
-lite_clk rising edge and low in the cycle before, so it toggles every
-cycle. The SoC control clock must be that divided clock, with its rising
-edges on the core edges that ``lite_clk_en`` marks. In the SoC constraints
-the ``csr_*`` paths are then two-cycle paths of core_clk in that phase.
-
-- ``lite_clk_en`` must never be high in two cycles in a row. If it is, the
-  second cycle makes no lite edge and ``IRQ_STATUS.PHASE`` is set.
-- ``lite_clk_en`` must toggle while ``lite_rst_n`` is asserted and while it
-  is released, because the lite reset is sampled on lite_clk.
-- In shift mode the clock gate is held open and ``lite_clk_en`` is ignored.
-
-Port timing
------------
-
-Input delays count from the mean clock arrival inside the block. Output
-delays count from the ``core_clk`` pin, so the Liberty output arcs include
-the insertion delay. Each port is driven by an sg13g2_buf_4 and loaded with
-15 fF. In shift mode every port is held to 20 ns against scan_clk (40 ns).
-
-======================  =====  ============================  ============================
-Ports                   Edge   Input delay (func)            Output delay (func)
-======================  =====  ============================  ============================
-``phy_*``, ``chk_*``    East   4.9 ns                        4.9 ns
-``req_*``               West   3.4 ns                        3.4 ns
-``axi_r*``              West   3.0 ns                        3.0 ns
-``csr_*``               South  7.52 ns on lite_clk           7.52 ns on lite_clk
-``lite_clk_en``         South  3.76 ns
-``scan_*``              South  3.76 ns                       3.76 ns
-======================  =====  ============================  ============================
-
-Resets
-------
-
-Each reset may be asserted alone, asynchronously, at any time. Its release
-is synchronized inside the block. The SoC must keep these rules.
-
-- The scheduler is reset whenever ``core_rst_n`` is asserted, so that no
-  command for the block's tags is issued after the reset.
-- Every return of a command issued before ``core_rst_n`` rose ends within
-  ``RESET_DRAIN_CYCLES`` (64 core cycles, 481 ns) after it rises. The
-  specification derives that figure assuming at most eight reads past the
-  point where a scheduler reset can cancel them, and at most 12 core cycles
-  in the PHY read path. If the SoC exceeds either, the constant is raised.
-- Requests accepted before a core reset never return on the R channel, so
-  the R-channel master must be reset with the block or treat them as lost.
-- After a core reset the table is empty. Software writes it and sets
-  ``CTRL.TABLE_EN`` before ``req_ready`` rises.
-- A lite reset loses the AXI4-Lite transfers in flight, so the control
-  interconnect must be reset with it or time such transfers out. Traffic
-  goes on through a lite reset.
-- The lite reset is sampled on lite_clk for both assertion and release.
-  ``lite_clk_en`` must toggle for at least three lite cycles (six core
-  cycles) while ``lite_rst_n`` is low, at power-on as well, or the reset
-  does not take effect.
-- A control transfer that meets a core reset is answered with SLVERR and
-  has no effect. Software that sees SLVERR waits for ``STATUS.DRAINING`` to
-  clear and then writes the table again.
-
-Invalidation ordering
----------------------
+Invalidation and same-address order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write elsewhere in the controller changes both a data line and its check
 line in DRAM. The block pairs each read with check bits from the same side
@@ -131,38 +335,148 @@ to 12 cycles after its handshake.
 Power
 -----
 
-The block supply pins (VDD and VSS) are on TopMetal1. The block routes
-signals on Metal1 to Metal5 and its grid on Metal5 and TopMetal1, and it
-leaves TopMetal2 to the SoC, which connects to the pins from there. The
-SRAM supplies VDD! and VDDARRAY! are joined to VDD inside the block.
+The block has two supply pins, each a set of vertical TopMetal1 stripes
+(run 09). The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are joined to VDD
+inside the block, and its grid runs on Metal5 and TopMetal1.
 
-The block keeps its static IR drop to 2% per rail (24 mV at 1.2 V) from its
-TopMetal1 pins, at the activity of the workload run. The drop of the SoC
-grid up to those pins adds to it, so the SoC budgets its own share such that
-the two together meet the chip limit.
+=====  =======  =====  ==============================  ==========  ====================
+Pin    Stripes  Width  Left edge, x (um)               Pitch (um)  Extent in y (um)
+=====  =======  =====  ==============================  ==========  ====================
+VDD    28       2.2    60.31 to 2,101.51               75.6        6.68 to 1,441.06
+VDD    2        5.0    4.16 and 2,137.40                           6.68 to 1,441.06
+VSS    28       2.2    53.11 to 2,094.31               75.6        6.68 to 1,441.06
+VSS    2        5.0    11.16 and 2,130.40                          13.68 to 1,434.06
+=====  =======  =====  ==============================  ==========  ====================
+
+The SoC connects from TopMetal2 with straps across the stripes and
+TopVia2 where a strap crosses a stripe of its own net. The LEF obstructs
+TopMetal1 over the whole block apart from the pins, so the SoC routes
+nothing else there.
+
+Static IR drop is limited to 2% per rail (24 mV at 1.2 V) at the cells,
+and the drops of the block and of the SoC grid add. We keep 0.5% (6 mV)
+for the block, and the SoC keeps 1.5% (18 mV) from its supply to the
+block's TopMetal1 pins. Run 09 measured 0.112% (1.34 mV) on VDD and
+0.108% (1.30 mV) on VSS at the activity of the workload run, with every
+TopMetal1 pin shape held at the supply. The SoC's real feed, through its
+TopMetal2 straps only, has not been given to the check yet, so the block's
+share is a budget that the final run must confirm.
+
+Scan
+----
+
+The block has full scan in eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, clocked on ``core_clk``. In shift mode the tester holds
+``test_mode`` and ``scan_en`` high and runs ``core_clk`` at 25 MHz. Every
+clock gate is then open and both reset synchronizers pass their pin
+straight through, so the tester controls the resets. With ``test_mode``
+low, ``scan_out`` is 0 and ``scan_en`` must be low.
+
+=====  ===============  ================  =====  =====
+Chain  Input            Output            Flops  Run
+=====  ===============  ================  =====  =====
+0      ``scan_in[0]``   ``scan_out[0]``   1,193  09
+1      ``scan_in[1]``   ``scan_out[1]``   1,193  09
+2      ``scan_in[2]``   ``scan_out[2]``   1,194  09
+3      ``scan_in[3]``   ``scan_out[3]``   1,193  09
+4      ``scan_in[4]``   ``scan_out[4]``   1,193  09
+5      ``scan_in[5]``   ``scan_out[5]``   1,194  09
+6      ``scan_in[6]``   ``scan_out[6]``   1,193  09
+7      ``scan_in[7]``   ``scan_out[7]``   1,194  09
+=====  ===============  ================  =====  =====
+
+A full load takes 1,194 shift cycles, 47.8 us at 25 MHz. The shift
+simulation of run 09's final netlist passes through every chain. In shift
+mode every scan port is held to 20 ns in and out against the scan clock.
+
+SRAM macros
+-----------
+
+The eight RM_IHPSG13_2P_256x32_c2_bm_bist macros each write on port A and
+read on port B, and about 2,000 of their pins are tied. One tie cell
+serves up to eight pins, the fanout limit.
+
+=========================================  ========  ==========================================
+Pins                                       Tied to   Why
+=========================================  ========  ==========================================
+``A_WEN``, ``B_REN``                       1         Port A only writes and port B only reads
+``A_REN``, ``B_WEN``, ``B_DIN``            0
+``A_BM``, ``B_BM``                         all 1     Every write is a whole 32-bit word
+``A_DLY``, ``B_DLY``                       1         Required by the macro's datasheet
+``A_BIST_*``, ``B_BIST_*``                 0         The block has no memory BIST controller
+``A_DOUT``                                 open      Port A never reads
+=========================================  ========  ==========================================
+
+The SoC gets no BIST access to the macros. Decoding follows both buffers,
+so a bit error in a macro shows as a corrected or uncorrectable codeword
+in the counters and the log, like a DRAM error.
 
 Hand-off views
 --------------
 
-Every view is built by make from the routed database of a clean checkout.
-None is committed.
+``make views`` builds every view from the routed database, into
+``build/iecc_checker/views``, and ``make views-check`` compares them with
+the block. None is committed.
 
-=========  =========================================================================
-View       Contents
-=========  =========================================================================
-GDS        Full layout
-LEF        Abstract with pins on the east, west and south edges, obstructions on
-           Metal1 to Metal5 and supply pins on TopMetal1
-Liberty    Timing at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V,
-           -40 C), with the aging derate applied
-Netlist    Verilog after routing, scan chains included
-SPEF       Parasitics at max RC (slow) and min RC (fast)
-SDC        One file per mode (``func`` and ``shift``)
-=========  =========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-The kit has fast views of the SRAM macro at -55 C only, while the cells'
-fast corner is at -40 C. Fast-corner hold on the macro pins is therefore
-computed with the -55 C macro view beside the -40 C cells, in the block
-sign-off and in the fast Liberty view. Figures that rest on this pairing are
-marked as estimates, and the SoC fast-corner analysis inherits the same
-pairing.
+   * - File
+     - Contents
+   * - ``iecc_checker.gds``
+     - Full layout, macros and cells included
+   * - ``iecc_checker.lef``
+     - Abstract: signal pins as above, VDD and VSS on TopMetal1, obstructions on Metal1 to Metal5 and TopMetal1 over the whole die, nothing on TopMetal2
+   * - ``iecc_checker.v``
+     - Netlist after routing, scan chains included, fill cells left out
+   * - ``iecc_checker_slow.spef``
+     - Parasitics at max RC (the nominal extraction scaled by 1.11)
+   * - ``iecc_checker_fast.spef``
+     - Parasitics at min RC (the nominal extraction scaled by 0.89)
+   * - ``iecc_checker_func.sdc``
+     - Functional constraints as signed off, with the port delays written against the register nearest the extracted mean arrival
+   * - ``iecc_checker_shift.sdc``
+     - Shift constraints, written the same way
+   * - ``iecc_checker_slow.lib``
+     - Timing model at 1.08 V and 125 C, with the aging derate
+   * - ``iecc_checker_fast.lib``
+     - Timing model at 1.32 V and -40 C (macros at -55 C), with the aging derate
+
+Each model is written in an OpenROAD session with its corner alone, from
+``constraints/timing_model.sdc``, which leaves the clock port without a
+driving cell and times the AXI4-Lite slave on core_clk. The mode SDCs
+reference internal register pins and suit timing with the netlist and
+SPEF. ``make views-check`` of run 09 views compared 3,895 figures with no
+failure. The largest differences were 8.5 ps (slow) and 2.8 ps (fast) on
+setup and hold, 0.2% on clock-to-output and 0.4% on insertion delay.
+
+Open items
+----------
+
+These stand against run 09 and are to be cleared or restated by the final
+run. The sign-off's items are in ``signoff/pending``.
+
+- Setup at the slow corner misses by 0.458 ns on 35 endpoints (TNS
+  -4.89 ns), the worst from ``phy_data[12]`` into ``cb_write_data[12]``,
+  so the ``phy_*`` setup in the table above is over budget (run 09).
+- Hold at the fast corner misses by 0.026 ns on two scan-shift hops
+  (run 09).
+- 307 pins are over 0.6 ns of slew at the slow corner, up to 1.84 ns, and
+  the macro pins exceed their own limits: ``B_DOUT`` up to 332.6 fF of
+  64 fF, ``B_MEN`` and ``B_ADDR`` up to 0.61 ns of 0.38 ns at the fast
+  corner (run 09).
+- 245 clock nets are open after the ECO's incremental route, with 580 DRC
+  markers and 245 LVS opens on them, so the GDS is not clean and the
+  clock arrivals above are understated (run 09).
+- Clock skew is 0.957 ns over all sinks against 0.6 ns, and clock-trunk
+  segments lie on Metal2 and Metal3 at single width (run 08, run 09).
+- The IR-drop check has not yet been fed through the SoC's TopMetal2
+  straps (run 09).
+- The models give only the latest clock-to-output of each port (see
+  *Port timing*).
+- The locked planned size of 64,000 cells differs from the requirements'
+  estimate of about 32,000 instances. Synthesis gives 41,170 cells at a
+  window depth of 40 (run 08).
+- Four mutants survive the testbench. By our reading none changes a port,
+  but that is not proven.
