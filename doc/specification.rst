@@ -502,3 +502,8 @@ Our own scripts cover what the sign-off command does not:
   passes, and fails on ``make xcheck-undriven``.
 - ``scripts/clock_report.tcl`` (``make clock-report``) lists insertion delay
   and skew at both corners and every clock-trunk segment by layer and width.
+- ``scripts/check_views.py`` (``make views-check``) compares the hand-off
+  views with the routed block, which ``scripts/views_timing.tcl`` times at
+  each corner: LEF pins and sides, the SPEF corners, and every setup, hold
+  and clock-to-output arc of both Liberty models within 2%. It fails on
+  ``make views-check-bad``.

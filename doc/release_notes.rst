@@ -1,0 +1,134 @@
+Release notes for iecc_checker (draft)
+======================================
+
+``iecc_checker`` is the inline-ECC read checker of one LPDDR4 x16 channel,
+a hard block on IHP SG13G2 at 133 MHz with eight two-port 256x32 SRAM
+macros. This release hands over its layout and views for integration.
+How to connect and time the block is in *Integration notes for
+iecc_checker*.
+
+This is a draft. Its figures come from run 09 (runs/09), the last full
+run, and from the views that ``make views`` of this revision writes from
+run 09's routed database ("run 09 views"). Run 09 is not signed off, so
+every figure below will be replaced by that of the run that is.
+
+Views
+-----
+
+``make views`` writes every view into ``build/iecc_checker/views`` from
+the routed database, and ``make views-check`` compares them with the
+block. No view is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - File
+     - Figures
+     - Run
+   * - ``iecc_checker.gds``
+     - Die 2,146.56 x 1,447.74 um (3.108 mm2), 61,637 placed cells and eight
+       macros; 580 DRC markers and 245 LVS opens, all on clock nets
+     - run 09, sign-off
+   * - ``iecc_checker.lef``
+     - 517 signal pins: 199 east and 189 west on Metal3, 129 south on
+       Metal2; VDD and VSS as 30 TopMetal1 stripes each; obstructions on
+       Metal1 to Metal5 and TopMetal1 over the whole die; no TopMetal2
+     - run 09 views
+   * - ``iecc_checker.v``
+     - Netlist after routing with 9,547 scan flops in eight chains of
+       1,193 or 1,194; fill cells left out
+     - run 09
+   * - ``iecc_checker_slow.spef``
+     - 61,630 nets, 800.5 pF in all, at max RC (nominal x 1.11)
+     - run 09 views
+   * - ``iecc_checker_fast.spef``
+     - 61,630 nets, 641.8 pF in all, at min RC (nominal x 0.89)
+     - run 09 views
+   * - ``iecc_checker_func.sdc``
+     - core_clk 7.52 ns and lite_clk 15.04 ns, propagated; 562 input and
+       464 output delays against the register nearest the mean arrival;
+       derates, transition limits, drive and load as signed off
+     - run 09 views
+   * - ``iecc_checker_shift.sdc``
+     - scan_clk 40 ns on ``core_clk``; every port at 20 ns against it
+     - run 09 views
+   * - ``iecc_checker_slow.lib``
+     - 1.08 V, 125 C, aging derate; 266 setup, 264 hold and 221
+       clock-to-output arcs; clock tree path 1.001 to 1.813 ns
+     - run 09 views
+   * - ``iecc_checker_fast.lib``
+     - 1.32 V, -40 C with the macros' -55 C view, aging derate; the same
+       arcs; clock tree path 0.438 to 0.843 ns
+     - run 09 views
+
+The ``area`` of the Liberty cell is the sum of its cell areas
+(2,828,833 um2), not its footprint, which the LEF gives.
+
+Checks on the views
+-------------------
+
+``make views-check`` times the routed database at each corner with the
+kit's libraries and the aging derate, and compares the views with it. On
+run 09 views it compared 3,895 figures and found no failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figures
+     - Largest difference, slow
+     - Largest difference, fast
+   * - Setup and hold at 266 inputs, rise and fall
+     - 8.5 ps
+     - 2.8 ps
+   * - Clock to output at 221 outputs, rise and fall
+     - 5.1 ps, 0.20% at most
+     - 1.9 ps, 0.21% at most
+   * - Insertion delay, earliest and latest
+     - 6.5 ps (0.37%)
+     - 2.2 ps (0.29%)
+   * - Output load, pin capacitance and 15 fF
+     - 0.05 fF
+     - 0.05 fF
+   * - LEF pins against the database
+     - 517 signal pins and both supplies equal, each on its edge
+     -
+   * - SPEF, slow over fast capacitance
+     - 1.24719, as 1.11 / 0.89
+     -
+
+``make views-check-bad`` scales the clock-to-output arc of ``axi_rvalid``
+in a copy of the slow model by 5%, and the check fails on it as it
+should (2.658 ns in the copy against 2.527 ns in the block, +5.18%).
+
+The views that run 09's own flow wrote fail the same check: their
+models were written at nominal RC (insertion delay 4 to 5% low at the
+slow corner and 5 to 8% high at the fast one), their data inputs had no
+driving cell, and the ``csr_*`` ports had no arcs at all, since the
+control port's generated clock hid them. This release writes the models
+at each corner's RC, from an SDC that leaves only the clock port
+undriven and times the AXI4-Lite slave on core_clk.
+
+Open items
+----------
+
+Each item names the run it stands against.
+
+- Setup misses by 0.458 ns at the slow corner on 35 endpoints, the worst
+  from ``phy_data[12]`` (run 09).
+- Hold misses by 0.026 ns at the fast corner on two scan-shift hops
+  (run 09).
+- 307 pins are over the 0.6 ns slew limit, and macro ``B_DOUT``,
+  ``B_MEN`` and ``B_ADDR`` pins exceed their own capacitance and slew
+  limits (run 09).
+- 245 clock nets are open after the ECO's route, with 580 DRC markers and
+  245 LVS opens, and the insertion delays above read that tree (run 09).
+- Clock skew is 0.957 ns against 0.6 ns, and trunk segments lie on Metal2
+  and Metal3 at single width (run 08, run 09).
+- The IR drop of 0.112% (run 09) was measured with every TopMetal1 pin
+  held at the supply, not through the SoC's TopMetal2 straps. The block
+  keeps 0.5% of the 2% and the SoC 1.5%.
+- Each model gives only the latest clock-to-output of a port, up to
+  0.739 ns later than the earliest at the slow corner (run 09 views).
+- The models are of the functional mode only.

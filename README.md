@@ -71,8 +71,10 @@ ordering protocol (`make model`, no errors); the RTL at full size, frozen;
 the reference model and the twelve-run self-checking bench, coverage and
 mutants; the constraints of both modes; the flow from synthesis through
 scan, the scripted clock tree, routing, the ECO stage, fill and GDS to the
-hand-off views (LEF, SPEF, Liberty at both corners written from libraries
-aged by 5%, SDC of both modes); `make signoff` from a clean checkout. The
+hand-off views (GDS, netlist, LEF, SPEF and Liberty at both corners, the
+Liberty written from libraries aged by 5%, SDC of both modes), which
+`make views-check` compares with the routed block; `make signoff` from a
+clean checkout. The
 own checks (reset domains, the flow's constraint check, floorplan and
 chains on the routed database, scan shift through every chain of the final
 netlist, four-state after reset, utilization, clock report) ran on it, and
@@ -109,7 +111,10 @@ this OpenROAD build aborts its incremental reroute (GRT-0183), and after
 its antenna repair the stage has to route globally again (EST-0005). The
 hand-off Liberty carries the aging derate on cell delay only, by scaling
 the kit's tables by 1.05 before the model is written, because
-`write_timing_model` ignores `set_timing_derate`.
+`write_timing_model` ignores `set_timing_derate`. It also gives each
+output only its latest clock-to-output, so a hold check at the SoC on the
+block's outputs is optimistic by up to 0.739 ns at the slow corner (run 09
+views, `doc/integration.rst`).
 
 ## Use
 
@@ -127,7 +132,8 @@ signs the block off.
 | `make signoff` | All of the above, the own checks on the routed database, the whole `signoff run`, `runs/signoff_record.rst` and `runs/signoff.csv` (outside CI; about three hours on this machine, of which routing, the ECO and DRC take two) |
 | `make model` | The Murphi models (outside CI, about six minutes) |
 | `make scan-sim`, `make xcheck`, `make utilization`, `make clock-report` | Own checks: scan shift through every chain, four-state check after reset, utilization, clock insertion, skew and trunk wiring |
-| `make reset-domain-bad`, `make reset-domain-sync-bad`, `make constrained-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven` | Each own check on a bad input, which it must fail |
+| `make views-check` | The hand-off views against the routed block: LEF pins and sides, SPEF corners, and every Liberty arc against the block's own timing at both corners |
+| `make reset-domain-bad`, `make reset-domain-sync-bad`, `make constrained-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven`, `make views-check-bad` | Each own check on a bad input, which it must fail |
 
 The test command is `make test THREADS=8`. `build/` may be a link to a
 folder elsewhere. Each stage runs again when the content of its inputs
@@ -140,10 +146,10 @@ changes.
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | Testbench and reference model |
 | `model/` | Murphi models |
-| `constraints/` | SDC of the functional and shift modes |
+| `constraints/` | SDC of the functional and shift modes, and of the timing models |
 | `flow/` | Tcl flow and its make fragments |
 | `scripts/` | Own checks and the run record |
 | `signoff/` | Sign-off configuration, locked limits, open items |
-| `doc/` | Specification, interface, integration notes, design review, model checking |
+| `doc/` | Specification, interface, integration notes, release notes, design review, model checking |
 | `runs/` | Run table and records |
 | `tests/cases/` | Inputs that the project's own checks fail on |
