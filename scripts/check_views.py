@@ -258,19 +258,24 @@ def check_ports(views, design, lef, pins, report):
 
 
 # TIMING MODEL AGAINST THE BLOCK
-def arcs(pin):
+def arcs(pin, report, corner):
     found = {}
     for timing in pin.groups:
         if timing.kind != "timing":
             continue
         kind = timing.attributes.get("timing_type")
+        related = timing.attributes.get("related_pin", "core_clk")
+        if related != "core_clk":
+            report.fail(f"{corner} {pin.name}: arc {kind} related to {related}, not core_clk")
         for table in timing.groups:
+            if (kind, table.kind) in found:
+                report.fail(f"{corner} {pin.name}: a second {kind} {table.kind} table")
             found[(kind, table.kind)] = table
     return found
 
 
 def check_timing(corner, pins, block, report):
-    tree = arcs(pins.get("core_clk", Group("pin", "core_clk")))
+    tree = arcs(pins.get("core_clk", Group("pin", "core_clk")), report, corner)
     for edge in ("rise", "fall"):
         early, late = block["clock_tree"].get(edge, (None, None))
         for kind, value in (("min_clock_tree_path", early), ("max_clock_tree_path", late)):
@@ -287,7 +292,7 @@ def check_timing(corner, pins, block, report):
     for name, pin in sorted(pins.items()):
         if name in ("core_clk", "VDD", "VSS"):
             continue
-        model = arcs(pin)
+        model = arcs(pin, report, corner)
         direction = pin.attributes.get("direction")
         for kind, _ in model:
             if kind not in COMPARED_ARCS:
