@@ -196,7 +196,8 @@ Ports                   Edge   Input delay (func)            Output delay (func)
 The Liberty models give the block's side of each budget. The table lists
 the largest setup and hold at each interface, and the latest
 clock-to-output at 15 fF, all against the rising edge at the ``core_clk``
-pin (run 09 views, aging derate, no OCV).
+pin, as the block's own timing gives them (run 09 views, aging derate, no
+OCV). The models match them to within 8.5 ps.
 
 .. list-table::
    :header-rows: 1
