@@ -61,11 +61,12 @@ proc serpentine {items upward} {
 
 # SCAN FLOPS
 # Synchronizers as pairs of first and second stage; synthesis names a second
-# stage that drives a port of its module after that port's net.
+# stage after the net of the highest level that it drives (the core run
+# signal also reaches request_tracker, so its net is at the top).
 set synchronizers {
   {u_core_reset_sync.first_stage_reg u_core_reset_sync.second_stage_reg}
   {u_control_regs.u_lite_run_sync.first_stage_reg u_control_regs.lite_run_reg}
-  {u_control_regs.u_core_run_sync.first_stage_reg u_control_regs.core_run_reg}
+  {u_control_regs.u_core_run_sync.first_stage_reg core_run_reg}
 }
 set synchronizer_names [concat {*}$synchronizers]
 set items {core {} lite {}}

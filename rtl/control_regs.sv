@@ -38,8 +38,9 @@ module control_regs
   output logic [31:0] tbl_wdata,
   output logic [3:0]  tbl_wstrb,
   output logic [5:0]  tbl_read_index,
-  input  logic [31:0] tbl_read_data,
+  input  logic [31:0] tbl_read_data,      // registered beside the table
   output logic        table_en,
+  output logic        core_run,
 
   input  logic        unmapped,
   input  logic        prot_drop,
@@ -77,7 +78,6 @@ module control_regs
   logic        lite_clk_en_q;
   logic        lite_edge_q;
   logic        phase_error;
-  logic        core_run;
   logic        unused_test_mode;
 
   logic        write_pulse;
@@ -87,6 +87,7 @@ module control_regs
   logic [9:0]  read_index;
   logic [31:0] read_data;
   logic [31:0] read_data_q;
+  logic [31:0] lite_read_data;
   logic        write_take;
 
   logic        table_write_q;
@@ -182,7 +183,7 @@ module control_regs
     .write_data  (write_data),
     .write_strb  (write_strb),
     .read_index  (read_index),
-    .read_data   (read_data_q),
+    .read_data   (lite_read_data),
     .irq_pending (irq_pending_q)
   );
 
@@ -325,30 +326,29 @@ module control_regs
   assign tbl_read_index = read_index[5:0];
 
   always_comb begin
-    read_data = '0;
-    if (read_index[9:6] == TABLE_PAGE) begin
-      read_data = tbl_read_data;
-    end else begin
-      case (read_index)
-        INDEX_CTRL:       read_data = {31'b0, table_en_q};
-        INDEX_STATUS:     read_data = {30'b0, idle_q, draining_status_q};
-        INDEX_IRQ_STATUS: read_data = {27'b0, irq_status_q};
-        INDEX_IRQ_ENABLE: read_data = {27'b0, irq_enable_q};
-        INDEX_CE_COUNT:   read_data = ce_count;
-        INDEX_UE_COUNT:   read_data = ue_count;
-        INDEX_PROT_COUNT: read_data = prot_count;
-        INDEX_LOG_STATUS: read_data = {8'b0, log_status};
-        INDEX_LOG_ADDR:   read_data = {6'b0, log_addr};
-        INDEX_INFO:       read_data = {16'h0000, MAP_VERSION, 1'b0, 7'(WINDOW_DEPTH)};
-        default:          read_data = '0;
-      endcase
-    end
+    case (read_index)
+      INDEX_CTRL:       read_data = {31'b0, table_en_q};
+      INDEX_STATUS:     read_data = {30'b0, idle_q, draining_status_q};
+      INDEX_IRQ_STATUS: read_data = {27'b0, irq_status_q};
+      INDEX_IRQ_ENABLE: read_data = {27'b0, irq_enable_q};
+      INDEX_CE_COUNT:   read_data = ce_count;
+      INDEX_UE_COUNT:   read_data = ue_count;
+      INDEX_PROT_COUNT: read_data = prot_count;
+      INDEX_LOG_STATUS: read_data = {8'b0, log_status};
+      INDEX_LOG_ADDR:   read_data = {6'b0, log_addr};
+      INDEX_INFO:       read_data = {16'h0000, MAP_VERSION, 1'b0, 7'(WINDOW_DEPTH)};
+      default:          read_data = '0;
+    endcase
   end
 
-  // The table lanes and the strobes may change between edges in a core reset, so the lite side
-  // reads a registered copy.
+  // The registers behind this multiplexer sample strobes that a core reset clears between edges, so
+  // the lite side reads a registered copy.
   always_ff @(posedge core_clk) begin
     read_data_q <= read_data;
   end
+
+  // Both read registers load in the core cycle after the AR handshake, and the lite side takes one of
+  // them at its next edge. The select comes from the lite address register, which holds still.
+  assign lite_read_data = (read_index[9:6] == TABLE_PAGE) ? tbl_read_data : read_data_q;
 
 endmodule

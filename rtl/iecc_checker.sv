@@ -60,6 +60,7 @@ module iecc_checker #(
 
   // CORE RESET
   logic         core_reset_n;
+  logic         core_run;
   logic         draining;
 
   // REQUEST TRACKER TO WINDOW AND DIRECTORY
@@ -170,6 +171,7 @@ module iecc_checker #(
   ) u_request_tracker (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .core_run          (core_run),
     .scan_en           (scan_en),
     .draining          (draining),
     .table_en          (table_en),
@@ -432,6 +434,7 @@ module iecc_checker #(
     .tbl_read_index (tbl_read_index),
     .tbl_read_data  (tbl_read_data),
     .table_en       (table_en),
+    .core_run       (core_run),
     .unmapped       (unmapped),
     .prot_drop      (prot_drop),
     .idle           (idle),

@@ -6,6 +6,7 @@ module request_tracker
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_run,           // run signal of the core domain, from run_sync
   input  logic        scan_en,
   input  logic        draining,
   input  logic        table_en,
@@ -57,6 +58,8 @@ module request_tracker
   logic [25:0] region_check [REGIONS];
   logic [1:0]  region_mode  [REGIONS];
   logic        table_reset;
+  logic [25:0] table_word;
+  logic [25:0] table_word_q;
 
   // INTAKE AND WINDOW COUNT
   logic                   s0_valid;
@@ -201,14 +204,27 @@ module request_tracker
 
   // TABLE READ-BACK
   always_comb begin
-    tbl_read_data = 32'd0;
+    table_word = '0;
     case (tbl_read_index[1:0])
-      2'd0:    tbl_read_data[25:0] = region_base[tbl_read_index[5:2]];
-      2'd1:    tbl_read_data[25:0] = region_limit[tbl_read_index[5:2]];
-      2'd2:    tbl_read_data[25:0] = region_check[tbl_read_index[5:2]];
-      default: tbl_read_data[1:0]  = region_mode[tbl_read_index[5:2]];
+      2'd0:    table_word = region_base[tbl_read_index[5:2]];
+      2'd1:    table_word = region_limit[tbl_read_index[5:2]];
+      2'd2:    table_word = region_check[tbl_read_index[5:2]];
+      default: table_word[1:0] = region_mode[tbl_read_index[5:2]];
     endcase
   end
+
+  // The read word is registered beside the table and goes to the lite side without further logic, so
+  // that no single cycle crosses the block. The lite side reads it, so it takes the core run signal as
+  // a synchronous reset and never changes between edges.
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      table_word_q <= '0;
+    end else begin
+      table_word_q <= table_word;
+    end
+  end
+
+  assign tbl_read_data = {6'd0, table_word_q};
 
   // INTAKE
   // req_ready leaves from a register, so it must already allow for a request accepted in this cycle.
