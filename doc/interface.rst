@@ -202,6 +202,10 @@ Core reset (``core_rst_n`` low):
   to ``A``, and ``csr_rdata`` is then 0. Every other transfer is answered
   with OKAY. A write answered with OKAY took effect, and a later core reset
   clears it with the rest.
+- A read whose AR handshake comes before ``core_rst_n`` falls has taken its
+  values in cycle ``A + 1``, before the reset clears them. It is answered
+  with OKAY and those values, also when ``core_rst_n`` falls in cycle
+  ``A + 1`` and before its R response.
 
 Lite reset (``lite_rst_n`` low):
 
@@ -424,8 +428,14 @@ Every response is OKAY except for a transfer that meets a core reset (see
 *Clocks and resets*). Reads of an address with no register return 0 and
 writes to one are ignored. Byte lanes with ``csr_wstrb`` low are not
 written. A write takes effect on core_clk two core cycles after its last
-handshake, and its B response follows two core cycles later. A read returns
-the values held in the core cycle that follows its AR handshake.
+handshake, and its B response follows two core cycles later.
+
+A read with its AR handshake at lite edge ``A`` returns the values held in
+core cycle ``A + 1``, for the table as for every other register. Its R
+response is driven from the next lite edge (``A + 2``), so the earliest R
+handshake is at lite edge ``A + 4``. The next AR handshake can come at the
+lite edge after the R handshake, so back-to-back reads complete once every
+three lite cycles.
 
 .. list-table::
    :header-rows: 1

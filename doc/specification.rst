@@ -223,11 +223,20 @@ such path, as in a synchronizer.
   so the lite domain has no asynchronous reset. Its ready, valid and
   interrupt outputs are gated by the run signal, so they drop at the
   second lite edge that samples ``lite_rst_n`` low.
-- The lite side reads only three core registers: the core run signal, a
-  registered copy of the read-back multiplexer and a registered interrupt
-  line. The registers behind the multiplexer (table, ``CTRL``, interrupt
-  registers, counters, log) are one register away, so a value that one of
-  them takes in a core reset settles for a cycle before it is read.
+- The lite side reads only four core registers: the core run signal, the
+  table read register, a registered copy of the multiplexer over the other
+  registers and a registered interrupt line. The registers behind them
+  (table, ``CTRL``, interrupt registers, counters, log) are one register
+  away, so a value that one of them takes in a core reset settles for a
+  cycle before it is read.
+- The table read register sits beside the table in request_tracker and is
+  reset synchronously by the core run signal. The lite side takes it one
+  core cycle after it loads, with no logic on the way but the final
+  select, so no single cycle runs from the lite address register through
+  the table multiplexer and back across the block. The run signal is low
+  for at least two cycles, so a read that could take the register's reset
+  value sees the run signal low at its AR handshake or at its response and
+  is answered with SLVERR.
 - A write that meets a core reset is answered with SLVERR. The B response
   waits two core cycles after the table strobe, until a core reset that
   could have cleared the strobe has reached the lite side.
