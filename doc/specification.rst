@@ -475,7 +475,8 @@ Run                        What it drives
 ``test=registers``         Registers, counters, log, interrupt, phase error, unmapped lines, table
                            writes during traffic.
 ``test=core_reset``        Core reset alone in mid-traffic, pre-reset returns during the drain, a
-                           request and a CSR access in the first cycle after it.
+                           request and a CSR access in the first cycle after it. Then the control
+                           read-back cases (below).
 ``test=lite_reset``        Lite reset alone in mid-traffic with double-bit errors, an access in the
                            first cycle after it, ``lite_clk_en`` held low.
 ``test=protocol``          Dropped beats (free slot, fifth beat, slot at or above ``WINDOW_DEPTH``,
@@ -484,7 +485,10 @@ Run                        What it drives
 ``test=review_cases``      A write whose check-line update reaches the scheduler 12 cycles after the
                            handshake, with neighbour reads held back; data returning for twelve
                            misses while ``chk_req_ready`` is low; control transfers around core
-                           resets.
+                           resets. Then the control read-back cases: every table word read back to
+                           back with core registers between, and ``core_rst_n`` falling in each
+                           cycle from four before to three after the AR handshake of a table read
+                           and of an ``IRQ_ENABLE`` read.
 =========================  ==========================================================================
 
 The window and directory protocol is model-checked in Murphi before its RTL

@@ -3074,6 +3074,120 @@ module iecc_checker_tb;
     csr_expect(REG_CE_COUNT, "CE_COUNT after the core resets");
   endtask
 
+  // CONTROL READ-BACK CASES
+  // A table word is registered beside the table, and the lite side loads it one core cycle later.
+  // These cases read different words back to back, and let core_rst_n fall in each cycle around
+  // the AR handshake of a read, for a table word and for a core register.
+
+  function automatic logic [31:0] distinct_value(logic [11:0] address);
+    int word;
+    word = int'(address[7:2]);
+    if (address < REG_REGION) return 32'h0000_0015;
+    if (address[3:2] == 2'd3) return 32'(1 + word % 3);
+    return {6'h0, 6'(word), 20'h5_A000 + 20'(word * 773)};
+  endfunction
+
+  // Consecutive reads alternate between the four registers of a region, so no two in a row hold
+  // the same value, and a core register comes between every eighth pair.
+  task automatic read_back_to_back();
+    logic [11:0] order [$];
+    int previous_r;
+    int word;
+
+    for (int i = 0; i < 64; i++) begin
+      logic [11:0] address;
+      address = REG_REGION + 12'(4 * i);
+      if (model.table_now.read_register(address) != distinct_value(address)) csr_write(address, distinct_value(address));
+    end
+    csr_write(REG_IRQ_ENABLE, distinct_value(REG_IRQ_ENABLE));
+    for (int k = 0; k < 64; k++) begin
+      word = (k * 37) % 64;
+      order.push_back(REG_REGION + 12'(4 * word));
+      if (k % 8 == 7) begin
+        order.push_back(REG_IRQ_ENABLE);
+        order.push_back(REG_INFO);
+      end
+    end
+
+    lite_ready_percent = 100;
+    previous_r = -1;
+    foreach (order[i]) begin
+      csr_expect(order[i], $sformatf("%s read back to back", register_name(order[i])));
+      if (reader_r_cycle - reader_ar_cycle != 4) begin
+        fail($sformatf("read of %s: R handshake %0d cycles after AR, expected 4", register_name(order[i]), reader_r_cycle - reader_ar_cycle));
+      end
+      if (previous_r >= 0 && reader_ar_cycle - previous_r != 2) begin
+        fail($sformatf("bench fault: read of %s not back to back (AR %0d cycles after the last R)", register_name(order[i]), reader_ar_cycle - previous_r));
+      end
+      previous_r = reader_r_cycle;
+    end
+    lite_ready_percent = 80;
+  endtask
+
+  // core_rst_n falls in cycle A + offset, where A is the AR handshake. The response is checked
+  // against its window by sample_lite_responses. Here an OKAY read must return the word held
+  // before the reset if its AR came first, and the reset value otherwise.
+  task automatic read_across_core_reset(logic [11:0] address, int offset, int hold);
+    logic [31:0] held_value;
+    logic [31:0] reset_value;
+    logic [31:0] ignore;
+    int handshake;
+    int fall;
+
+    csr_write(address, distinct_value(address));
+    held_value = model.status.read_register(address, model.table_now, ignore);
+    lite_ready_percent = 100;
+    tick(4);
+    if (offset > 0) begin
+      start_read(address);
+      while (!(reader_busy && reader_ar_done)) tick();
+      tick(offset - 1);
+    end else begin
+      // A scenario step in which lite_clk_en is low begins a cycle that ends with a lite edge.
+      while (lite_clk_en) tick();
+      handshake = cycle + 5;
+      start_read(address, handshake);
+      while (cycle + 1 < handshake + offset) tick();
+    end
+    core_reset_target = 0;
+    tick(1);
+    fall = core_assert_cycle;
+    tick(hold);
+    core_reset_target = 1;
+    wait_reader();
+    reset_value = model.status.read_register(address, model.table_now, ignore);
+
+    if (offset > 0 && reader_ar_cycle != fall - offset) fail($sformatf("bench fault: AR in cycle %0d, core reset in %0d", reader_ar_cycle, fall));
+    if (offset <= 0 && offset > -4 && reader_ar_cycle != handshake) fail($sformatf("read of %s: AR in cycle %0d instead of %0d", register_name(address), reader_ar_cycle, handshake));
+    if (offset <= 0 && offset > -4 && !reader_lost) fail($sformatf("read of %s with core_rst_n low %0d cycles held_value its AR answered with OKAY", register_name(address), -offset));
+    if (!reader_lost) begin
+      logic [31:0] expected;
+      expected = (reader_ar_cycle < fall) ? held_value : reset_value;
+      if (reader_result != expected) begin
+        fail($sformatf("read of %s with AR in cycle %0d and core_rst_n low from %0d returned %08h with OKAY, expected %08h",
+                        register_name(address), reader_ar_cycle, fall, reader_result, expected));
+      end
+    end
+    tick(RESET_DRAIN_CYCLES + 8);
+    lite_ready_percent = 80;
+  endtask
+
+  task automatic read_back_cases();
+    logic [11:0] targets [2];
+
+    wait_idle();
+    front_pause = 1;
+    $display("INFO cycle %0d: control read-back cases", cycle);
+    read_back_to_back();
+
+    targets = '{REG_REGION + 12'h0B8, REG_IRQ_ENABLE};
+    foreach (targets[t]) begin
+      for (int offset = -4; offset <= 3; offset++) read_across_core_reset(targets[t], offset, 3 + offset + 4 * t);
+    end
+    read_back_to_back();
+    front_pause = 0;
+  endtask
+
   task automatic finish_test();
     wait_idle();
     for (int k = 0; k < 64; k++) begin
@@ -3106,6 +3220,7 @@ module iecc_checker_tb;
       "review_cases": test_review_cases();
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
+    if (test_name == "core_reset" || test_name == "review_cases") read_back_cases();
     finish_test();
   endtask
 
