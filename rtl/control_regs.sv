@@ -37,7 +37,7 @@ module control_regs
   output logic [5:0]  tbl_index,          // {region, register}
   output logic [31:0] tbl_wdata,
   output logic [3:0]  tbl_wstrb,
-  output logic [5:0]  tbl_read_index,
+  output logic [63:0] tbl_read_select,    // one-hot word, from the lite side
   input  logic [31:0] tbl_read_data,      // registered beside the table
   output logic        table_en,
   output logic        core_run,
@@ -183,6 +183,7 @@ module control_regs
     .write_data  (write_data),
     .write_strb  (write_strb),
     .read_index  (read_index),
+    .read_select (tbl_read_select),
     .read_data   (lite_read_data),
     .irq_pending (irq_pending_q)
   );
@@ -323,8 +324,6 @@ module control_regs
   );
 
   // READ-BACK
-  assign tbl_read_index = read_index[5:0];
-
   always_comb begin
     case (read_index)
       INDEX_CTRL:       read_data = {31'b0, table_en_q};

@@ -28,6 +28,7 @@ module lite_slave (
   output logic [31:0] write_data,
   output logic [3:0]  write_strb,
   output logic [9:0]  read_index,         // word address
+  output logic [63:0] read_select,        // word of the layout table, one-hot
   input  logic [31:0] read_data,          // registered on core_clk
   input  logic        irq_pending         // registered on core_clk
 );
@@ -61,6 +62,7 @@ module lite_slave (
   logic        r_error_q;
   logic [31:0] r_data_q;
   logic [9:0]  ar_index_q;
+  logic [63:0] read_select_q;
   logic        irq_q;
   logic [3:0]  unused_byte_offsets;
 
@@ -165,6 +167,15 @@ module lite_slave (
     end
   end
 
+  // The layout table is read through a one-hot word select, which is placed beside the words that it
+  // selects. The core cycle after the AR handshake then carries no address decode or fanout across
+  // the block, and the decode moves into the AR input path, which has a whole lite cycle.
+  always_ff @(posedge clk) begin
+    if (ar_fire) begin
+      read_select_q <= 64'd1 << csr_araddr[7:2];
+    end
+  end
+
   // OUTPUTS
   // Responses and the interrupt drop one lite cycle before the registers clear, together with
   // the ready outputs.
@@ -180,5 +191,6 @@ module lite_slave (
   assign write_data  = w_data_q;
   assign write_strb  = w_strb_q;
   assign read_index  = ar_index_q;
+  assign read_select = read_select_q;
 
 endmodule

@@ -40,7 +40,7 @@ module request_tracker
   input  logic [5:0]  tbl_index,          // {region, register}
   input  logic [31:0] tbl_wdata,
   input  logic [3:0]  tbl_wstrb,
-  input  logic [5:0]  tbl_read_index,
+  input  logic [63:0] tbl_read_select,    // one-hot word {region, register}
   output logic [31:0] tbl_read_data,
 
   output logic        unmapped
@@ -205,12 +205,12 @@ module request_tracker
   // TABLE READ-BACK
   always_comb begin
     table_word = '0;
-    case (tbl_read_index[1:0])
-      2'd0:    table_word = region_base[tbl_read_index[5:2]];
-      2'd1:    table_word = region_limit[tbl_read_index[5:2]];
-      2'd2:    table_word = region_check[tbl_read_index[5:2]];
-      default: table_word[1:0] = region_mode[tbl_read_index[5:2]];
-    endcase
+    for (int r = 0; r < REGIONS; r++) begin
+      table_word = table_word | ({26{tbl_read_select[4*r]}} & region_base[r]);
+      table_word = table_word | ({26{tbl_read_select[4*r+1]}} & region_limit[r]);
+      table_word = table_word | ({26{tbl_read_select[4*r+2]}} & region_check[r]);
+      table_word = table_word | {24'd0, {2{tbl_read_select[4*r+3]}} & region_mode[r]};
+    end
   end
 
   // The read word is registered beside the table and goes to the lite side without further logic, so
