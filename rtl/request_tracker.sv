@@ -47,6 +47,7 @@ module request_tracker
 );
 
   localparam int REGIONS       = 16;
+  localparam int GROUPS        = 4;
   localparam int PRODUCT_WIDTH = 54;
   localparam int LOW_WIDTH     = 23;
   localparam int HIGH_WIDTH    = PRODUCT_WIDTH - LOW_WIDTH;
@@ -62,30 +63,29 @@ module request_tracker
   logic [25:0] table_word_q;
 
   // INTAKE AND WINDOW COUNT
-  logic                   s0_valid;
-  logic [25:0]            s0_line;
-  logic [7:0]             s0_id;
-  logic [5:0]             s0_slot;
-  logic [COUNT_WIDTH-1:0] window_count;
-  logic [COUNT_WIDTH-1:0] window_remaining;
-  logic                   window_space;
+  logic                    s0_valid;
+  logic [GROUPS-1:0][25:0] s0_line;       // one copy for each group of four regions
+  logic [7:0]              s0_id;
+  logic [5:0]              s0_slot;
+  logic [COUNT_WIDTH-1:0]  window_count;
+  logic [COUNT_WIDTH-1:0]  window_remaining;
+  logic                    window_space;
 
   // REGION STAGE
-  logic [REGIONS-1:0] region_match;
-  logic [REGIONS-1:0] tree_match [4];
-  logic [53:0]        tree_value [4][REGIONS];
-  logic               any_match;
-  logic               r1_valid;
-  logic [25:0]        r1_line;
-  logic [5:0]         r1_slot;
-  logic               r1_lower;           // a region of 0 to 7 matches
-  logic               r1_upper;           // a region of 8 to 15 matches
-  logic [25:0]        r1_lower_base;
-  logic [25:0]        r1_lower_check;
-  logic [1:0]         r1_lower_mode;
-  logic [25:0]        r1_upper_base;
-  logic [25:0]        r1_upper_check;
-  logic [1:0]         r1_upper_mode;
+  logic [REGIONS-1:0]      region_match;
+  logic [REGIONS-1:0]      tree_match [3];
+  logic [53:0]             tree_value [3][REGIONS];
+  logic                    any_match;
+  logic                    r1_valid;
+  logic [25:0]             r1_line;
+  logic [5:0]              r1_slot;
+  logic [GROUPS-1:0]       r1_group_match;   // a region of group g (regions 4g to 4g + 3) matches
+  logic [GROUPS-1:0][25:0] r1_group_base;
+  logic [GROUPS-1:0][25:0] r1_group_check;
+  logic [GROUPS-1:0][1:0]  r1_group_mode;
+  logic [25:0]             chosen_base;
+  logic [25:0]             chosen_check;
+  logic [1:0]              chosen_mode;
 
   // OFFSET STAGE
   logic        r2_valid;
@@ -254,9 +254,16 @@ module request_tracker
   end
 
   always_ff @(posedge clk) begin
-    s0_line <= req_addr[31:6];
     s0_id   <= req_id;
     s0_slot <= req_slot;
+  end
+
+  // Each group of four regions compares against its own copy of the line, so that no single register
+  // drives all 32 compares across the table. The block is kept because synthesis would merge the copies.
+  (* keep *) always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      s0_line[g] <= req_addr[31:6];
+    end
   end
 
   // The window has its own copy of the line address, so that the region compare below does not share its
@@ -275,20 +282,20 @@ module request_tracker
   // Every table value a request uses is taken in this one cycle, so a table write never splits a request.
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
-      region_match[r] = (region_mode[r] != MODE_OFF) & (s0_line >= region_base[r]) & (s0_line <= region_limit[r]);
+      region_match[r] = (region_mode[r] != MODE_OFF) & (s0_line[r / 4] >= region_base[r]) & (s0_line[r / 4] <= region_limit[r]);
     end
   end
 
   // Lowest matching region, as a tree of two-way selections
-  // The tree stops at the lowest match among regions 0 to 7 and among 8 to 15. Both winners are registered
-  // and the last selection is made in the next stage, which takes one wide select off this stage. Every
-  // table value is still read in this one cycle.
+  // The tree stops at the lowest match in each group of four regions. The four winners are registered
+  // and the selection among them is made in the next stage, which takes two wide selects off this
+  // stage. Every table value is still read in this one cycle.
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
       tree_match[0][r] = region_match[r];
       tree_value[0][r] = {region_base[r], region_check[r], region_mode[r]};
     end
-    for (int level = 1; level <= 3; level++) begin
+    for (int level = 1; level <= 2; level++) begin
       for (int r = 0; r < (REGIONS >> level); r++) begin
         tree_match[level][r] = tree_match[level-1][2*r] | tree_match[level-1][2*r+1];
         tree_value[level][r] = tree_match[level-1][2*r] ? tree_value[level-1][2*r] : tree_value[level-1][2*r+1];
@@ -300,7 +307,7 @@ module request_tracker
     end
   end
 
-  assign any_match = tree_match[3][0] | tree_match[3][1];
+  assign any_match = |tree_match[2][GROUPS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -313,19 +320,31 @@ module request_tracker
   end
 
   always_ff @(posedge clk) begin
-    r1_line        <= s0_line;
-    r1_slot        <= s0_slot;
-    r1_lower       <= tree_match[3][0];
-    r1_lower_base  <= tree_value[3][0][53:28];
-    r1_lower_check <= tree_value[3][0][27:2];
-    r1_lower_mode  <= tree_value[3][0][1:0];
-    r1_upper       <= tree_match[3][1];
-    r1_upper_base  <= tree_value[3][1][53:28];
-    r1_upper_check <= tree_value[3][1][27:2];
-    r1_upper_mode  <= tree_value[3][1][1:0];
+    r1_line <= s0_line[0];
+    r1_slot <= s0_slot;
+    for (int g = 0; g < GROUPS; g++) begin
+      r1_group_match[g] <= tree_match[2][g];
+      r1_group_base[g]  <= tree_value[2][g][53:28];
+      r1_group_check[g] <= tree_value[2][g][27:2];
+      r1_group_mode[g]  <= tree_value[2][g][1:0];
+    end
   end
 
   // LINE OFFSET
+  // Lowest matching group; with no match the line is unprotected and the other values are unused.
+  always_comb begin
+    chosen_base  = r1_group_base[GROUPS-1];
+    chosen_check = r1_group_check[GROUPS-1];
+    chosen_mode  = r1_group_match[GROUPS-1] ? r1_group_mode[GROUPS-1] : MODE_UNPROT;
+    for (int g = GROUPS - 2; g >= 0; g--) begin
+      if (r1_group_match[g]) begin
+        chosen_base  = r1_group_base[g];
+        chosen_check = r1_group_check[g];
+        chosen_mode  = r1_group_mode[g];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r2_valid <= 1'b0;
@@ -335,9 +354,9 @@ module request_tracker
   end
 
   always_ff @(posedge clk) begin
-    r2_offset <= r1_line - (r1_lower ? r1_lower_base : r1_upper_base);
-    r2_check  <= r1_lower ? r1_lower_check : r1_upper_check;
-    r2_mode   <= r1_lower ? r1_lower_mode : (r1_upper ? r1_upper_mode : MODE_UNPROT);
+    r2_offset <= r1_line - chosen_base;
+    r2_check  <= chosen_check;
+    r2_mode   <= chosen_mode;
     r2_slot   <= r1_slot;
   end
 
