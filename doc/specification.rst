@@ -95,6 +95,21 @@ the RTL was changed for both.
 Acceptance to lookup stays at five cycles, so the head can still be
 complete at ``A(n) + 8``.
 
+Run 09's sign-off still missed setup by 0.40 ns at the region stage
+(``s0_line`` to ``r1_upper_check``). One bit of ``s0_line`` drove all 32
+base and limit compares through five buffers, and the winner of each
+level of the priority tree drove 54 multiplexer selects. The stage was
+changed again, with the same cycle-level behaviour.
+
+- The compares take the line from four copies of ``s0_line``, one for each
+  group of four regions, so each copy drives eight compares.
+- The priority tree stops at the lowest match in each group. The four
+  winners are registered, and the offset stage picks the first matching
+  group ahead of its subtraction, where placement left more than a
+  nanosecond.
+- Every table value that a request uses is still read in the one region
+  cycle, so a table write never splits a request.
+
 Retire pipeline
 ---------------
 
@@ -230,13 +245,14 @@ such path, as in a synchronizer.
   away, so a value that one of them takes in a core reset settles for a
   cycle before it is read.
 - The table read register sits beside the table in request_tracker and is
-  reset synchronously by the core run signal. The lite side takes it one
-  core cycle after it loads, with no logic on the way but the final
-  select, so no single cycle runs from the lite address register through
-  the table multiplexer and back across the block. The run signal is low
-  for at least two cycles, so a read that could take the register's reset
-  value sees the run signal low at its AR handshake or at its response and
-  is answered with SLVERR.
+  reset synchronously by the core run signal. It loads through an AND-OR
+  of a one-hot word select, whose flops the lite slave loads at the AR
+  handshake and which sit beside the words. The lite side takes the
+  register one core cycle after it loads, with no logic on the way but the
+  final select, so no core cycle carries the read address or the read data
+  across the block. The run signal is low for at least two cycles, so a
+  read that could take the register's reset value sees the run signal low
+  at its AR handshake or at its response and is answered with SLVERR.
 - A write that meets a core reset is answered with SLVERR. The B response
   waits two core cycles after the table strobe, until a core reset that
   could have cleared the strobe has reached the lite side.
