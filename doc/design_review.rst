@@ -7,7 +7,8 @@ and each row gives a fault that they showed, with the fix now in the plan.
 
 The last column names the run that covers each row. Rows 1 to 19 come
 from that review; rows 20 to 22 come from a second reading of the plan
-and the requirements, in which nothing was run. At commit de7fb70 all
+and the requirements, in which nothing was run. Rows 23 and 24 come from
+the reading of the plan as corrected after runs 08 and 09. At commit de7fb70 all
 twelve bench runs pass, ``make model`` finds no error in either model,
 ``scripts/reset_domain_check.py`` passes on the synthesized netlist and
 fails on both bad cases in ``tests/cases``, and a trial global route of the
@@ -208,3 +209,29 @@ misses stand in ``signoff/pending``.
        gets SLVERR and has no effect. The B response waits until the core
        reset has reached the lite side.
      - ``test=review_cases``, ``test=core_reset``
+   * - 23
+     - A table read is accepted at lite edge L0 and ``core_rst_n`` falls in
+       the next core cycle. If the new table read register clears with the
+       table, the read ends with 0 and OKAY, and the port goes on accepting
+       reads of a table held in reset.
+     - Serious
+     - The table read register is reset synchronously by the core run
+       signal, so that read returns the word held before the reset, with
+       OKAY. A read that could see the register's reset value sees the run
+       signal low and gets SLVERR. The port refuses transfers once the run
+       signal has reached the lite side, and a transfer accepted before
+       that in the window of the interface note gets SLVERR.
+     - ``test=core_reset``, ``test=review_cases`` (read-back cases: a core
+       reset in each cycle from four before to three after the AR
+       handshake of a table read and of a register read)
+   * - 24
+     - One more read-back stage (address at E0, table register at E1,
+       read-back register at E2) misses the lite edge at E2, and a slave
+       that still answers at the next lite edge returns the previous
+       address's word.
+     - Lesser
+     - The lite read data register loads from the register beside the
+       table directly, so the read keeps its timing, which the interface
+       note states.
+     - ``test=core_reset``, ``test=review_cases`` (every table word read
+       back to back, four core cycles from AR to R)
