@@ -3188,6 +3188,37 @@ module iecc_checker_tb;
     front_pause = 0;
   endtask
 
+  // DATA-LAST RETIRE CASE
+  // A line whose fourth data beat comes in last is complete two cycles later, in the cycle in
+  // which the window sees that beat, and its first R beat follows by the five retire stages.
+  // The lines go one at a time, so every window slot is used once, protected and unprotected.
+  task automatic data_line_last();
+    iecc_layout layout;
+
+    wait_idle();
+    layout = standard_layout();
+    model.memory.dram = layout.copy();
+    program_table(layout);
+    phy_settings(1, 0, 0, 0, 0, 1, 4);
+    rready_percent = 100;
+    for (int i = 0; i < window_depth; i++) begin
+      iecc_request request;
+      line_addr_t line;
+      line = (i % 3 == 2) ? 26'h000_3000 + line_addr_t'(i) : 26'h000_1000 + line_addr_t'(i);
+      request = issue(line);
+      request.hold_data = 1;
+      wait_accepted(request);
+      tick(40);
+      request.hold_data = 0;
+      wait_idle();
+      if (request.first_r_cycle != request.data_done_cycle + 2 + RETIRE_STAGES) begin
+        fail($sformatf("first R beat of %s in cycle %0d, fourth data beat in cycle %0d, so expected in cycle %0d",
+                        describe(request), request.first_r_cycle, request.data_done_cycle,
+                        request.data_done_cycle + 2 + RETIRE_STAGES));
+      end
+    end
+  endtask
+
   task automatic finish_test();
     wait_idle();
     for (int k = 0; k < 64; k++) begin
@@ -3221,6 +3252,7 @@ module iecc_checker_tb;
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "core_reset" || test_name == "review_cases") read_back_cases();
+    if (test_name == "review_cases") data_line_last();
     finish_test();
   endtask
 
