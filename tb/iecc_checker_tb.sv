@@ -1227,7 +1227,7 @@ module iecc_checker_tb;
   endfunction
 
   function automatic void check_static();
-    if (cycle > 2 && scan_out != 8'h00) fail($sformatf("scan_out is %02h with test_mode low", scan_out));
+    if (cycle > 2 && !test_mode && scan_out != 8'h00) fail($sformatf("scan_out is %02h with test_mode low", scan_out));
     if (core_quiet_window()) begin
       if (req_ready) fail("req_ready high during core reset or drain");
       if (chk_req_valid) fail("chk_req_valid high during core reset or drain");
@@ -1998,6 +1998,147 @@ module iecc_checker_tb;
     foreach (visited[k]) count += visited[k];
     if (count != CHECK_SLOTS) fail($sformatf("bench fault: a stale copy was held in only %0d of %0d check slots", count, CHECK_SLOTS));
     check_quiet_registers("stale copy in every check slot");
+  endtask
+
+  // STALE COPIES RELEASED ONE HOLDER AT A TIME
+  // Each check slot in turn holds a copy that three reads hold when an invalidation makes it
+  // stale. The holders leave one at a time, and while any is left a new read of the line must
+  // fetch it into another slot. Once the last has left, the slot is empty again, so a miss on
+  // a check line not yet used must take it when no other slot is empty.
+  task automatic stale_copy_released_in_steps();
+    bit visited [CHECK_SLOTS];
+    int count;
+    int fresh_next;
+
+    phy_settings(1, 0, 0, 1, 4, 1, 4);
+    fresh_next = 0;
+    for (int step = 0; step < CHECK_SLOTS + 8; step++) begin
+      int k;
+      bit other_empty;
+      line_addr_t check_line;
+      line_addr_t data_line;
+      line_addr_t fresh_line;
+      longint fresh_key;
+      iecc_request holders [$];
+      iecc_request later;
+      iecc_request newcomer;
+      iecc_fetch fetch;
+
+      k = -1;
+      for (int j = 0; j < CHECK_SLOTS; j++) begin
+        if (k >= 0 || visited[j] || !copy_valid(j) || fetch_outstanding[j] != null) continue;
+        if (line_using.exists(int'(slot_copy[j].address))) k = j;
+      end
+      if (k < 0) break;
+      check_line = slot_copy[k].address;
+      data_line = line_using[int'(check_line)];
+
+      // THREE HOLDERS, THEN THE INVALIDATION
+      for (int h = 0; h < 3; h++) begin
+        holders.push_back(issue(data_line, one_flip(rng.below(512))));
+        holders[h].hold_data = 1;
+      end
+      foreach (holders[h]) wait_accepted(holders[h]);
+      wait_write(queue_write(data_line));
+      fresh_key = model.check_key(check_line);
+
+      // FIRST HOLDER LEAVES, THEN A READ THAT NEEDS A NEW COPY
+      holders[0].hold_data = 0;
+      while (!first_cycle_of.exists(holders[0].number)) tick();
+      tick(4);
+      later = issue(data_line, one_flip(rng.below(512)));
+      wait_accepted(later);
+      while (!fetch_count.exists(fresh_key) && cycle < later.accept_cycle + 100) tick();
+      if (!fetch_count.exists(fresh_key)) begin
+        fail($sformatf("no new fetch of %07h for %s while two reads still held the stale copy in check slot %0d",
+                        check_line, describe(later), k));
+      end else if (slot_copy[k].key == fresh_key) begin
+        fail($sformatf("new fetch of %07h into check slot %0d, whose stale copy two reads still hold", check_line, k));
+      end
+
+      // REMAINING HOLDERS LEAVE
+      for (int h = 1; h < 3; h++) begin
+        holders[h].hold_data = 0;
+        while (!first_cycle_of.exists(holders[h].number)) tick();
+        tick(4);
+      end
+      wait_idle();
+      tick(SLOT_MARGIN);
+
+      // A MISS ON A CHECK LINE NOT YET USED
+      other_empty = 0;
+      for (int j = 0; j < CHECK_SLOTS; j++) begin
+        if (j != k && slot_known_empty(j)) other_empty = 1;
+      end
+      fresh_line = 26'h000_1100 + line_addr_t'(8 * fresh_next + fresh_next % 8);
+      fresh_next++;
+      newcomer = issue(fresh_line, one_flip(rng.below(512)));
+      wait_fetch(protecting_line(fresh_line));
+      fetch = open_fetch(model.check_key(protecting_line(fresh_line)));
+      if (fetch == null) begin
+        fail($sformatf("fetch of %07h for %s not seen", protecting_line(fresh_line), describe(newcomer)));
+      end else if (!other_empty && fetch.slot != k) begin
+        fail($sformatf("miss on %07h took check slot %0d while check slot %0d, left by its last holder, was the only empty slot",
+                        protecting_line(fresh_line), fetch.slot, k));
+      end
+      wait_idle();
+      visited[k] = 1;
+    end
+    count = 0;
+    foreach (visited[k]) count += visited[k];
+    if (count != CHECK_SLOTS) fail($sformatf("bench fault: a stale copy was released in steps in only %0d of %0d check slots", count, CHECK_SLOTS));
+    check_quiet_registers("stale copies released in steps");
+  endtask
+
+  // CORE RESET IN TEST MODE
+  // With test_mode high and scan_en low, as in the capture cycles of a scan test, the core
+  // reset comes straight from core_rst_n. Stale copies are held when it comes, and the block
+  // must come back as from a functional reset: every register cleared and no copy left, so
+  // the first reads of those check lines fetch them again, once each.
+  task automatic test_mode_core_reset();
+    line_addr_t lines [$];
+    iecc_request holders [$];
+    int rise;
+
+    phy_settings(1, 0, 0, 1, 4, 1, 4);
+    for (int i = 0; i < 8; i++) lines.push_back(26'h000_1000 + line_addr_t'(8 * i));
+    foreach (lines[i]) begin
+      holders.push_back(issue(lines[i] + 3, one_flip(rng.below(512))));
+      holders[i].hold_data = 1;
+    end
+    foreach (holders[i]) wait_accepted(holders[i]);
+    foreach (lines[i]) wait_write(queue_write(lines[i]));
+
+    // RESET
+    front_pause = 1;
+    front_queue.delete();
+    test_mode = 1'b1;
+    core_reset_target = 0;
+    core_reset_pulse(1);
+    rise = core_rise_cycle;
+
+    // The control port is left alone for eight cycles, because the cycles in which it refuses
+    // transfers are stated for the synchronized reset, and test mode ends them two cycles sooner.
+    tick(8);
+    expect_reset_registers(0, 9, "after a core reset in test mode");
+    expect_reset_table(0, REGIONS - 1, "after a core reset in test mode");
+    program_table(standard_layout());
+    csr_write(REG_IRQ_ENABLE, 32'h1F);
+    while (cycle < rise + RESET_DRAIN_CYCLES + 12) tick();
+    csr_expect_value(REG_STATUS, 32'h0, 32'h1, "STATUS.DRAINING after a drain in test mode");
+    wait_idle();
+
+    // READS OF THE CHECK LINES THAT WERE STALE
+    foreach (lines[i]) void'(issue(lines[i] + 5, one_flip(rng.below(512))));
+    wait_idle();
+    foreach (lines[i]) begin
+      longint key;
+      key = model.check_key(protecting_line(lines[i]));
+      if (!fetch_count.exists(key)) fail($sformatf("check line %07h not fetched after a core reset in test mode", protecting_line(lines[i])));
+      else if (fetch_count[key] != 1) fail($sformatf("check line %07h fetched %0d times after a core reset in test mode", protecting_line(lines[i]), fetch_count[key]));
+    end
+    test_mode = 1'b0;
+    check_quiet_registers("after a core reset in test mode");
   endtask
 
   // TESTS
@@ -2968,6 +3109,10 @@ module iecc_checker_tb;
     release_check(check_line);
     wait_idle();
     check_quiet_registers("M6");
+
+    // STALE COPIES RELEASED IN STEPS, THEN A CORE RESET IN TEST MODE
+    stale_copy_released_in_steps();
+    test_mode_core_reset();
   endtask
 
   task automatic test_review_cases();
