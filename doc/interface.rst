@@ -533,7 +533,17 @@ Scan
 ----
 
 In shift mode (``test_mode`` and ``scan_en`` high) the eight chains shift
-from ``scan_in[i]`` to ``scan_out[i]`` on core_clk, every clock gate is
-open and both reset synchronizers pass their reset pin straight through.
+from ``scan_in[i]`` to ``scan_out[i]`` on core_clk and every clock gate is
+open. While ``test_mode`` is high the core reset synchronizer passes
+``core_rst_n`` straight through, so that the tester controls the core
+reset. The lite reset has no such bypass, because its two run flops are
+scan flops.
+
+With ``test_mode`` high and ``scan_en`` low, as in the capture cycles of a
+scan test, the block works as in functional operation, except that the
+release of a core reset is seen at the first core edge after
+``core_rst_n`` rises. The drain and the control port therefore come out of
+the reset two cycles sooner than in functional operation.
+
 With ``test_mode`` low, ``scan_out`` is 0. Before scan insertion the RTL
 ties ``scan_out`` to 0.
