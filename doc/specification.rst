@@ -259,8 +259,10 @@ same bound. If the scheduler or PHY exceed these figures,
 
 There are two modes. In ``shift``, ``scan_en`` and ``test_mode`` are 1 by
 case analysis and scan_clk runs at 25 MHz on the ``core_clk`` port. Every
-clock gate is opened through its test enable and both reset synchronizers
-pass their pin straight through. The block has full scan in eight chains.
+clock gate is opened through its test enable, and the core reset
+synchronizer passes its pin straight through. The lite run flops are scan
+flops, so the lite reset needs no bypass. The block has full scan in eight
+chains.
 In ``func``, ``scan_out`` is held low by ``test_mode``, so it carries no
 functional path.
 
@@ -448,7 +450,7 @@ note and the interface note. The self-checking testbench compares the block
 against it beat by beat and register by register, and is written by someone
 other than the RTL author. All runs below pass (4.00 cycles per line and a
 largest retire latency of 5), with 99.4% of lines and 98.8% of branches
-covered and 27 of 30 and 19 of 20 mutants caught.
+covered and 29 of 30 and 18 of 20 mutants caught.
 
 =========================  ==========================================================================
 Run                        What it drives
@@ -471,7 +473,9 @@ Run                        What it drives
                            first cycle after it, ``lite_clk_en`` held low.
 ``test=protocol``          Dropped beats (free slot, fifth beat, slot at or above ``WINDOW_DEPTH``,
                            check beat without a fetch).
-``test=model_cases``       The Murphi counterexamples as directed cases.
+``test=model_cases``       The Murphi counterexamples as directed cases, a stale copy in every check
+                           slot left by three reads one at a time, and a core reset with
+                           ``test_mode`` high while stale copies are held.
 ``test=review_cases``      A write whose check-line update reaches the scheduler 12 cycles after the
                            handshake, with neighbour reads held back; data returning for twelve
                            misses while ``chk_req_ready`` is low; control transfers around core

@@ -52,7 +52,7 @@ each).
 | Size | about 32,000 instances (estimate) | 41,170 cells at synthesis without buffers and ties (WINDOW_DEPTH 40, the nearest accepted depth) | runs/09 |
 | Outline | 3:2 at 52% starting utilization | core 2106.24 x 1402.38 um, 52.06%; die 2146.56 x 1447.74 um | runs/09 |
 | Scan | 8 chains | 8 chains of 1,193 or 1,194 flops; shift simulation of the final netlist passes | runs/09 |
-| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.7% lines, 99.3% branches; 28 of 30 and 18 of 20 | sign-off of run 09 |
+| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.7% lines, 99.3% branches; 29 of 30 and 18 of 20 | sign-off of run 09; mutants from `make function` since |
 
 ## RTL freeze
 
@@ -100,10 +100,27 @@ reads a tree with open nets and is not used. The locked planned size of
 64,000 cells differs from the requirements' estimate of about 32,000,
 which `signoff/pending` notes.
 
-Known weaknesses: four mutants survive; by our reading none changes a port
-(an error event register without reset, the stale flags' reset, one
-slot's count-is-zero term, and the core reset in test mode), but that is
-reasoning, not a proof. The global-route stage holds one net,
+Known weaknesses: three mutants survive. By our reading no port can tell
+any of them from the design, but that is reasoning, not a proof.
+
+- `ue_events_q` without its reset is loaded from the decoder's UE events
+  at every edge, and those are low in a core reset, so it can differ only
+  until the first edge after the reset is asserted. The UE counter takes it
+  at the two edges before the core run signal falls, and clears at the
+  third. A read whose data is taken in that time finds the run signal low,
+  so it is answered with SLVERR and 0.
+- The stale flags without their reset are read only together with the
+  slot's valid bit, which the reset clears. Every slot is unheld in and
+  just after a reset, so the first edge in the reset (or, in test mode,
+  the first after it) clears the flags before a slot can be valid again.
+- Slot 8's count-is-zero term stuck at 1 frees a stale slot at its first
+  release instead of its last. Its valid and stale bits then clear early,
+  but a stale slot is never hit and is not taken again until its count is
+  zero, when the design clears both bits as well. The bench leaves a stale
+  copy one holder at a time in every slot (`test=model_cases`), and the
+  mutant passes it.
+
+The global-route stage holds one net,
 `u_ordered_window.look_select[4]`, out of its repair, because FastRoute in
 this OpenROAD build aborts its incremental reroute (GRT-0183), and after
 its antenna repair the stage has to route globally again (EST-0005). The
