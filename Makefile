@@ -12,7 +12,7 @@ include flow/backend.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help test function early floorplan-check reset-domain-check reset-domain-bad reset-domain-sync-bad floorplan-check-bad constrained-bad signoff picture clean
+.PHONY: help test test-checks function early floorplan-check reset-domain-check reset-domain-bad reset-domain-sync-bad floorplan-check-bad constrained-bad signoff picture clean
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, flow to placement, early sign-off, floorplan"
@@ -23,8 +23,10 @@ help:
 	@echo "make signoff   the block to GDS, the own checks and the whole sign-off run"
 
 # FUNCTION
+FUNCTION_JOBS ?= $(THREADS)
+
 function:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(FUNCTION_JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
 # EARLY SIGN-OFF AND FLOORPLAN CHECK ON THE PLACED, STITCHED DATABASE
 early: $(STITCH_ODB)
@@ -36,7 +38,16 @@ floorplan-check: $(STITCH_ODB)
 reset-domain-check: $(SYNTH_JSON)
 	$(PYTHON) scripts/reset_domain_check.py $(SYNTH_JSON)
 
-test: function place stitch early floorplan-check reset-domain-check
+# CI CHECKS
+# The function checks run beside synthesis and placement, on the cores of the
+# CI machine that the flow's THREADS leave free. The flow keeps THREADS, so
+# that its placement is the one that make signoff builds.
+CI_CORES := 15
+
+test:
+	$(MAKE) --no-print-directory -j 4 -O FUNCTION_JOBS=$$(( $(CI_CORES) - $(THREADS) )) test-checks
+
+test-checks: function place stitch early floorplan-check reset-domain-check
 
 # OWN CHECKS ON BAD INPUTS
 # Each target passes only when its check fails on the bad input.
