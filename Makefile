@@ -15,8 +15,8 @@ include scripts/checks.mk
 .PHONY: help test test-checks function early floorplan-check reset-domain-check reset-domain-bad reset-domain-sync-bad floorplan-check-bad constrained-bad signoff picture clean
 
 help:
-	@echo "make test      checks run by CI: lock, design, bench, mutants, flow to placement, early sign-off, floorplan"
-	@echo "make function  signoff lock, design, bench and mutants"
+	@echo "make test      checks run by CI: lock, design, bench, coverage, mutants, flow to placement, early sign-off, floorplan"
+	@echo "make function  signoff lock, design, bench, coverage and mutants"
 	@echo "make place     synthesis, floorplan and placement"
 	@echo "make model     Murphi models of the ordering protocol (outside CI)"
 	@echo "make route     clock tree and routing; make finish: fill, GDS and netlist; make views: hand-off views"
@@ -26,7 +26,7 @@ help:
 FUNCTION_JOBS ?= $(THREADS)
 
 function:
-	signoff run $(CONFIG) -j $(FUNCTION_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # EARLY SIGN-OFF AND FLOORPLAN CHECK ON THE PLACED, STITCHED DATABASE
 early: $(STITCH_ODB)

@@ -449,7 +449,7 @@ A SystemVerilog reference model (``tb/iecc_model.sv``) is written from this
 note and the interface note. The self-checking testbench compares the block
 against it beat by beat and register by register, and is written by someone
 other than the RTL author. All runs below pass (4.00 cycles per line and a
-largest retire latency of 5), with 99.4% of lines and 98.8% of branches
+largest retire latency of 5), with 99.7% of lines and 99.6% of branches
 covered and 29 of 30 and 18 of 20 mutants caught.
 
 =========================  ==========================================================================

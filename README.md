@@ -52,7 +52,7 @@ each).
 | Size | about 32,000 instances (estimate) | 41,170 cells at synthesis without buffers and ties (WINDOW_DEPTH 40, the nearest accepted depth) | runs/09 |
 | Outline | 3:2 at 52% starting utilization | core 2106.24 x 1402.38 um, 52.06%; die 2146.56 x 1447.74 um | runs/09 |
 | Scan | 8 chains | 8 chains of 1,193 or 1,194 flops; shift simulation of the final netlist passes | runs/09 |
-| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.7% lines, 99.3% branches; 29 of 30 and 18 of 20 | sign-off of run 09; mutants from `make function` since |
+| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.7% lines, 99.6% branches; 29 of 30 and 18 of 20 | `make function` after run 09 |
 
 ## RTL freeze
 
@@ -138,7 +138,7 @@ signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: lock, design, bench and mutants; synthesis and placement; early sign-off of the placed database; the floorplan check; the reset-domain check |
+| `make test` | The CI checks: lock, design, bench, coverage and mutants, run beside synthesis and placement; early sign-off of the placed database; the floorplan check; the reset-domain check |
 | `make place`, `make stitch` | Synthesis, floorplan, scan flops, power grid and placement, then eight scan chains by location, into `build/iecc_checker/` |
 | `make cts`, `make route`, `make eco`, `make finish`, `make views` | Clock tree and repair, global and detailed routing, the ECO on the extraction, fill and GDS, hand-off views |
 | `make signoff` | All of the above, the own checks on the routed database, the whole `signoff run`, `runs/signoff_record.rst` and `runs/signoff.csv` (outside CI; about three hours on this machine, of which routing, the ECO and DRC take two) |
@@ -146,8 +146,10 @@ signs the block off.
 | `make scan-sim`, `make xcheck`, `make utilization`, `make clock-report` | Own checks: scan shift through every chain, four-state check after reset, utilization, clock insertion, skew and trunk wiring |
 | `make reset-domain-bad`, `make reset-domain-sync-bad`, `make constrained-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven` | Each own check on a bad input, which it must fail |
 
-The test command is `make test THREADS=8`. `build/` may be a link to a
-folder elsewhere. Each stage runs again when the content of its inputs
+The test command is `make test THREADS=8`. It gives the function checks
+the seven cores of the CI machine's 15 that the flow's eight threads leave
+free, and runs them beside the flow. `build/` may be a link to a folder
+elsewhere. Each stage runs again when the content of its inputs
 changes.
 
 ## Layout of the repository
