@@ -2000,6 +2000,16 @@ module iecc_checker_tb;
     check_quiet_registers("stale copy in every check slot");
   endtask
 
+  // READS OF THE SLOT AND TEST-MODE CASES
+  function automatic iecc_request queue_read(line_addr_t line, line_t flips);
+    iecc_request request;
+    logic [7:0] request_id;
+    request_id = 8'(rng.below(256));
+    request = new(request_id, line_address(line), flips);
+    front_queue.push_back(request);
+    return request;
+  endfunction
+
   // STALE COPIES RELEASED ONE HOLDER AT A TIME
   // Each check slot in turn holds a copy that three reads hold when an invalidation makes it
   // stale. The holders leave one at a time, and while any is left a new read of the line must
@@ -2035,7 +2045,7 @@ module iecc_checker_tb;
 
       // THREE HOLDERS, THEN THE INVALIDATION
       for (int h = 0; h < 3; h++) begin
-        holders.push_back(issue(data_line, one_flip(rng.below(512))));
+        holders.push_back(queue_read(data_line, one_flip(rng.below(512))));
         holders[h].hold_data = 1;
       end
       foreach (holders[h]) wait_accepted(holders[h]);
@@ -2046,7 +2056,7 @@ module iecc_checker_tb;
       holders[0].hold_data = 0;
       while (!first_cycle_of.exists(holders[0].number)) tick();
       tick(4);
-      later = issue(data_line, one_flip(rng.below(512)));
+      later = queue_read(data_line, one_flip(rng.below(512)));
       wait_accepted(later);
       while (!fetch_count.exists(fresh_key) && cycle < later.accept_cycle + 100) tick();
       if (!fetch_count.exists(fresh_key)) begin
@@ -2072,7 +2082,7 @@ module iecc_checker_tb;
       end
       fresh_line = 26'h000_1100 + line_addr_t'(8 * fresh_next + fresh_next % 8);
       fresh_next++;
-      newcomer = issue(fresh_line, one_flip(rng.below(512)));
+      newcomer = queue_read(fresh_line, one_flip(rng.below(512)));
       wait_fetch(protecting_line(fresh_line));
       fetch = open_fetch(model.check_key(protecting_line(fresh_line)));
       if (fetch == null) begin
@@ -2103,7 +2113,7 @@ module iecc_checker_tb;
     phy_settings(1, 0, 0, 1, 4, 1, 4);
     for (int i = 0; i < 8; i++) lines.push_back(26'h000_1000 + line_addr_t'(8 * i));
     foreach (lines[i]) begin
-      holders.push_back(issue(lines[i] + 3, one_flip(rng.below(512))));
+      holders.push_back(queue_read(lines[i] + 3, one_flip(rng.below(512))));
       holders[i].hold_data = 1;
     end
     foreach (holders[i]) wait_accepted(holders[i]);
@@ -2129,7 +2139,7 @@ module iecc_checker_tb;
     wait_idle();
 
     // READS OF THE CHECK LINES THAT WERE STALE
-    foreach (lines[i]) void'(issue(lines[i] + 5, one_flip(rng.below(512))));
+    foreach (lines[i]) void'(queue_read(lines[i] + 5, one_flip(rng.below(512))));
     wait_idle();
     foreach (lines[i]) begin
       longint key;
