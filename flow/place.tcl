@@ -8,6 +8,34 @@ read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
+# CHANNEL BLOCKAGES
+# The channel between the two macros of a pair opens to the rest of the
+# block only at its ends, but the placer sees it as free rows and filled it
+# with directory logic whose nets then went round a macro (run 10's trial
+# global route read 0.3 to 0.5 pF on nets estimated at 35 to 70 fF). Soft
+# blockages keep global placement out of the channels; the registers and
+# drivers that belong there are moved in below and legalized there.
+set block [ord::get_db_block]
+set channels 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+foreach lower $macro_boxes {
+  foreach upper $macro_boxes {
+    set gap [expr {[$upper yMin] - [$lower yMax]}]
+    if {[$lower xMin] != [$upper xMin] || $gap <= 0 || $gap > 100 * [$block getDbUnitsPerMicron]} continue
+    set blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+    $blockage setSoft
+    incr channels
+  }
+}
+if {$channels != 4} {
+  error "expected 4 macro channels, found $channels"
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven placement reweights the nets of the worst paths from a
 # virtual repair. Target density stays near the logic's share of the free
