@@ -95,9 +95,19 @@ if {$step eq "global"} {
       }
     }
   }
+  # The resizer stops (RSZ-3006) rather than buffer a net with an untouched
+  # load, so every net on those cells is held as well.
+  set fragile_neighbours {}
   foreach inst $fragile_insts {
     $inst setDoNotTouch 1
     $inst setPlacementStatus FIRM
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend fragile_neighbours $net
+      }
+    }
   }
 
   # TIMING AT GLOBAL ROUTE
@@ -117,6 +127,9 @@ if {$step eq "global"} {
   foreach inst $fragile_insts {
     $inst setDoNotTouch 0
     $inst setPlacementStatus PLACED
+  }
+  foreach net $fragile_neighbours {
+    $net setDoNotTouch 0
   }
 
   # ANTENNAS
