@@ -220,7 +220,11 @@ misses stand in ``signoff/pending``.
        OKAY. A read that could see the register's reset value sees the run
        signal low and gets SLVERR. The port refuses transfers once the run
        signal has reached the lite side, and a transfer accepted before
-       that in the window of the interface note gets SLVERR.
+       that in the window of the interface note gets SLVERR. This
+       departs from the finding, which asks for SLVERR on a read accepted
+       just before the reset falls: such a read has taken its word one
+       core cycle after the handshake, and flagging it would delay every
+       R response by a lite cycle. It stays open in ``signoff/pending``.
      - ``test=core_reset``, ``test=review_cases`` (read-back cases: a core
        reset in each cycle from four before to three after the AR
        handshake of a table read and of a register read)
