@@ -109,3 +109,13 @@ area at that stage (um2, without macros).
      - 0 router violations; 245 clock nets open after the ECO (routing, LVS)
      - 1,166,490 (as run 08: finish-stage area less the macros)
      - 09_eco_on_extraction.rst
+   * - 10
+     - RTL 3d53c58, flow 740aa3e with e8eee95's global-route change
+     - global route (trial: capture registers at their pins, fitted wire RC)
+     - -1.765
+     - -409.6
+     - -0.279
+     - 204
+     - not run
+     - not read
+     - 10_capture_and_wire_rc.rst
