@@ -115,7 +115,14 @@ if {$step eq "global"} {
   puts "Global route, before repair: [slack_summary]"
   report_checks -path_delay max -scenes slow -group_path_count 30 -format end > $report_dir/5_1_grt_paths_before_repair.rpt
   report_checks -path_delay max -scenes slow -group_path_count 3 -fields {cap slew fanout} -digits 3 >> $report_dir/5_1_grt_paths_before_repair.rpt
+  # The mode pins are free for the electrical repair, as in placement, so
+  # that the scan-enable tree is repaired too: it switches in shift, and its
+  # pins keep the slew limit there.
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
   repair_step {repair_design -slew_margin 10 -cap_margin 10}
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
   repair_step {repair_timing -setup -setup_margin 0.03 -repair_tns 50 -max_passes 3}
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
