@@ -107,7 +107,8 @@ RUN_RECORD ?= runs/signoff_record.rst
 signoff:
 	$(MAKE) views ROUTE_FORCE=1 ECO_FALLBACK=1
 	status=0; \
-	$(MAKE) -k clock-report scan-sim xcheck utilization views-check SCAN_ODB=$(FINAL_ODB) SCAN_RUN=final || status=1; \
+	$(MAKE) -k clock-report scan-sim xcheck utilization views-check ROUTE_FORCE=1 ECO_FALLBACK=1 \
+	  SCAN_ODB=$(FINAL_ODB) SCAN_RUN=final || status=1; \
 	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(PYTHON) scripts/run_record.py $(FLOW_OUT) $(SIGNOFF_REPORT) $(RUN_RECORD) || status=1; \
