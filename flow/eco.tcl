@@ -83,17 +83,24 @@ proc wire_signature {net} {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set signature {}
+  set pieces {}
+  set previous {}
   while {[set op [$decoder next]] != 12} {
-    if {$op in {4 5}} {
-      lappend signature [[$decoder getLayer] getName] {*}[lrange [$decoder getPoint] 0 1]
+    if {$op in {0 1 2 3}} {
+      set previous {}
+    } elseif {$op in {4 5}} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne {} && $point ne $previous} {
+        lappend pieces [list [[$decoder getLayer] getName] {*}[lsort [list $previous $point]]]
+      }
+      set previous $point
     } elseif {$op in {6 7}} {
-      lappend signature via
-    } else {
-      lappend signature $op
+      lappend pieces [list via {*}$previous]
     }
   }
-  return $signature
+  # The router may write an unchanged wire in another order, so the
+  # signature is the sorted set of its segments and vias.
+  return [lsort -unique $pieces]
 }
 set clock_wiring {}
 foreach net [$block getNets] {
