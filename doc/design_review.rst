@@ -7,7 +7,7 @@ and each row gives a fault that they showed, with the fix now in the plan.
 
 The last column names the run that covers each row. Rows 1 to 19 come
 from that review; rows 20 to 22 come from a second reading of the plan
-and the requirements, in which nothing was run. Rows 23 and 24 come from
+and the requirements, in which nothing was run. Rows 23 to 26 come from
 the reading of the plan as corrected after runs 08 and 09. At commit de7fb70 all
 twelve bench runs pass, ``make model`` finds no error in either model,
 ``scripts/reset_domain_check.py`` passes on the synthesized netlist and
@@ -239,3 +239,21 @@ misses stand in ``signoff/pending``.
        note states.
      - ``test=core_reset``, ``test=review_cases`` (every table word read
        back to back, four core cycles from AR to R)
+   * - 25
+     - The east output branch is planned at 1.75 ns of insertion delay,
+       where the fetch outputs keep 5 ps of their budget, so any
+       extraction or aging difference breaks them.
+     - Serious
+     - Build the branch at 1.60 to 1.65 ns and judge it by the outputs'
+       slack on the extracted tree, not by its insertion delay.
+     - Sign-off slack on the east outputs (``chk_req_*``, ``chk_inv_*``
+       outputs) in run 11, ``runs/11_channels_and_capture.rst``
+   * - 26
+     - With the outline fixed at RTL freeze, a later RTL change could
+       leave the design over- or under-filled without any check saying so.
+     - Lesser
+     - The floorplan takes the frozen core and die as given, and the
+       floorplan and utilization checks hold those figures and report the
+       utilization that results, at WINDOW_DEPTH 40 only.
+     - ``make floorplan-check``, ``make utilization`` (52.06% on the frozen
+       RTL; run 11's figure is in its record)
