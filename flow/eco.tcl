@@ -292,7 +292,10 @@ if {![llength $problems]} {
 } elseif {[info exists ::env(ECO_FALLBACK)] && $::env(ECO_FALLBACK) eq "1"} {
   puts $verdict_file "ECO FAIL: [join $problems {, }]; routed database handed on unchanged"
   close $verdict_file
+  # file copy keeps the source's time, which would leave the copy older
+  # than the stage's stamp and make the next make run the stage again.
   file copy -force $out_dir/5_route.odb $out_dir/5_3_eco.odb
+  file mtime $out_dir/5_3_eco.odb [clock seconds]
   puts "ECO FAIL: [join $problems {, }]; routed database handed on unchanged"
 } else {
   puts $verdict_file "ECO FAIL: [join $problems {, }]"
