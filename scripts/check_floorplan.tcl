@@ -364,12 +364,14 @@ if {$stitched == 0} {
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  $decoder begin $wire
+  while {[set op [$decoder next]] != 12} {
+    if {$op in {4 5} && [[$decoder getLayer] getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }
