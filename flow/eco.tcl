@@ -114,14 +114,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# RESET RELEASE IN SHIFT
-# In shift, test_mode takes core_rst_n past its synchronizer to the flops'
-# reset pins, and the tester releases it at the clock edge, so its removal
-# check at the fast corner needs delay on the port's net. The functional
-# mode bounds the same net by one core period only.
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets core_rst_n] -buffer_name core_rst_n_hold_delay \
-  -net_name core_rst_n_delayed
-
 # REPAIR
 # Slew and capacitance first, then setup at the slow corner in the
 # functional mode, then hold at both corners with the mode pins free, all

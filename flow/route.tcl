@@ -41,18 +41,29 @@ if {$step eq "global"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # GLOBAL ROUTE
-  # Crowding Metal2 slows detailed routing most on this kit, so its
-  # capacity is cut hardest. Cuts of 0.65 and 0.5 on Metal2 and Metal3 left
-  # Metal4 and Metal5 three quarters empty while the router spent 31 minutes
-  # detouring out of overflow, and setup read -4.29 ns; 0.45 and 0.35 routed
-  # without overflow in 2 minutes at -1.70 ns (run 07).
+  # RESET RELEASE IN SHIFT
+  # In shift, test_mode takes core_rst_n past its synchronizer to the flops'
+  # reset pins, and the tester releases it at the clock edge, so its removal
+  # check at the fast corner needs delay on the port's net (-0.018 ns in
+  # run 11 without it). The functional mode bounds the same net by one core
+  # period only.
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets core_rst_n] -buffer_name core_rst_n_hold_delay \
+    -net_name core_rst_n_delayed
+  detailed_placement
+
+  # PLACEMENT ESTIMATE
   # The same paths on the placement estimate, for the step from the tree's
   # estimate to the global route's.
   estimate_parasitics -placement
   puts "Placement estimate, before global route: [slack_summary]"
   report_checks -path_delay max -scenes slow -group_path_count 30 -format end > $report_dir/5_1_grt_paths_placement.rpt
 
+  # GLOBAL ROUTE
+  # Crowding Metal2 slows detailed routing most on this kit, so its
+  # capacity is cut hardest. Cuts of 0.65 and 0.5 on Metal2 and Metal3 left
+  # Metal4 and Metal5 three quarters empty while the router spent 31 minutes
+  # detouring out of overflow, and setup read -4.29 ns; 0.45 and 0.35 routed
+  # without overflow in 2 minutes at -1.70 ns (run 07).
   set_global_routing_layer_adjustment Metal2 0.45
   set_global_routing_layer_adjustment Metal3 0.35
   set_global_routing_layer_adjustment Metal4 0.1
@@ -120,7 +131,7 @@ if {$step eq "global"} {
   # pins keep the slew limit there.
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  repair_step {repair_design -slew_margin 10 -cap_margin 10}
+  repair_step {repair_design -slew_margin 20 -cap_margin 20}
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   repair_step {repair_timing -setup -setup_margin 0.03 -repair_tns 50 -max_passes 3}
@@ -219,9 +230,9 @@ if {$step eq "detailed"} {
   set route_args [list -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args
 
-  # Antenna diodes found now cost another detailed route, so one round is
-  # allowed.
-  if {[check_antennas]} {
+  # Antenna diodes found now cost another detailed route each. One round
+  # left 5 nets over the limit in run 11, so up to three are allowed.
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_route {*}$route_args
   }

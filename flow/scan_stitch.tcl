@@ -330,6 +330,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
+# SCAN PORT BUFFERS
+# Every scan port gets a buffer of its own beside its pin, as the other
+# ports have since placement, so that no port meets logic directly.
+set port_buffers 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  foreach {name label} [list scan_in\[$chain\] scan_in_$chain scan_out\[$chain\] scan_out_$chain] {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set point [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [new_cell sg13g2_buf_2 ${label}_port_buffer [$point xMin] [$point yMin]]
+    set inner [odb::dbNet_create $block ${label}_port]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm X] connect $net
+    }
+    incr port_buffers
+  }
+}
+puts "Scan ports given a buffer: $port_buffers"
+
 # CHECKS
 foreach pair $synchronizers {
   lassign $pair first_name second_name
