@@ -10,12 +10,14 @@ ports and registers is defined in *Interface of iecc_checker*, and its
 internal design in *Specification of iecc_checker*. This note gives what
 the SoC must provide around the block.
 
-Every figure names the run it comes from. "Run 09" is the routed database
-of runs/09 and its sign-off. "Run 09 views" are the hand-off views that
-``make views`` of this revision writes from that database, and the
-block's own timing that ``make views-check`` measures on it. None of them
-is final: run 09 is not signed off (see *Open items*), and the figures
-will be replaced by those of the run that is.
+Every figure names the run it comes from. "Run 11" is the routed database
+of runs/11 and the own checks that ``make signoff`` ran on it. "Run 11
+views" are the hand-off views that ``make views`` wrote from that
+database, and the block's own timing that ``make views-check`` measured on
+it. Where run 11 has not given a figure yet, the figure is run 09's
+(runs/09) and says so. None of them is final. The block is not signed off
+(see *Open items*), and the figures will be replaced by those of the run
+that is.
 
 Pins
 ----
@@ -24,7 +26,8 @@ Signal pins are 0.2 um wide and 0.72 um deep at the die edge (0.8 um deep
 for ``core_clk`` and ``core_rst_n``), on Metal3 along the east and west
 edges and on Metal2 along the south edge. The north edge has no pin,
 since the staging and check-line macros are flush with it. Positions are
-the pin centres along the edge, from the south-west corner (run 09).
+the pin centres along the edge, from the south-west corner (run 11
+views, unchanged from run 09).
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +69,7 @@ the pin centres along the edge, from the south-west corner (run 09).
      - x 1,107.4 and 1,117.4
 
 The 517 signal pins are the same in the LEF, the netlist, both Liberty
-models and the routed database (``make views-check``, run 09 views).
+models and the routed database (``make views-check``, run 11 views).
 ``core_clk`` enters in the central gap between the south macro pairs, and
 its trunk runs north from there.
 
@@ -100,24 +103,46 @@ block's insertion delay, balanced against the SoC registers that talk to
 the block. Output budgets count from the pin, and the Liberty
 clock-to-output arcs include the insertion delay.
 
-=========  ==================  ====================  ===================  =====
-Corner     Mean arrival at     Model clock tree      Block's own, min to  Run
-           the registers       path, min to max      max
-=========  ==================  ====================  ===================  =====
-Slow       1.344 ns            1.001 to 1.813 ns     0.997 to 1.808 ns    09
-Typical    0.859 ns            no model              not measured         09
-Fast       0.584 ns            0.438 to 0.843 ns     0.437 to 0.841 ns    09
-=========  ==================  ====================  ===================  =====
+.. list-table::
+   :header-rows: 1
 
-The mean is the sign-off's figure, midway between its early and late
-arrivals under 5% OCV and 5% aging on cells. The model and the block's
+   * - Corner
+     - Mean arrival at the registers, sign-off
+     - Late arrival, earliest / mean / latest, clock report
+     - Model clock tree path, min to max
+     - Block's own, min to max
+   * - Slow
+     - 1.344 ns (run 09)
+     - 1.256 / 1.712 / 1.930 ns (run 11)
+     - 1.147 to 1.838 ns (run 11 views)
+     - 1.140 to 1.831 ns (run 11 views)
+   * - Typical
+     - 0.859 ns (run 09)
+     - not measured
+     - no model
+     - not measured
+   * - Fast
+     - 0.584 ns (run 09)
+     - 0.638 / 0.839 / 0.964 ns (run 11)
+     - 0.511 to 0.829 ns (run 11 views)
+     - 0.508 to 0.826 ns (run 11 views)
+
+The sign-off's mean lies midway between its early and late arrivals under
+5% OCV and 5% aging on cells. The clock report (``make clock-report``)
+gives the late arrival with the same derates on the nominal extraction,
+over all 9,825 flops and 16 macro clock pins. The model and the block's
 own figures carry the aging derate alone, rising edge, with the macro
-clock pins as the earliest sinks. Note that run 09's tree has 245 clock
-nets that the ECO's route left open, so these arrivals are likely
-understated. Run 08, whose tree was whole, had a mean of
-1.950 ns and a latest sink at 2.468 ns at the slow corner (runs/08), and
-the plan holds the mean at or below 2.1 ns and the latest sink at 2.2 ns.
-The SoC tree should be balanced to the figures of the signed-off run.
+clock pins as the earliest sinks.
+
+Run 09's tree had 245 clock nets that the ECO's route left open, so its
+arrivals are likely understated. Run 11's layout is the database as
+detailed routing left it, because the ECO stage handed that on unchanged
+when its own route opened clock nets (runs/11), and the extraction in run
+11 views has no open net. At the slow corner run 11's clock report gives a
+mean of 1.712 ns and a latest sink at 1.930 ns, inside the plan's 2.1 ns
+and 2.2 ns, and the macro clock pins lead the flop mean by 0.217 to
+0.457 ns. The SoC tree should be balanced to the figures of the signed-off
+run.
 
 Resets
 ------
@@ -196,8 +221,9 @@ Ports                   Edge   Input delay (func)            Output delay (func)
 The Liberty models give the block's side of each budget. The table lists
 the largest setup and hold at each interface, and the latest
 clock-to-output at 15 fF, all against the rising edge at the ``core_clk``
-pin, as the block's own timing gives them (run 09 views, aging derate, no
-OCV). The models match them to within 8.5 ps.
+pin, as the block's own timing gives them (run 11 views, aging derate, no
+OCV). The models match them to within 7.5 ps on setup and hold and
+10.9 ps on clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -207,66 +233,69 @@ OCV). The models match them to within 8.5 ps.
      - Hold, slow / fast
      - Clock to output, slow / fast
    * - ``phy_*``
-     - 1.280 / 0.390 ns
-     - 0.680 / 0.325 ns
+     - -0.097 / -0.111 ns
+     - 0.831 / 0.395 ns
      -
    * - ``chk_req_ready``
-     - 0.328 / 0.064 ns
-     - 0.443 / 0.237 ns
+     - 0.394 / 0.071 ns
+     - 0.826 / 0.409 ns
      -
    * - ``chk_inv_valid``, ``chk_inv_addr``
-     - 0.109 / 0.022 ns
-     - 0.296 / 0.137 ns
+     - -0.053 / -0.070 ns
+     - 0.516 / 0.257 ns
      -
    * - ``req_valid``, ``req_id``, ``req_addr``
-     - 1.868 / 0.730 ns
-     - 0.057 / 0.056 ns
+     - 1.481 / 0.478 ns
+     - 0.608 / 0.373 ns
      -
    * - ``axi_rready``
-     - 1.505 / 0.542 ns
-     - 0.171 / 0.100 ns
+     - 1.231 / 0.372 ns
+     - 0.271 / 0.231 ns
      -
    * - ``csr_*`` inputs
-     - 0.985 / 0.362 ns
-     - 0.879 / 0.399 ns
+     - 1.862 / 0.616 ns
+     - 1.104 / 0.536 ns
      -
    * - ``lite_clk_en``
-     - 0.738 / 0.281 ns
-     - 0.252 / 0.162 ns
+     - 0.583 / 0.163 ns
+     - 0.508 / 0.314 ns
      -
    * - ``chk_req_*`` outputs
      -
      -
-     - 2.070 / 0.884 ns
+     - 2.028 / 0.879 ns
    * - ``chk_inv_ready``
      -
      -
-     - 2.056 / 0.883 ns
+     - 2.045 / 0.884 ns
    * - ``req_ready``, ``req_slot``
      -
      -
-     - 3.058 / 1.249 ns
+     - 3.104 / 1.354 ns
    * - ``axi_r*`` outputs
      -
      -
-     - 2.527 / 1.015 ns
+     - 2.712 / 1.140 ns
    * - ``csr_*`` outputs
      -
      -
-     - 3.151 / 1.279 ns
+     - 3.454 / 1.437 ns
 
 The hold figures are positive because the block's clock arrives late:
 with the SoC tree balanced as above, they are covered by the SoC's own
-insertion delay. What the models do not say:
+insertion delay. For the same reason the setup of ``phy_*`` and
+``chk_inv_valid`` is negative in run 11, since the data reaches their
+registers about 0.4 ns before the clock does. What the models do not say:
 
 - They are of the functional mode only. Shift timing at the SoC uses the
   shift SDC's 20 ns budgets, and ``scan_out`` has no arc in the models
   because ``test_mode`` holds it low.
 - Each output has one clock-to-output arc, the latest path. The earliest
-  path is up to 0.739 ns earlier at the slow corner (``csr_wready``) and
-  0.289 ns at the fast corner (``csr_awready``), and about 0.05 ns on most
-  outputs (run 09 views), so a hold check at the SoC on the block's
-  outputs reads the latest arrival and is optimistic by that much.
+  path is up to 0.802 ns earlier at the slow corner (``csr_bvalid``) and
+  0.307 ns at the fast corner (``csr_bvalid``), and 0.068 ns (slow) and
+  0.043 ns (fast) earlier at the median output (run 11 views). A hold
+  check at the SoC on the block's outputs reads the latest arrival and is
+  optimistic by that much.
 - The ``csr_*`` arcs are against core_clk. The two-cycle relation of the
   control port is the SoC's constraint.
 - ``core_rst_n`` and ``lite_rst_n`` have a setup arc only, from the bound
@@ -337,8 +366,9 @@ Power
 -----
 
 The block has two supply pins, each a set of vertical TopMetal1 stripes
-(run 09). The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are joined to VDD
-inside the block, and its grid runs on Metal5 and TopMetal1.
+(run 11 views, unchanged from run 09). The SRAM supplies ``VDD!`` and
+``VDDARRAY!`` are joined to VDD inside the block, and its grid runs on
+Metal5 and TopMetal1.
 
 =====  =======  =====  ==============================  ==========  ====================
 Pin    Stripes  Width  Left edge, x (um)               Pitch (um)  Extent in y (um)
@@ -448,9 +478,9 @@ Each model is written in an OpenROAD session with its corner alone, from
 ``constraints/timing_model.sdc``, which leaves the clock port without a
 driving cell and times the AXI4-Lite slave on core_clk. The mode SDCs
 reference internal register pins and suit timing with the netlist and
-SPEF. ``make views-check`` of run 09 views compared 3,895 figures with no
-failure. The largest differences were 8.5 ps (slow) and 2.8 ps (fast) on
-setup and hold, 0.2% on clock-to-output and 0.4% on insertion delay.
+SPEF. ``make views-check`` of run 11 views compared 3,895 figures with no
+failure. The largest differences were 7.5 ps (slow) and 3.5 ps (fast) on
+setup and hold, 0.36% on clock-to-output and 0.67% on insertion delay.
 
 Open items
 ----------
