@@ -406,19 +406,20 @@ low, ``scan_out`` is 0 and ``scan_en`` must be low.
 =====  ===============  ================  =====  =====
 Chain  Input            Output            Flops  Run
 =====  ===============  ================  =====  =====
-0      ``scan_in[0]``   ``scan_out[0]``   1,193  09
-1      ``scan_in[1]``   ``scan_out[1]``   1,193  09
-2      ``scan_in[2]``   ``scan_out[2]``   1,194  09
-3      ``scan_in[3]``   ``scan_out[3]``   1,193  09
-4      ``scan_in[4]``   ``scan_out[4]``   1,193  09
-5      ``scan_in[5]``   ``scan_out[5]``   1,194  09
-6      ``scan_in[6]``   ``scan_out[6]``   1,193  09
-7      ``scan_in[7]``   ``scan_out[7]``   1,194  09
+0      ``scan_in[0]``   ``scan_out[0]``   1,228  11
+1      ``scan_in[1]``   ``scan_out[1]``   1,228  11
+2      ``scan_in[2]``   ``scan_out[2]``   1,228  11
+3      ``scan_in[3]``   ``scan_out[3]``   1,228  11
+4      ``scan_in[4]``   ``scan_out[4]``   1,228  11
+5      ``scan_in[5]``   ``scan_out[5]``   1,228  11
+6      ``scan_in[6]``   ``scan_out[6]``   1,228  11
+7      ``scan_in[7]``   ``scan_out[7]``   1,229  11
 =====  ===============  ================  =====  =====
 
-A full load takes 1,194 shift cycles, 47.8 us at 25 MHz. The shift
-simulation of run 09's final netlist passes through every chain. In shift
-mode every scan port is held to 20 ns in and out against the scan clock.
+The chains hold 9,825 flops. A full load takes 1,229 shift cycles,
+49.2 us at 25 MHz. The shift simulation of run 11's final database passes
+through every chain, with 256 bits compared on each. In shift mode every
+scan port is held to 20 ns in and out against the scan clock.
 
 SRAM macros
 -----------
