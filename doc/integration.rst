@@ -94,6 +94,14 @@ that phase.
   is released, because the lite reset is sampled on lite_clk.
 - In shift mode the clock gate is held open and ``lite_clk_en`` is ignored.
 
+A control read returns the register values of the core cycle after its AR
+handshake, and its R handshake can come two lite cycles after the AR
+handshake at the earliest. The next AR handshake can follow one lite cycle
+after the R handshake, so back-to-back reads complete once every three
+lite cycles (45.1 ns). This is the timing of run 11's RTL, with the table
+read register. *Interface of iecc_checker* (Registers) gives it edge by
+edge.
+
 Clock latency
 ~~~~~~~~~~~~~
 
@@ -486,29 +494,47 @@ setup and hold, 0.36% on clock-to-output and 0.67% on insertion delay.
 Open items
 ----------
 
-These stand against run 09 and are to be cleared or restated by the final
-run. The sign-off's items are in ``signoff/pending``.
+The block is not signed off. The sign-off verdict on run 11 and the
+figures of its checks: see ``runs/signoff_record.rst``. Each miss stands in
+``signoff/pending`` with its figure. Until the sign-off restates them,
+these stand, each with the run it comes from.
 
-- Setup at the slow corner misses by 0.458 ns on 35 endpoints (TNS
-  -4.89 ns), the worst from ``phy_data[12]`` into ``cb_write_data[12]``,
-  so the ``phy_*`` setup in the table above is over budget (run 09).
-- Hold at the fast corner misses by 0.026 ns on two scan-shift hops
-  (run 09).
-- 307 pins are over 0.6 ns of slew at the slow corner, up to 1.84 ns, and
-  the macro pins exceed their own limits: ``B_DOUT`` up to 332.6 fF of
-  64 fF, ``B_MEN`` and ``B_ADDR`` up to 0.61 ns of 0.38 ns at the fast
-  corner (run 09).
-- 245 clock nets are open after the ECO's incremental route, with 580 DRC
-  markers and 245 LVS opens on them, so the GDS is not clean and the
-  clock arrivals above are understated (run 09).
-- Clock skew is 0.957 ns over all sinks against 0.6 ns, and clock-trunk
-  segments lie on Metal2 and Metal3 at single width (run 08, run 09).
-- The IR-drop check has not yet been fed through the SoC's TopMetal2
-  straps (run 09).
+- On the flow's own extraction, setup at the slow corner is met (+0.092 ns
+  at max RC, +0.188 ns at nominal RC), but hold misses by up to 0.024 ns
+  at the fast corner on eight lite-side read-data paths
+  (``csr_rdata[4..11]_reg/D``), and 22 pins are over 0.6 ns of slew, up to
+  0.69 ns (run 11). Run 09's sign-off had setup at -0.458 ns on 35
+  endpoints and hold at -0.026 ns on two scan-shift hops.
+- The ECO that was to repair these handed the routed database on
+  unchanged, because its incremental route opened six clock nets of the
+  tree (run 11). Run 09's layout carried that route, with 245 open clock
+  nets, 580 DRC markers and 245 LVS opens on them. Run 11's layout does
+  not, and its extraction has no open net, but its DRC and LVS results
+  come from the sign-off.
+- Detailed routing left five nets with antenna violations after one
+  repair round (run 11).
+- Clock skew over all sinks is 0.674 ns at the slow corner against 0.6 ns
+  (run 11, run 08: 0.957 ns). The macro clock pins lead the flop mean by
+  up to 0.457 ns, past the 0.4 ns that the specification allows, and the
+  east output branch arrives at 1.404 to 1.431 ns, below the 1.60 to
+  1.65 ns that it was built for (run 11).
+- 266 clock-trunk segments lie off Metal4 and Metal5, or below 0.40 um
+  wide, beyond pin access (run 11, run 08: 203).
+- The floorplan check stopped with a script error at its routing-layer
+  step, after its outline, utilization (52.50%), macro, keep-out, pin-side
+  and chain checks had passed, so the routing layers of the final
+  database were not checked by it (run 11).
+- The IR drop of 0.112% was measured with every TopMetal1 pin held at the
+  supply, not through the SoC's TopMetal2 straps (run 09).
 - The models give only the latest clock-to-output of each port (see
   *Port timing*).
 - The locked planned size of 64,000 cells differs from the requirements'
-  estimate of about 32,000 instances. Synthesis gives 41,170 cells at a
-  window depth of 40 (run 08).
-- Four mutants survive the testbench. By our reading none changes a port,
-  but that is not proven.
+  estimate of about 32,000 instances. Synthesis gives 41,601 cells at a
+  window depth of 40 (run 11).
+- Three mutants survive the testbench (29 of 30 and 18 of 20 caught, ``make
+  function`` after run 09). By our reading none changes a port, but that
+  is not proven.
+- A control read whose AR handshake comes just before ``core_rst_n``
+  falls is answered with OKAY and the values taken before the reset, where
+  design-review row 23 asks for SLVERR (*Interface of iecc_checker*,
+  Clocks and resets).
