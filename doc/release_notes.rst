@@ -7,10 +7,12 @@ macros. This release hands over its layout and views for integration.
 How to connect and time the block is in *Integration notes for
 iecc_checker*.
 
-This is a draft. Its figures come from run 09 (runs/09), the last full
-run, and from the views that ``make views`` of this revision writes from
-run 09's routed database ("run 09 views"). Run 09 is not signed off, so
-every figure below will be replaced by that of the run that is.
+This is a draft, and the block is not signed off. Its figures come from
+run 11 (runs/11), the last full run, and from the views that ``make
+views`` wrote from run 11's routed database ("run 11 views"). A figure that
+run 11 has not produced is run 09's (runs/09) and says so. For the
+sign-off verdict on run 11, see ``runs/signoff_record.rst``. Every figure
+below will be replaced by that of the run that is signed off.
 
 Views
 -----
@@ -27,50 +29,50 @@ block. No view is committed.
      - Figures
      - Run
    * - ``iecc_checker.gds``
-     - Die 2,146.56 x 1,447.74 um (3.108 mm2), 61,637 placed cells and eight
-       macros; 580 DRC markers and 245 LVS opens, all on clock nets
-     - run 09, sign-off
+     - Die 2,146.56 x 1,447.74 um (3.108 mm2), 61,808 cells and eight
+       macros in the netlist; DRC and LVS, see ``runs/signoff_record.rst``
+     - run 11
    * - ``iecc_checker.lef``
      - 517 signal pins: 199 east and 189 west on Metal3, 129 south on
        Metal2; VDD and VSS as 30 TopMetal1 stripes each; obstructions on
        Metal1 to Metal5 and TopMetal1 over the whole die; no TopMetal2
-     - run 09 views
+     - run 11 views
    * - ``iecc_checker.v``
-     - Netlist after routing with 9,547 scan flops in eight chains of
-       1,193 or 1,194; fill cells left out
-     - run 09
+     - Netlist after routing with 9,825 scan flops in eight chains of
+       1,228 or 1,229; fill cells left out
+     - run 11
    * - ``iecc_checker_slow.spef``
-     - 61,630 nets, 800.5 pF in all, at max RC (nominal x 1.11)
-     - run 09 views
+     - 62,029 nets, 836.7 pF in all, at max RC (nominal x 1.11)
+     - run 11 views
    * - ``iecc_checker_fast.spef``
-     - 61,630 nets, 641.8 pF in all, at min RC (nominal x 0.89)
-     - run 09 views
+     - 62,029 nets, 670.8 pF in all, at min RC (nominal x 0.89)
+     - run 11 views
    * - ``iecc_checker_func.sdc``
      - core_clk 7.52 ns and lite_clk 15.04 ns, propagated; 562 input and
        464 output delays against the register nearest the mean arrival;
        derates, transition limits, drive and load as signed off
-     - run 09 views
+     - run 11 views
    * - ``iecc_checker_shift.sdc``
      - scan_clk 40 ns on ``core_clk``; every port at 20 ns against it
-     - run 09 views
+     - run 11 views
    * - ``iecc_checker_slow.lib``
      - 1.08 V, 125 C, aging derate; 266 setup, 264 hold and 221
-       clock-to-output arcs; clock tree path 1.001 to 1.813 ns
-     - run 09 views
+       clock-to-output arcs; clock tree path 1.147 to 1.838 ns
+     - run 11 views
    * - ``iecc_checker_fast.lib``
      - 1.32 V, -40 C with the macros' -55 C view, aging derate; the same
-       arcs; clock tree path 0.438 to 0.843 ns
-     - run 09 views
+       arcs; clock tree path 0.511 to 0.829 ns
+     - run 11 views
 
 The ``area`` of the Liberty cell is the sum of its cell areas
-(2,828,833 um2), not its footprint, which the LEF gives.
+(2,831,241 um2 in run 11 views), not its footprint, which the LEF gives.
 
 Checks on the views
 -------------------
 
 ``make views-check`` times the routed database at each corner with the
 kit's libraries and the aging derate, and compares the views with it. On
-run 09 views it compared 3,895 figures and found no failure.
+run 11 views it compared 3,895 figures and found no failure.
 
 .. list-table::
    :header-rows: 1
@@ -80,14 +82,14 @@ run 09 views it compared 3,895 figures and found no failure.
      - Largest difference, slow
      - Largest difference, fast
    * - Setup and hold at 266 inputs, rise and fall
-     - 8.5 ps
-     - 2.8 ps
+     - 7.5 ps
+     - 3.5 ps
    * - Clock to output at 221 outputs, rise and fall
-     - 5.1 ps, 0.20% at most
-     - 1.9 ps, 0.21% at most
+     - 10.9 ps, 0.36% at most
+     - 4.3 ps, 0.34% at most
    * - Insertion delay, earliest and latest
-     - 6.5 ps (0.37%)
-     - 2.2 ps (0.29%)
+     - 7.8 ps, 0.67% at most
+     - 3.5 ps, 0.60% at most
    * - Output load, pin capacitance and 15 fF
      - 0.05 fF
      - 0.05 fF
@@ -100,7 +102,8 @@ run 09 views it compared 3,895 figures and found no failure.
 
 ``make views-check-bad`` scales the clock-to-output arc of ``axi_rvalid``
 in a copy of the slow model by 5%, and the check fails on it as it
-should (2.658 ns in the copy against 2.527 ns in the block, +5.18%).
+should (2.658 ns in the copy against 2.527 ns in the block, +5.18%, on
+run 09 views). It was not run on run 11 views.
 
 The views that run 09's own flow wrote fail the same check: their
 models were written at nominal RC (insertion delay 4 to 5% low at the
