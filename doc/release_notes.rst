@@ -116,22 +116,35 @@ undriven and times the AXI4-Lite slave on core_clk.
 Open items
 ----------
 
-Each item names the run it stands against.
+The block is not signed off. For the sign-off verdict on run 11 and the
+figures of its checks, see ``runs/signoff_record.rst``. Each miss stands in
+``signoff/pending``. The items below name the run they stand against.
 
-- Setup misses by 0.458 ns at the slow corner on 35 endpoints, the worst
-  from ``phy_data[12]`` (run 09).
-- Hold misses by 0.026 ns at the fast corner on two scan-shift hops
-  (run 09).
-- 307 pins are over the 0.6 ns slew limit, and macro ``B_DOUT``,
-  ``B_MEN`` and ``B_ADDR`` pins exceed their own capacitance and slew
-  limits (run 09).
-- 245 clock nets are open after the ECO's route, with 580 DRC markers and
-  245 LVS opens, and the insertion delays above read that tree (run 09).
-- Clock skew is 0.957 ns against 0.6 ns, and trunk segments lie on Metal2
-  and Metal3 at single width (run 08, run 09).
+- Hold misses by up to 0.024 ns at the fast corner on eight lite-side
+  read-data paths, and 22 pins are over the 0.6 ns slew limit, up to
+  0.69 ns, on the flow's own extraction. Setup is met there by 0.092 ns
+  at max RC (run 11). Run 09's sign-off missed setup by 0.458 ns and hold
+  by 0.026 ns.
+- The ECO stage handed the routed database on unchanged, because its
+  incremental route opened six clock nets, so the repairs above are not in
+  the layout (run 11). In run 09 that route reached the layout and left
+  245 open clock nets, 580 DRC markers and 245 LVS opens.
+- Detailed routing left five nets with antenna violations (run 11).
+- Clock skew is 0.674 ns against 0.6 ns, and the macro clock pins lead
+  the flop mean by up to 0.457 ns (run 11 clock report, slow corner).
+- 266 clock-trunk segments lie off Metal4 and Metal5, or below 0.40 um
+  wide, beyond pin access (run 11 clock report).
+- The floorplan check stopped with a script error at its routing-layer
+  step, so it did not check the routing layers of the final database
+  (run 11).
 - The IR drop of 0.112% (run 09) was measured with every TopMetal1 pin
   held at the supply, not through the SoC's TopMetal2 straps. The block
   keeps 0.5% of the 2% and the SoC 1.5%.
 - Each model gives only the latest clock-to-output of a port, up to
-  0.739 ns later than the earliest at the slow corner (run 09 views).
+  0.802 ns later than the earliest at the slow corner (run 11 views).
 - The models are of the functional mode only.
+- The locked planned size of 64,000 cells differs from the requirements'
+  estimate of about 32,000 instances (41,601 cells at synthesis, run 11).
+- Design-review row 23 asks that a control read accepted just before
+  ``core_rst_n`` falls end with SLVERR. The block answers it with OKAY and
+  the values taken before the reset.
