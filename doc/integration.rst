@@ -148,8 +148,8 @@ detailed routing left it, because the ECO stage handed that on unchanged
 when its own route opened clock nets (runs/11), and the extraction in run
 11 views has no open net. At the slow corner run 11's clock report gives a
 mean of 1.712 ns and a latest sink at 1.930 ns, inside the plan's 2.1 ns
-and 2.2 ns, and the macro clock pins lead the flop mean by 0.217 to
-0.457 ns. The SoC tree should be balanced to the figures of the signed-off
+and 2.2 ns, and the macro clock pins arrive 0.217 to 0.457 ns before the
+flop mean. The SoC tree should be balanced to the figures of the signed-off
 run.
 
 Resets
@@ -514,10 +514,10 @@ these stand, each with the run it comes from.
 - Detailed routing left five nets with antenna violations after one
   repair round (run 11).
 - Clock skew over all sinks is 0.674 ns at the slow corner against 0.6 ns
-  (run 11, run 08: 0.957 ns). The macro clock pins lead the flop mean by
-  up to 0.457 ns, past the 0.4 ns that the specification allows, and the
-  east output branch arrives at 1.404 to 1.431 ns, below the 1.60 to
-  1.65 ns that it was built for (run 11).
+  (run 11, run 08: 0.957 ns). The macro clock pins arrive up to 0.457 ns
+  before the flop mean, past the 0.4 ns that the specification allows,
+  and the east output branch arrives at 1.404 to 1.431 ns, below the 1.60
+  to 1.65 ns that it was built for (run 11).
 - 266 clock-trunk segments lie off Metal4 and Metal5, or below 0.40 um
   wide, beyond pin access (run 11, run 08: 203).
 - The floorplan check stopped with a script error at its routing-layer

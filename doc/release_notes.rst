@@ -130,8 +130,8 @@ figures of its checks, see ``runs/signoff_record.rst``. Each miss stands in
   the layout (run 11). In run 09 that route reached the layout and left
   245 open clock nets, 580 DRC markers and 245 LVS opens.
 - Detailed routing left five nets with antenna violations (run 11).
-- Clock skew is 0.674 ns against 0.6 ns, and the macro clock pins lead
-  the flop mean by up to 0.457 ns (run 11 clock report, slow corner).
+- Clock skew is 0.674 ns against 0.6 ns, and the macro clock pins arrive
+  up to 0.457 ns before the flop mean (run 11 clock report, slow corner).
 - 266 clock-trunk segments lie off Metal4 and Metal5, or below 0.40 um
   wide, beyond pin access (run 11 clock report).
 - The floorplan check stopped with a script error at its routing-layer
