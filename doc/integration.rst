@@ -11,13 +11,13 @@ internal design in *Specification of iecc_checker*. This note gives what
 the SoC must provide around the block.
 
 Every figure names the run it comes from. "Run 11" is the routed database
-of runs/11 and the own checks that ``make signoff`` ran on it. "Run 11
-views" are the hand-off views that ``make views`` wrote from that
-database, and the block's own timing that ``make views-check`` measured on
-it. Where run 11 has not given a figure yet, the figure is run 09's
-(runs/09) and says so. None of them is final. The block is not signed off
-(see *Open items*), and the figures will be replaced by those of the run
-that is.
+of runs/11, with the own checks and the sign-off that ``make signoff`` ran
+on it. "Run 11 views" are the hand-off views that ``make views`` wrote
+from that database, and the block's own timing that ``make views-check``
+measured on it. Where run 11 has not given a figure, the figure is run
+09's (runs/09) and says so. None of them is final. The block is not signed
+off (see *Open items*), and the figures will be replaced by those of the
+run that is.
 
 Pins
 ----
@@ -120,17 +120,17 @@ clock-to-output arcs include the insertion delay.
      - Model clock tree path, min to max
      - Block's own, min to max
    * - Slow
-     - 1.344 ns (run 09)
+     - 1.621 ns (run 11)
      - 1.256 / 1.712 / 1.930 ns (run 11)
      - 1.147 to 1.838 ns (run 11 views)
      - 1.140 to 1.831 ns (run 11 views)
    * - Typical
-     - 0.859 ns (run 09)
+     - 1.063 ns (run 11)
      - not measured
      - no model
      - not measured
    * - Fast
-     - 0.584 ns (run 09)
+     - 0.742 ns (run 11)
      - 0.638 / 0.839 / 0.964 ns (run 11)
      - 0.511 to 0.829 ns (run 11 views)
      - 0.508 to 0.826 ns (run 11 views)
@@ -142,15 +142,15 @@ over all 9,825 flops and 16 macro clock pins. The model and the block's
 own figures carry the aging derate alone, rising edge, with the macro
 clock pins as the earliest sinks.
 
-Run 09's tree had 245 clock nets that the ECO's route left open, so its
-arrivals are likely understated. Run 11's layout is the database as
-detailed routing left it, because the ECO stage handed that on unchanged
-when its own route opened clock nets (runs/11), and the extraction in run
-11 views has no open net. At the slow corner run 11's clock report gives a
-mean of 1.712 ns and a latest sink at 1.930 ns, inside the plan's 2.1 ns
-and 2.2 ns, and the macro clock pins arrive 0.217 to 0.457 ns before the
-flop mean. The SoC tree should be balanced to the figures of the signed-off
-run.
+Run 11's layout is the database as detailed routing left it, because the
+ECO stage handed that on unchanged when its own route opened clock nets
+(runs/11). Its extraction has no open net, so these arrivals read the
+whole tree. Run 09's mean of 1.344 ns at the slow corner read a tree with
+245 open clock nets and was understated. At the slow corner run 11's clock
+report gives a mean of 1.712 ns and a latest sink at 1.930 ns, inside the
+plan's 2.1 ns and 2.2 ns, and the macro clock pins arrive 0.217 to
+0.457 ns before the flop mean. The SoC tree should be balanced to the
+figures of the signed-off run.
 
 Resets
 ------
@@ -395,11 +395,12 @@ nothing else there.
 Static IR drop is limited to 2% per rail (24 mV at 1.2 V) at the cells,
 and the drops of the block and of the SoC grid add. We keep 0.5% (6 mV)
 for the block, and the SoC keeps 1.5% (18 mV) from its supply to the
-block's TopMetal1 pins. Run 09 measured 0.112% (1.34 mV) on VDD and
-0.108% (1.30 mV) on VSS at the activity of the workload run, with every
-TopMetal1 pin shape held at the supply. The SoC's real feed, through its
-TopMetal2 straps only, has not been given to the check yet, so the block's
-share is a budget that the final run must confirm.
+block's TopMetal1 pins. Run 11's sign-off measured 0.092% (1.10 mV) on VDD
+and 0.084% (1.01 mV) on VSS at the activity of the workload run, with
+every TopMetal1 pin shape held at the supply (run 09: 0.112% and 0.108%).
+The SoC's real feed, through its TopMetal2 straps only, has not been given
+to the check yet, so the block's share is a budget that the final run must
+confirm.
 
 Scan
 ----
