@@ -495,46 +495,48 @@ setup and hold, 0.36% on clock-to-output and 0.67% on insertion delay.
 Open items
 ----------
 
-The block is not signed off. The sign-off verdict on run 11 and the
-figures of its checks: see ``runs/signoff_record.rst``. Each miss stands in
-``signoff/pending`` with its figure. Until the sign-off restates them,
-these stand, each with the run it comes from.
+The block is not signed off. Run 11's sign-off gave SIGNOFF FAIL (see
+``runs/signoff_record.rst``), and each miss stands in ``signoff/pending``
+with its figure. These stand, each with the run it comes from.
 
-- On the flow's own extraction, setup at the slow corner is met (+0.092 ns
-  at max RC, +0.188 ns at nominal RC), but hold misses by up to 0.024 ns
-  at the fast corner on eight lite-side read-data paths
-  (``csr_rdata[4..11]_reg/D``), and 22 pins are over 0.6 ns of slew, up to
-  0.69 ns (run 11). Run 09's sign-off had setup at -0.458 ns on 35
-  endpoints and hold at -0.026 ns on two scan-shift hops.
-- The ECO that was to repair these handed the routed database on
-  unchanged, because its incremental route opened six clock nets of the
-  tree (run 11). Run 09's layout carried that route, with 245 open clock
-  nets, 580 DRC markers and 245 LVS opens on them. Run 11's layout does
-  not, and its extraction has no open net, but its DRC and LVS results
-  come from the sign-off.
-- Detailed routing left five nets with antenna violations after one
-  repair round (run 11).
+- Removal of ``core_rst_n`` at the reset synchronizer misses by 0.018 ns
+  in shift mode at the fast corner, on two endpoints. Setup is met by
+  0.174 ns at the slow corner and hold by 0.039 ns at the fast corner in
+  the functional mode (run 11 sign-off).
+- 19 pins are over 0.6 ns of slew at the slow corner, up to 0.688 ns, and
+  five scan ports (``scan_in[5]``, ``scan_out[0]`` to ``scan_out[3]``)
+  meet logic with no buffer between (run 11 sign-off).
+- Five nets break an antenna rule, with ratios up to 256.6 against 200
+  (run 11 sign-off).
+- The ECO stage handed the routed database on unchanged, because its
+  incremental route opened six clock nets of the tree, so it repaired none
+  of the above (run 11). Routing, DRC, LVS and parasitics found no fault
+  on run 11's layout (no open net, no DRC marker). They still fail while
+  ``signoff/pending`` keeps run 09's rows for the clock nets that run 09's
+  ECO route opened.
 - Clock skew over all sinks is 0.674 ns at the slow corner against 0.6 ns
-  (run 11, run 08: 0.957 ns). The macro clock pins arrive up to 0.457 ns
-  before the flop mean, past the 0.4 ns that the specification allows,
-  and the east output branch arrives at 1.404 to 1.431 ns, below the 1.60
-  to 1.65 ns that it was built for (run 11).
+  in the clock report (run 11, run 08: 0.957 ns). The macro clock pins
+  arrive up to 0.457 ns before the flop mean, past the 0.4 ns that the
+  specification allows, and the east output branch arrives at 1.404 to
+  1.431 ns, below the 1.60 to 1.65 ns that it was built for (run 11). The
+  sign-off's clock check passes, with port registers at most 0.308 ns
+  from the mean.
 - 266 clock-trunk segments lie off Metal4 and Metal5, or below 0.40 um
   wide, beyond pin access (run 11, run 08: 203).
 - The floorplan check stopped with a script error at its routing-layer
   step, after its outline, utilization (52.50%), macro, keep-out, pin-side
   and chain checks had passed, so the routing layers of the final
   database were not checked by it (run 11).
-- The IR drop of 0.112% was measured with every TopMetal1 pin held at the
-  supply, not through the SoC's TopMetal2 straps (run 09).
+- The IR-drop check has not yet been fed through the SoC's TopMetal2
+  straps (run 11).
 - The models give only the latest clock-to-output of each port (see
   *Port timing*).
 - The locked planned size of 64,000 cells differs from the requirements'
   estimate of about 32,000 instances. Synthesis gives 41,601 cells at a
   window depth of 40 (run 11).
-- Three mutants survive the testbench (29 of 30 and 18 of 20 caught, ``make
-  function`` after run 09). By our reading none changes a port, but that
-  is not proven.
+- Two control mutants survive the testbench, 30 of 30 and 18 of 20 being
+  caught (run 11 sign-off). By our reading neither changes a port, but
+  that is not proven.
 - A control read whose AR handshake comes just before ``core_rst_n``
   falls is answered with OKAY and the values taken before the reset, where
   design-review row 23 asks for SLVERR (*Interface of iecc_checker*,
