@@ -8,11 +8,12 @@ How to connect and time the block is in *Integration notes for
 iecc_checker*.
 
 This is a draft, and the block is not signed off. Its figures come from
-run 11 (runs/11), the last full run, and from the views that ``make
-views`` wrote from run 11's routed database ("run 11 views"). A figure that
-run 11 has not produced is run 09's (runs/09) and says so. For the
-sign-off verdict on run 11, see ``runs/signoff_record.rst``. Every figure
-below will be replaced by that of the run that is signed off.
+run 11 (runs/11), the last full run, with its sign-off, and from the views
+that ``make views`` wrote from run 11's routed database ("run 11 views").
+A figure that run 11 has not produced is run 09's (runs/09) and says so.
+Run 11's sign-off gave SIGNOFF FAIL (see ``runs/signoff_record.rst``).
+Every figure below will be replaced by that of the run that is signed
+off.
 
 Views
 -----
@@ -29,9 +30,9 @@ block. No view is committed.
      - Figures
      - Run
    * - ``iecc_checker.gds``
-     - Die 2,146.56 x 1,447.74 um (3.108 mm2), 61,808 cells and eight
-       macros in the netlist; DRC and LVS, see ``runs/signoff_record.rst``
-     - run 11
+     - Die 2,146.56 x 1,447.74 um (3.108 mm2), 61,808 placed cells and eight
+       macros; no DRC marker, no LVS open or short
+     - run 11, sign-off
    * - ``iecc_checker.lef``
      - 517 signal pins: 199 east and 189 west on Metal3, 129 south on
        Metal2; VDD and VSS as 30 TopMetal1 stripes each; obstructions on
@@ -116,20 +117,21 @@ undriven and times the AXI4-Lite slave on core_clk.
 Open items
 ----------
 
-The block is not signed off. For the sign-off verdict on run 11 and the
-figures of its checks, see ``runs/signoff_record.rst``. Each miss stands in
-``signoff/pending``. The items below name the run they stand against.
+The block is not signed off. Run 11's sign-off gave SIGNOFF FAIL (see
+``runs/signoff_record.rst``), and each miss stands in ``signoff/pending``.
+The items below name the run they stand against.
 
-- Hold misses by up to 0.024 ns at the fast corner on eight lite-side
-  read-data paths, and 22 pins are over the 0.6 ns slew limit, up to
-  0.69 ns, on the flow's own extraction. Setup is met there by 0.092 ns
-  at max RC (run 11). Run 09's sign-off missed setup by 0.458 ns and hold
-  by 0.026 ns.
+- Removal of ``core_rst_n`` at the reset synchronizer misses by 0.018 ns
+  in shift mode at the fast corner on two endpoints. Setup (+0.174 ns,
+  slow) and functional hold (+0.039 ns, fast) are met (run 11 sign-off).
+- 19 pins are over the 0.6 ns slew limit, up to 0.688 ns, and five scan
+  ports meet logic with no buffer between (run 11 sign-off).
+- Five nets break an antenna rule (run 11 sign-off).
 - The ECO stage handed the routed database on unchanged, because its
-  incremental route opened six clock nets, so the repairs above are not in
-  the layout (run 11). In run 09 that route reached the layout and left
-  245 open clock nets, 580 DRC markers and 245 LVS opens.
-- Detailed routing left five nets with antenna violations (run 11).
+  incremental route opened six clock nets, so it repaired none of the
+  above (run 11).
+- Routing, DRC, LVS and parasitics found no fault on run 11's layout, but
+  fail while ``signoff/pending`` keeps run 09's rows for them.
 - Clock skew is 0.674 ns against 0.6 ns, and the macro clock pins arrive
   up to 0.457 ns before the flop mean (run 11 clock report, slow corner).
 - 266 clock-trunk segments lie off Metal4 and Metal5, or below 0.40 um
@@ -137,14 +139,15 @@ figures of its checks, see ``runs/signoff_record.rst``. Each miss stands in
 - The floorplan check stopped with a script error at its routing-layer
   step, so it did not check the routing layers of the final database
   (run 11).
-- The IR drop of 0.112% (run 09) was measured with every TopMetal1 pin
-  held at the supply, not through the SoC's TopMetal2 straps. The block
-  keeps 0.5% of the 2% and the SoC 1.5%.
+- The IR drop of 0.092% (run 11 sign-off) was measured with every
+  TopMetal1 pin held at the supply, not through the SoC's TopMetal2
+  straps. The block keeps 0.5% of the 2% and the SoC 1.5%.
 - Each model gives only the latest clock-to-output of a port, up to
   0.802 ns later than the earliest at the slow corner (run 11 views).
 - The models are of the functional mode only.
 - The locked planned size of 64,000 cells differs from the requirements'
   estimate of about 32,000 instances (41,601 cells at synthesis, run 11).
+- Two control mutants survive the testbench (run 11 sign-off).
 - Design-review row 23 asks that a control read accepted just before
   ``core_rst_n`` falls end with SLVERR. The block answers it with OKAY and
   the values taken before the reset.
