@@ -10,12 +10,14 @@ ports and registers is defined in *Interface of iecc_checker*, and its
 internal design in *Specification of iecc_checker*. This note gives what
 the SoC must provide around the block.
 
-Every figure names the run it comes from. "Run 09" is the routed database
-of runs/09 and its sign-off. "Run 09 views" are the hand-off views that
-``make views`` of this revision writes from that database, and the
-block's own timing that ``make views-check`` measures on it. None of them
-is final: run 09 is not signed off (see *Open items*), and the figures
-will be replaced by those of the run that is.
+Every figure names the run it comes from. "Run 11" is the routed database
+of runs/11, with the own checks and the sign-off that ``make signoff`` ran
+on it. "Run 11 views" are the hand-off views that ``make views`` wrote
+from that database, and the block's own timing that ``make views-check``
+measured on it. Where run 11 has not given a figure, the figure is run
+09's (runs/09) and says so. None of them is final. The block is not signed
+off (see *Open items*), and the figures will be replaced by those of the
+run that is.
 
 Pins
 ----
@@ -24,7 +26,8 @@ Signal pins are 0.2 um wide and 0.72 um deep at the die edge (0.8 um deep
 for ``core_clk`` and ``core_rst_n``), on Metal3 along the east and west
 edges and on Metal2 along the south edge. The north edge has no pin,
 since the staging and check-line macros are flush with it. Positions are
-the pin centres along the edge, from the south-west corner (run 09).
+the pin centres along the edge, from the south-west corner (run 11
+views, unchanged from run 09).
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +69,7 @@ the pin centres along the edge, from the south-west corner (run 09).
      - x 1,107.4 and 1,117.4
 
 The 517 signal pins are the same in the LEF, the netlist, both Liberty
-models and the routed database (``make views-check``, run 09 views).
+models and the routed database (``make views-check``, run 11 views).
 ``core_clk`` enters in the central gap between the south macro pairs, and
 its trunk runs north from there.
 
@@ -91,6 +94,14 @@ that phase.
   is released, because the lite reset is sampled on lite_clk.
 - In shift mode the clock gate is held open and ``lite_clk_en`` is ignored.
 
+A control read returns the register values of the core cycle after its AR
+handshake, and its R handshake can come two lite cycles after the AR
+handshake at the earliest. The next AR handshake can follow one lite cycle
+after the R handshake, so back-to-back reads complete once every three
+lite cycles (45.1 ns). This is the timing of run 11's RTL, with the table
+read register. *Interface of iecc_checker* (Registers) gives it edge by
+edge.
+
 Clock latency
 ~~~~~~~~~~~~~
 
@@ -100,24 +111,46 @@ block's insertion delay, balanced against the SoC registers that talk to
 the block. Output budgets count from the pin, and the Liberty
 clock-to-output arcs include the insertion delay.
 
-=========  ==================  ====================  ===================  =====
-Corner     Mean arrival at     Model clock tree      Block's own, min to  Run
-           the registers       path, min to max      max
-=========  ==================  ====================  ===================  =====
-Slow       1.344 ns            1.001 to 1.813 ns     0.997 to 1.808 ns    09
-Typical    0.859 ns            no model              not measured         09
-Fast       0.584 ns            0.438 to 0.843 ns     0.437 to 0.841 ns    09
-=========  ==================  ====================  ===================  =====
+.. list-table::
+   :header-rows: 1
 
-The mean is the sign-off's figure, midway between its early and late
-arrivals under 5% OCV and 5% aging on cells. The model and the block's
+   * - Corner
+     - Mean arrival at the registers, sign-off
+     - Late arrival, earliest / mean / latest, clock report
+     - Model clock tree path, min to max
+     - Block's own, min to max
+   * - Slow
+     - 1.621 ns (run 11)
+     - 1.256 / 1.712 / 1.930 ns (run 11)
+     - 1.147 to 1.838 ns (run 11 views)
+     - 1.140 to 1.831 ns (run 11 views)
+   * - Typical
+     - 1.063 ns (run 11)
+     - not measured
+     - no model
+     - not measured
+   * - Fast
+     - 0.742 ns (run 11)
+     - 0.638 / 0.839 / 0.964 ns (run 11)
+     - 0.511 to 0.829 ns (run 11 views)
+     - 0.508 to 0.826 ns (run 11 views)
+
+The sign-off's mean lies midway between its early and late arrivals under
+5% OCV and 5% aging on cells. The clock report (``make clock-report``)
+gives the late arrival with the same derates on the nominal extraction,
+over all 9,825 flops and 16 macro clock pins. The model and the block's
 own figures carry the aging derate alone, rising edge, with the macro
-clock pins as the earliest sinks. Note that run 09's tree has 245 clock
-nets that the ECO's route left open, so these arrivals are likely
-understated. Run 08, whose tree was whole, had a mean of
-1.950 ns and a latest sink at 2.468 ns at the slow corner (runs/08), and
-the plan holds the mean at or below 2.1 ns and the latest sink at 2.2 ns.
-The SoC tree should be balanced to the figures of the signed-off run.
+clock pins as the earliest sinks.
+
+Run 11's layout is the database as detailed routing left it, because the
+ECO stage handed that on unchanged when its own route opened clock nets
+(runs/11). Its extraction has no open net, so these arrivals read the
+whole tree. Run 09's mean of 1.344 ns at the slow corner read a tree with
+245 open clock nets and was understated. At the slow corner run 11's clock
+report gives a mean of 1.712 ns and a latest sink at 1.930 ns, inside the
+plan's 2.1 ns and 2.2 ns, and the macro clock pins arrive 0.217 to
+0.457 ns before the flop mean. The SoC tree should be balanced to the
+figures of the signed-off run.
 
 Resets
 ------
@@ -196,8 +229,9 @@ Ports                   Edge   Input delay (func)            Output delay (func)
 The Liberty models give the block's side of each budget. The table lists
 the largest setup and hold at each interface, and the latest
 clock-to-output at 15 fF, all against the rising edge at the ``core_clk``
-pin, as the block's own timing gives them (run 09 views, aging derate, no
-OCV). The models match them to within 8.5 ps.
+pin, as the block's own timing gives them (run 11 views, aging derate, no
+OCV). The models match them to within 7.5 ps on setup and hold and
+10.9 ps on clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -207,66 +241,69 @@ OCV). The models match them to within 8.5 ps.
      - Hold, slow / fast
      - Clock to output, slow / fast
    * - ``phy_*``
-     - 1.280 / 0.390 ns
-     - 0.680 / 0.325 ns
+     - -0.097 / -0.111 ns
+     - 0.831 / 0.395 ns
      -
    * - ``chk_req_ready``
-     - 0.328 / 0.064 ns
-     - 0.443 / 0.237 ns
+     - 0.394 / 0.071 ns
+     - 0.826 / 0.409 ns
      -
    * - ``chk_inv_valid``, ``chk_inv_addr``
-     - 0.109 / 0.022 ns
-     - 0.296 / 0.137 ns
+     - -0.053 / -0.070 ns
+     - 0.516 / 0.257 ns
      -
    * - ``req_valid``, ``req_id``, ``req_addr``
-     - 1.868 / 0.730 ns
-     - 0.057 / 0.056 ns
+     - 1.481 / 0.478 ns
+     - 0.608 / 0.373 ns
      -
    * - ``axi_rready``
-     - 1.505 / 0.542 ns
-     - 0.171 / 0.100 ns
+     - 1.231 / 0.372 ns
+     - 0.271 / 0.231 ns
      -
    * - ``csr_*`` inputs
-     - 0.985 / 0.362 ns
-     - 0.879 / 0.399 ns
+     - 1.862 / 0.616 ns
+     - 1.104 / 0.536 ns
      -
    * - ``lite_clk_en``
-     - 0.738 / 0.281 ns
-     - 0.252 / 0.162 ns
+     - 0.583 / 0.163 ns
+     - 0.508 / 0.314 ns
      -
    * - ``chk_req_*`` outputs
      -
      -
-     - 2.070 / 0.884 ns
+     - 2.028 / 0.879 ns
    * - ``chk_inv_ready``
      -
      -
-     - 2.056 / 0.883 ns
+     - 2.045 / 0.884 ns
    * - ``req_ready``, ``req_slot``
      -
      -
-     - 3.058 / 1.249 ns
+     - 3.104 / 1.354 ns
    * - ``axi_r*`` outputs
      -
      -
-     - 2.527 / 1.015 ns
+     - 2.712 / 1.140 ns
    * - ``csr_*`` outputs
      -
      -
-     - 3.151 / 1.279 ns
+     - 3.454 / 1.437 ns
 
 The hold figures are positive because the block's clock arrives late:
 with the SoC tree balanced as above, they are covered by the SoC's own
-insertion delay. What the models do not say:
+insertion delay. For the same reason the setup of ``phy_*`` and
+``chk_inv_valid`` is negative in run 11, since the data reaches their
+registers about 0.4 ns before the clock does. What the models do not say:
 
 - They are of the functional mode only. Shift timing at the SoC uses the
   shift SDC's 20 ns budgets, and ``scan_out`` has no arc in the models
   because ``test_mode`` holds it low.
 - Each output has one clock-to-output arc, the latest path. The earliest
-  path is up to 0.739 ns earlier at the slow corner (``csr_wready``) and
-  0.289 ns at the fast corner (``csr_awready``), and about 0.05 ns on most
-  outputs (run 09 views), so a hold check at the SoC on the block's
-  outputs reads the latest arrival and is optimistic by that much.
+  path is up to 0.802 ns earlier at the slow corner (``csr_bvalid``) and
+  0.307 ns at the fast corner (``csr_bvalid``), and 0.068 ns (slow) and
+  0.043 ns (fast) earlier at the median output (run 11 views). A hold
+  check at the SoC on the block's outputs reads the latest arrival and is
+  optimistic by that much.
 - The ``csr_*`` arcs are against core_clk. The two-cycle relation of the
   control port is the SoC's constraint.
 - ``core_rst_n`` and ``lite_rst_n`` have a setup arc only, from the bound
@@ -337,8 +374,9 @@ Power
 -----
 
 The block has two supply pins, each a set of vertical TopMetal1 stripes
-(run 09). The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are joined to VDD
-inside the block, and its grid runs on Metal5 and TopMetal1.
+(run 11 views, unchanged from run 09). The SRAM supplies ``VDD!`` and
+``VDDARRAY!`` are joined to VDD inside the block, and its grid runs on
+Metal5 and TopMetal1.
 
 =====  =======  =====  ==============================  ==========  ====================
 Pin    Stripes  Width  Left edge, x (um)               Pitch (um)  Extent in y (um)
@@ -357,11 +395,12 @@ nothing else there.
 Static IR drop is limited to 2% per rail (24 mV at 1.2 V) at the cells,
 and the drops of the block and of the SoC grid add. We keep 0.5% (6 mV)
 for the block, and the SoC keeps 1.5% (18 mV) from its supply to the
-block's TopMetal1 pins. Run 09 measured 0.112% (1.34 mV) on VDD and
-0.108% (1.30 mV) on VSS at the activity of the workload run, with every
-TopMetal1 pin shape held at the supply. The SoC's real feed, through its
-TopMetal2 straps only, has not been given to the check yet, so the block's
-share is a budget that the final run must confirm.
+block's TopMetal1 pins. Run 11's sign-off measured 0.092% (1.10 mV) on VDD
+and 0.084% (1.01 mV) on VSS at the activity of the workload run, with
+every TopMetal1 pin shape held at the supply (run 09: 0.112% and 0.108%).
+The SoC's real feed, through its TopMetal2 straps only, has not been given
+to the check yet, so the block's share is a budget that the final run must
+confirm.
 
 Scan
 ----
@@ -376,19 +415,20 @@ low, ``scan_out`` is 0 and ``scan_en`` must be low.
 =====  ===============  ================  =====  =====
 Chain  Input            Output            Flops  Run
 =====  ===============  ================  =====  =====
-0      ``scan_in[0]``   ``scan_out[0]``   1,193  09
-1      ``scan_in[1]``   ``scan_out[1]``   1,193  09
-2      ``scan_in[2]``   ``scan_out[2]``   1,194  09
-3      ``scan_in[3]``   ``scan_out[3]``   1,193  09
-4      ``scan_in[4]``   ``scan_out[4]``   1,193  09
-5      ``scan_in[5]``   ``scan_out[5]``   1,194  09
-6      ``scan_in[6]``   ``scan_out[6]``   1,193  09
-7      ``scan_in[7]``   ``scan_out[7]``   1,194  09
+0      ``scan_in[0]``   ``scan_out[0]``   1,228  11
+1      ``scan_in[1]``   ``scan_out[1]``   1,228  11
+2      ``scan_in[2]``   ``scan_out[2]``   1,228  11
+3      ``scan_in[3]``   ``scan_out[3]``   1,228  11
+4      ``scan_in[4]``   ``scan_out[4]``   1,228  11
+5      ``scan_in[5]``   ``scan_out[5]``   1,228  11
+6      ``scan_in[6]``   ``scan_out[6]``   1,228  11
+7      ``scan_in[7]``   ``scan_out[7]``   1,229  11
 =====  ===============  ================  =====  =====
 
-A full load takes 1,194 shift cycles, 47.8 us at 25 MHz. The shift
-simulation of run 09's final netlist passes through every chain. In shift
-mode every scan port is held to 20 ns in and out against the scan clock.
+The chains hold 9,825 flops. A full load takes 1,229 shift cycles,
+49.2 us at 25 MHz. The shift simulation of run 11's final database passes
+through every chain, with 256 bits compared on each. In shift mode every
+scan port is held to 20 ns in and out against the scan clock.
 
 SRAM macros
 -----------
@@ -448,36 +488,56 @@ Each model is written in an OpenROAD session with its corner alone, from
 ``constraints/timing_model.sdc``, which leaves the clock port without a
 driving cell and times the AXI4-Lite slave on core_clk. The mode SDCs
 reference internal register pins and suit timing with the netlist and
-SPEF. ``make views-check`` of run 09 views compared 3,895 figures with no
-failure. The largest differences were 8.5 ps (slow) and 2.8 ps (fast) on
-setup and hold, 0.2% on clock-to-output and 0.4% on insertion delay.
+SPEF. ``make views-check`` of run 11 views compared 3,895 figures with no
+failure. The largest differences were 7.5 ps (slow) and 3.5 ps (fast) on
+setup and hold, 0.36% on clock-to-output and 0.67% on insertion delay.
 
 Open items
 ----------
 
-These stand against run 09 and are to be cleared or restated by the final
-run. The sign-off's items are in ``signoff/pending``.
+The block is not signed off. Run 11's sign-off gave SIGNOFF FAIL (see
+``runs/signoff_record.rst``), and each miss stands in ``signoff/pending``
+with its figure. These stand, each with the run it comes from.
 
-- Setup at the slow corner misses by 0.458 ns on 35 endpoints (TNS
-  -4.89 ns), the worst from ``phy_data[12]`` into ``cb_write_data[12]``,
-  so the ``phy_*`` setup in the table above is over budget (run 09).
-- Hold at the fast corner misses by 0.026 ns on two scan-shift hops
-  (run 09).
-- 307 pins are over 0.6 ns of slew at the slow corner, up to 1.84 ns, and
-  the macro pins exceed their own limits: ``B_DOUT`` up to 332.6 fF of
-  64 fF, ``B_MEN`` and ``B_ADDR`` up to 0.61 ns of 0.38 ns at the fast
-  corner (run 09).
-- 245 clock nets are open after the ECO's incremental route, with 580 DRC
-  markers and 245 LVS opens on them, so the GDS is not clean and the
-  clock arrivals above are understated (run 09).
-- Clock skew is 0.957 ns over all sinks against 0.6 ns, and clock-trunk
-  segments lie on Metal2 and Metal3 at single width (run 08, run 09).
+- Removal of ``core_rst_n`` at the reset synchronizer misses by 0.018 ns
+  in shift mode at the fast corner, on two endpoints. Setup is met by
+  0.174 ns at the slow corner and hold by 0.039 ns at the fast corner in
+  the functional mode (run 11 sign-off).
+- 19 pins are over 0.6 ns of slew at the slow corner, up to 0.688 ns, and
+  five scan ports (``scan_in[5]``, ``scan_out[0]`` to ``scan_out[3]``)
+  meet logic with no buffer between (run 11 sign-off).
+- Five nets break an antenna rule, with ratios up to 256.6 against 200
+  (run 11 sign-off).
+- The ECO stage handed the routed database on unchanged, because its
+  incremental route opened six clock nets of the tree, so it repaired none
+  of the above (run 11). Routing, DRC, LVS and parasitics found no fault
+  on run 11's layout (no open net, no DRC marker). They still fail while
+  ``signoff/pending`` keeps run 09's rows for the clock nets that run 09's
+  ECO route opened.
+- Clock skew over all sinks is 0.674 ns at the slow corner against 0.6 ns
+  in the clock report (run 11, run 08: 0.957 ns). The macro clock pins
+  arrive up to 0.457 ns before the flop mean, past the 0.4 ns that the
+  specification allows, and the east output branch arrives at 1.404 to
+  1.431 ns, below the 1.60 to 1.65 ns that it was built for (run 11). The
+  sign-off's clock check passes, with port registers at most 0.308 ns
+  from the mean.
+- 266 clock-trunk segments lie off Metal4 and Metal5, or below 0.40 um
+  wide, beyond pin access (run 11, run 08: 203).
+- The floorplan check stopped with a script error at its routing-layer
+  step, after its outline, utilization (52.50%), macro, keep-out, pin-side
+  and chain checks had passed, so the routing layers of the final
+  database were not checked by it (run 11).
 - The IR-drop check has not yet been fed through the SoC's TopMetal2
-  straps (run 09).
+  straps (run 11).
 - The models give only the latest clock-to-output of each port (see
   *Port timing*).
 - The locked planned size of 64,000 cells differs from the requirements'
-  estimate of about 32,000 instances. Synthesis gives 41,170 cells at a
-  window depth of 40 (run 08).
-- Four mutants survive the testbench. By our reading none changes a port,
-  but that is not proven.
+  estimate of about 32,000 instances. Synthesis gives 41,601 cells at a
+  window depth of 40 (run 11).
+- Two control mutants survive the testbench, 30 of 30 and 18 of 20 being
+  caught (run 11 sign-off). By our reading neither changes a port, but
+  that is not proven.
+- A control read whose AR handshake comes just before ``core_rst_n``
+  falls is answered with OKAY and the values taken before the reset, where
+  design-review row 23 asks for SLVERR (*Interface of iecc_checker*,
+  Clocks and resets).
