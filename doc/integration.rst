@@ -524,9 +524,8 @@ with its figure. These stand, each with the run it comes from.
 - 266 clock-trunk segments lie off Metal4 and Metal5, or below 0.40 um
   wide, beyond pin access (run 11, run 08: 203).
 - The floorplan check stopped with a script error at its routing-layer
-  step, after its outline, utilization (52.50%), macro, keep-out, pin-side
-  and chain checks had passed, so the routing layers of the final
-  database were not checked by it (run 11).
+  step in run 11. Fixed after the run, it passes on run 11's final
+  database, with no wire above Metal5.
 - The IR-drop check has not yet been fed through the SoC's TopMetal2
   straps (run 11).
 - The models give only the latest clock-to-output of each port (see

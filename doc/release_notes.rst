@@ -137,8 +137,8 @@ The items below name the run they stand against.
 - 266 clock-trunk segments lie off Metal4 and Metal5, or below 0.40 um
   wide, beyond pin access (run 11 clock report).
 - The floorplan check stopped with a script error at its routing-layer
-  step, so it did not check the routing layers of the final database
-  (run 11).
+  step in run 11. Fixed after the run, it passes on run 11's final
+  database, with no wire above Metal5.
 - The IR drop of 0.092% (run 11 sign-off) was measured with every
   TopMetal1 pin held at the supply, not through the SoC's TopMetal2
   straps. The block keeps 0.5% of the 2% and the SoC 1.5%.

@@ -119,3 +119,13 @@ area at that stage (um2, without macros).
      - not run
      - not read
      - 10_capture_and_wire_rc.rst
+   * - 11
+     - RTL 0c6b3a2, flow dea2ec4 (own checks and sign-off at 6d38292)
+     - GDS, views, own checks, whole sign-off (``make signoff``)
+     - +0.174
+     - 0.00
+     - +0.039 (fast, func); removal in shift -0.018
+     - 1 gcell after the second global route
+     - 0 router violations, 0 DRC markers, LVS clean; 5 antenna nets
+     - 1,190,544 (finish-stage area less the macros)
+     - 11_channels_and_capture.rst

@@ -10,97 +10,106 @@ eight two-port 256x32 SRAM macros and a 40-entry ordered window.
 
 ![Routed iecc_checker](doc/images/iecc_checker_routed.png)
 
-The picture is the routed block of run 09, written by
+The picture is the routed block of run 11, written by
 `scripts/layout_picture.tcl`: staging and check-line macros in facing
 pairs along the north and south edges, request and R-channel pins on the
 west edge, PHY and fetch pins on the east edge, control, clock and scan
 pins on the south edge.
 
-**Status: not signed off.** Run 09 (runs/09) rebuilt the block from the
-frozen RTL in a fresh clone, through a new ECO stage that repairs on the
-extraction read back from SPEF, to GDS and the hand-off views, and ran the
-own checks and the whole `signoff run` in both modes at every corner. The
-verdict is SIGNOFF FAIL: 21 checks pass, slack and electrical are open,
-and routing, antenna, DRC, LVS and parasitics fail. The ECO cleared the
-antenna misses, nearly all hold misses and the removal of `core_rst_n` in
-shift, but it did not improve setup or slew, and its incremental route
-opened 245 clock nets of the tree, so parasitics, routing, DRC and LVS
-fail on run 09's layout where run 08's passed. The antenna check fails
-only because its pending row is now empty and must go. Every miss stands in `signoff/pending` with its figure and
-cause. Figures below come from run 09 (flow commit a270fb8, RTL of
-3d53c58) unless a row says otherwise; `runs/signoff_record.rst` and
-`runs/signoff.csv` were written by that run. Two changes came after it:
-the shift SDC no longer adds the tester's input delay to `lite_rst_n`,
-and the ECO stage takes the tree's non-default rule off and routes every
-net globally before its detailed route (runs/09 gives what was run on
-each).
+**Status: not signed off.** Run 11 (runs/11) rebuilt the block in a fresh
+clone from commit 2830aa2, brought to dea2ec4 before global routing and to
+6d38292 for its own checks and sign-off, to GDS and the hand-off views,
+and ran the own checks and the whole `signoff run`. The verdict is
+SIGNOFF FAIL (`runs/signoff_record.rst`, `runs/signoff.csv`). Setup and
+hold are met in both modes at every corner; routing, parasitics and LVS
+pass, and DRC is clean. The own floorplan check stopped on a script
+error in its routing-layer step during the run; with that fixed after the
+run (commit 797e8f6) it passes on run 11's final database. Open are one removal
+check in shift (-0.018 ns on `core_rst_n`), 19 slew misses up to 0.688 ns
+and five scan ports without a buffer, five antenna nets, and the own
+clock report's skew (0.674 ns against 0.6 ns) and trunk layers. The ECO
+stage that was to repair the small misses failed its own check (its
+route opened six clock nets), so the routed database went to sign-off
+unchanged. The flow was changed after run 11 for each of those misses
+(commit d67c1ee), and that has not been through a routed run. Figures
+below come from run 11 unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at the slow corner, OCV and aging derate | 7.52 ns | setup WNS -0.458 ns (35 endpoints, TNS -4.89 ns), worst `phy_data[12]` to `cb_write_data[12]` | runs/09, sign-off |
-| Hold, both modes | 0 ns | -0.026 ns at the fast corner on 2 scan-shift hops; removal of `core_rst_n` in shift met | runs/09, sign-off |
+| core_clk at the slow corner, OCV and aging derate | 7.52 ns | setup WNS +0.174 ns, met in both modes at every corner | runs/11, sign-off |
+| Hold and removal, both modes | 0 ns | hold met (func +0.039 ns at the fast corner); removal of `core_rst_n` in shift at the fast corner -0.018 ns (2 endpoints) | runs/11, sign-off |
 | Throughput with check-line hits | 4.0 cycles a line | 4.00 | bench `test=workload` |
 | Retire latency | 6 cycles | 5 (largest over all runs) | bench, all runs |
-| Insertion delay | 2.7 ns | latest 2.468 ns, mean 1.950 ns (slow, extracted); run 09's report reads a tree with 245 open nets and is not used | runs/08, `make clock-report` |
-| Skew over all sinks | 0.6 ns | 0.957 ns (slow), the east output branch at 1.51 ns included; the sign-off's clock check passes | runs/08 |
-| Clock trunks on Metal4/Metal5 at double width | all trunk segments | run 08: 2.3 mm on Metal2/Metal3 at single width on 203 segments; run 09: 192 segments before the ECO, 554 after it | runs/08, runs/09 |
-| Max transition and capacitance | 0.6 ns, Liberty's limits | 307 pins over at the slow corner (up to 1.84 ns), macro B_DOUT up to 332.6 fF of 64 fF, macro B_MEN and B_ADDR up to 0.61 ns of 0.38 ns (fast corner) | runs/09, sign-off |
-| Antenna | no violation | none | runs/09, sign-off |
-| DRC and LVS | clean | 580 DRC markers (220 Metal4 and 359 Metal5 minimum area, one Metal4 spacing) and 245 LVS opens, all on the clock nets that the ECO rerouted; run 08's layout was clean | runs/09, sign-off |
-| Static IR drop | 2% a rail | 0.11% (1.3 mV) on each rail, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | runs/09, sign-off |
-| Power on the workload | reported | 77.3 mW at the typical corner on the workload run (activity without cell delays, so glitches are left out) | runs/09, sign-off |
-| Size | about 32,000 instances (estimate) | 41,170 cells at synthesis without buffers and ties (WINDOW_DEPTH 40, the nearest accepted depth) | runs/09 |
-| Outline | 3:2 at 52% starting utilization | core 2106.24 x 1402.38 um, 52.06%; die 2146.56 x 1447.74 um | runs/09 |
-| Scan | 8 chains | 8 chains of 1,193 or 1,194 flops; shift simulation of the final netlist passes | runs/09 |
-| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.7% lines, 99.6% branches; 29 of 30 and 18 of 20 | `make function` after run 09 |
+| Insertion delay | 2.7 ns | latest 1.930 ns, mean 1.712 ns (slow, extracted); latest 0.964 ns (fast) | runs/11, `make clock-report` |
+| Skew over all sinks | 0.6 ns | 0.674 ns (slow), 0.326 ns (fast); without the macro clock pins, which lead the flop mean by up to 0.457 ns, 0.526 ns; the sign-off's clock check passes | runs/11 |
+| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 266 segments off Metal4/Metal5 or at single width | runs/11 |
+| Max transition and capacitance | 0.6 ns, Liberty's limits | 19 pins over at the slow corner (up to 0.688 ns); no capacitance miss; 5 scan ports without a port buffer | runs/11, sign-off |
+| Antenna | no violation | 5 nets over (ratio 225 to 257 against 200) | runs/11, sign-off |
+| DRC and LVS | clean | 0 DRC markers; LVS clean | runs/11, sign-off |
+| Static IR drop | 2% a rail | 0.092% (1.10 mV) on VDD, 0.084% (1.01 mV) on VSS, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | runs/11, sign-off |
+| Power on the workload | reported | 78.9 mW at the typical corner on the workload run, 17.1 mW of it in the clock network (activity without cell delays, so glitches are left out) | runs/11, sign-off |
+| Size | about 32,000 instances (estimate) | 41,601 cells at synthesis without buffers and ties (WINDOW_DEPTH 40, the nearest accepted depth; 41,170 at RTL freeze) | runs/11 |
+| Outline | fixed at RTL freeze | core 2106.24 x 1402.38 um, die 2146.56 x 1447.74 um (3.108 mm2); utilization 52.50% | runs/11 |
+| Scan | 8 chains | 8 chains of 1,228 or 1,229 flops; shift simulation of the final netlist passes | runs/11 |
+| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.7% lines, 99.6% branches; 30 of 30 and 18 of 20 | runs/11, sign-off |
 
 ## RTL freeze
 
-The RTL is frozen at commit 3d53c58. At that commit the flow's synthesis
-gives 41,170 cells (buffers and ties aside) and 767,655 um2 of cells, and
-with the 770,133 um2 of the eight macros a 3:2 core at 52% starting
-utilization is 2,106.24 x 1,402.38 um (2.954 mm2) in a die of
-2,146.56 x 1,447.74 um (3.108 mm2). The specification gives the table.
-From here on an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL was frozen at commit 3d53c58, where the flow's synthesis gave
+41,170 cells (buffers and ties aside) and 767,655 um2 of cells. With the
+770,133 um2 of the eight macros a 3:2 core at 52% utilization was
+2,106.24 x 1,402.38 um in a die of 2,146.56 x 1,447.74 um (3.108 mm2),
+and the floorplan has taken those figures as given since. Three RTL
+changes came after the freeze, each for a path that run 09's sign-off
+named: the table read lane is registered beside the table and read
+through a one-hot select (`u_control_regs.read_data_q`, -0.278 ns), and
+the region compare gets a copy of the line address for each group of
+four regions, with the group choice moved to the next stage
+(`r1_upper_check`, -0.40 ns in run 08). Port timing is unchanged
+(doc/interface.rst). Synthesis now gives 41,601 cells and 780,608 um2,
+52.50% of the fixed core.
 
 ## What is closed and what is open
 
 Closed: the specification and port contract; the Murphi models of the
-ordering protocol (`make model`, no errors); the RTL at full size, frozen;
-the reference model and the twelve-run self-checking bench, coverage and
+ordering protocol (`make model`, no errors); the RTL at full size; the
+reference model and the self-checking bench (15 runs), coverage and
 mutants; the constraints of both modes; the flow from synthesis through
 scan, the scripted clock tree, routing, the ECO stage, fill and GDS to the
 hand-off views (GDS, netlist, LEF, SPEF and Liberty at both corners, the
 Liberty written from libraries aged by 5%, SDC of both modes), which
 `make views-check` compares with the routed block; `make signoff` from a
-clean checkout. The
-own checks (reset domains, the flow's constraint check, floorplan and
-chains on the routed database, scan shift through every chain of the final
-netlist, four-state after reset, utilization, clock report) ran on it, and
-each fails on its bad input (`make reset-domain-bad`,
+clean checkout. In run 11 setup and hold are met in both modes at every
+corner, and routing, parasitics and LVS pass. The own checks (reset
+domains, the flow's constraint check, floorplan and chains on the routed
+database, scan shift through every chain of the final netlist, four-state
+after reset, utilization, views, clock report, the ECO's open-net check)
+ran, and each fails on its bad input (`make reset-domain-bad`,
 `reset-domain-sync-bad`, `constrained-bad`, `floorplan-check-bad`,
-`scan-sim-broken`, `xcheck-undriven`; the clock report was seen failing on
-scratch wires and on this layout). Run 09's sign-off passes design, size,
-structure, placement, crossings, equivalence, RTL match, bench, gate-level
-simulation, coverage, mutants, corners, clocks, SDC, constrained,
-exceptions, macros, grid, power and IR drop.
+`scan-sim-broken`, `xcheck-undriven`, `views-check-bad`, `open-net-bad`).
 
-Open, each in `signoff/pending`: setup at the slow corner (35 endpoints,
-worst on the PHY data input into `cb_write_data`, then the control read
-data, the macro read path and the tracker's region compare) and two
-scan-shift hold hops at the fast corner; 307 slew misses and the macro pins' own capacitance and slew
-limits; the 245 clock nets that the ECO's incremental route left open, with
-their DRC markers. Since run 09 the ECO stage takes the tree's non-default
-rule off before its route, which left 13 open on the same database, not
-none, so the committed flow still opens clock nets. The ECO's resizer
-buffers new nets as if they had no wire, and some of those nets came out
-long, so setup and slew do not improve yet. The own clock report fails on
-skew (0.957 ns in run 08 against 0.6 ns, the east branch counted) and on
-trunk segments that the router put on Metal2 and Metal3; run 09's report
-reads a tree with open nets and is not used. The locked planned size of
-64,000 cells differs from the requirements' estimate of about 32,000,
-which `signoff/pending` notes.
+Open, each in `signoff/pending` with its figure and cause:
+
+- Removal of `core_rst_n` in shift at the fast corner (-0.018 ns). The
+  delay cell that covers it was inserted by the ECO, which was rejected;
+  the global-route stage now inserts it.
+- 19 slew misses at the slow corner (up to 0.688 ns) and five scan ports
+  without a port buffer. The global-route repair now keeps a 20% margin
+  and the stitch buffers every scan port.
+- Five antenna nets left after detailed routing's one antenna round; the
+  route now allows three.
+- The ECO stage's incremental detailed route reroutes and opens clock
+  nets that none of its changes touch (6 in run 11, 245 in run 09). The
+  stage's own check now rejects such an ECO, but it cannot yet repair
+  anything on a routed database.
+- The own clock report: skew 0.674 ns at the slow corner, because the
+  macro clock pins lead the flops by up to 0.457 ns against the planned
+  0.35 ns, and the east output branch sits at 1.40 ns, not 1.60 to 1.65
+  ns; 266 trunk segments off Metal4 and Metal5.
+- Design-review row 23: a control read accepted just before `core_rst_n`
+  falls ends with OKAY and the word held before the reset, not SLVERR.
+- The fixes listed after run 11 (commit d67c1ee) have not been through a
+  routed run.
 
 Known weaknesses: three mutants survive. By our reading no port can tell
 any of them from the design, but that is reasoning, not a proof.
@@ -123,9 +132,12 @@ any of them from the design, but that is reasoning, not a proof.
   mutant passes it.
 
 The global-route stage holds one net,
-`u_ordered_window.look_select[4]`, out of its repair, because FastRoute in
-this OpenROAD build aborts its incremental reroute (GRT-0183), and after
-its antenna repair the stage has to route globally again (EST-0005). The
+`u_ordered_window.look_select[4]`, and every net on its cells out of its
+repair, because FastRoute in this OpenROAD build aborts its incremental
+reroute (GRT-0183), and after its antenna repair the stage has to route
+globally again (EST-0005). The estimates before extraction use layer RC
+fitted to run 09's extraction (`flow/layer_rc.tcl`, runs/10), not the
+platform's table. The
 hand-off Liberty carries the aging derate on cell delay only, by scaling
 the kit's tables by 1.05 before the model is written, because
 `write_timing_model` ignores `set_timing_derate`. It also gives each
