@@ -140,7 +140,12 @@ fitted to run 09's extraction (`flow/layer_rc.tcl`, runs/10), not the
 platform's table. The
 hand-off Liberty carries the aging derate on cell delay only, by scaling
 the kit's tables by 1.05 before the model is written, because
-`write_timing_model` ignores `set_timing_derate`. It also gives each
+`write_timing_model` ignores `set_timing_derate`. The views check holds a
+port's setup or hold figure to 2% of the larger of the figure and its data
+or clock arrival, not of the figure alone, because a setup figure of a few
+tens of picoseconds differs by 1 to 8 ps between the model and the block;
+clock-to-output and insertion delay are held to 2% of the figure. The
+hand-off Liberty also gives each
 output only its latest clock-to-output, so a hold check at the SoC on the
 block's outputs is optimistic by up to 0.739 ns at the slow corner (run 09
 views, `doc/integration.rst`).
