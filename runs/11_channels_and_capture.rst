@@ -133,6 +133,15 @@ the own checks and the sign-off without running any stage again. The
 flow now sets the copy's time itself (111096a), which this run did not
 use.
 
+The stopped start had overwritten the ECO's log, so ``run_record.py``
+stopped on it at the end of ``make signoff`` and wrote no record. After the
+sign-off we ran the ECO's repair session once more by hand in the clone,
+with the stage's settings (12 threads, ``ECO_FALLBACK=1``), which gave the
+same changes, the same figures and the same verdict, and then
+``run_record.py``. The ECO time in ``runs/signoff_record.rst`` (1,494 s)
+is that of the rerun, made while CI ran beside it; the stage itself took
+1,042 s in the run.
+
 The second ECO run repaired and routed exactly as the first (235 cells,
 589 nets, the same figures after it). With the segment comparison it
 counted 29 clock nets rewired, not 2,393, so the first count was the
