@@ -21,10 +21,12 @@ proc micron {value} {
   return [expr {double($value) / $dbu}]
 }
 
+# A buffer's output net is named apart from the buffer, because neither a
+# netlist nor a SPEF file can hold a net and an instance of one name.
 proc clock_buffer {name master_name x y input_net} {
   global block dbu
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $net
