@@ -120,3 +120,27 @@ clock-report: clock-report-slow clock-report-fast
 
 clock-report-slow clock-report-fast: clock-report-%: $(CLOCK_REPORT_ODB)
 	$(call backend_openroad,scripts/clock_report.tcl,clock_report_$*,$*,CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB))
+
+# The report must refuse a damaged tree: one trunk net without its wires,
+# one buffer moved off its wires, one net under its driver's name (whose
+# parasitics are then not read back), and a corner that the flow lacks. Each
+# case passes only when the report fails for its own reason.
+CLOCK_BAD_DIR := $(FLOW_OUT)/clock_report_bad
+CLOCK_BAD_CASES := wire:slow:no.wires pin:slow:are.open name:slow:not.read.back none:typical:cannot.be.loaded
+
+.PHONY: clock-report-bad
+
+clock-report-bad: $(CLOCK_REPORT_ODB)
+	@mkdir -p $(CLOCK_BAD_DIR)
+	@for case in $(CLOCK_BAD_CASES); do \
+	  damage=$${case%%:*}; rest=$${case#*:}; corner=$${rest%%:*}; reason=$$(echo $${rest#*:} | tr . ' '); \
+	  log=$(CLOCK_BAD_DIR)/$$damage.log; \
+	  echo "clock report on a damaged tree ($$damage, $$corner) -> $$log"; \
+	  if $(FLOW_ENV) OUT_DIR=$(CLOCK_BAD_DIR) THREADS=$(BACKEND_THREADS) CORNERS=$$corner \
+	    CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_BREAK=$${damage#none} \
+	    openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS) scripts/clock_report.tcl > $$log 2>&1; then \
+	    echo "clock-report-bad: the report passed a tree damaged by '$$damage'"; exit 1; \
+	  fi; \
+	  grep "^FAIL: .*$$reason" $$log || { echo "clock-report-bad: '$$damage' did not fail for '$$reason'"; tail -n 5 $$log; exit 1; }; \
+	done
+	@echo "clock-report-bad: every damaged tree was refused"
