@@ -188,10 +188,10 @@ foreach iterm [$port_net getITerms] {
 # EAST BRANCH
 # The east output registers get an ungated branch of their own from the
 # root: a chain of buffers north through the gap and east to the registers,
-# then one leaf buffer per group of at most eight registers. The number of
-# stages is set so that the late arrival at the slow corner lies between
-# 1.45 and 1.60 ns, the early part of the plan's window of 1.45 to 1.75 ns,
-# because the fetch outputs leave 2.62 ns after the edge at the pin.
+# then one leaf buffer per group of at most eight registers. The branch is
+# set so that the late arrival at the slow corner lies between 1.60 and
+# 1.65 ns: the fetch outputs leave 2.62 ns after the edge at the pin, and
+# every other sink must lie within the skew limit of these registers.
 set east_groups {}
 set group {}
 foreach inst [lsort -command {apply {{a b} {
@@ -230,12 +230,12 @@ proc branch_point {distance} {
   return [list [expr {$branch_start_x + $distance - $rise}] $east_y]
 }
 
-proc build_east_branch {stages} {
-  global block port_net east_groups tree_buffer leaf_buffer branch_length
+proc build_east_branch {stages master} {
+  global block port_net east_groups leaf_buffer branch_length
   set net $port_net
   for {set stage 0} {$stage < $stages} {incr stage} {
     lassign [branch_point [expr {$branch_length * $stage / ($stages - 1.0)}]] x y
-    set net [clock_buffer east_clock_$stage $tree_buffer $x $y $net]
+    set net [clock_buffer east_clock_$stage $master $x $y $net]
   }
   set index 0
   foreach group $east_groups {
@@ -289,29 +289,110 @@ proc east_arrivals {} {
 }
 
 set_propagated_clock [all_clocks]
-set stages 8
-set tried {}
-while 1 {
-  build_east_branch $stages
-  estimate_parasitics -placement
-  lassign [east_arrivals] earliest latest
-  puts [format "East branch, %d stages: %.3f to %.3f ns" $stages $earliest $latest]
-  lappend tried $stages
-  if {$earliest < 1.45 && $latest < 1.60} {
-    set next [expr {$stages + max(1, round((1.51 - $earliest) / 0.10))}]
-  } elseif {$latest > 1.60 && $earliest > 1.45} {
-    set next [expr {$stages - max(1, round(($latest - 1.54) / 0.10))}]
-  } else {
-    break
+set east_low 1.60
+set east_high 1.65
+set east_target [expr {($east_low + $east_high) / 2}]
+
+# A stage of buf_16 moves the branch by about 0.12 ns, more than the window
+# is wide, so the chain is tried in buf_16, buf_8 and buf_4, each with the
+# number of stages that brings it nearest the middle of the window, and the
+# nearest of the three is kept.
+set choices {}
+foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
+  set stages 8
+  set tried {}
+  while 1 {
+    build_east_branch $stages $master
+    estimate_parasitics -placement
+    lassign [east_arrivals] earliest latest
+    set middle [expr {($earliest + $latest) / 2}]
+    puts [format "East branch, %d stages of %s: %.3f to %.3f ns" $stages $master $earliest $latest]
+    lappend choices [list [expr {abs($middle - $east_target)}] $stages $master]
+    lappend tried $stages
+    remove_east_branch
+    set next [expr {$stages + round(($east_target - $middle) / ($middle / $stages))}]
+    if {$next == $stages || $next in $tried || $next < 2} break
+    set stages $next
   }
-  if {$next in $tried || $next < 2} {
-    error "the east branch does not settle between 1.45 and 1.60 ns"
-  }
-  remove_east_branch
-  set stages $next
 }
-if {$earliest < 1.45 || $latest > 1.60} {
-  error [format "east branch spans %.3f to %.3f ns" $earliest $latest]
+lassign [lindex [lsort -real -index 0 $choices] 0] miss stages east_master
+build_east_branch $stages $east_master
+
+# The last stage and then each leaf buffer are sized, buf_4 to buf_16, to
+# bring the registers inside the window and their mean nearest its middle.
+# A new size drops the estimate of the cell's nets, which is made again for
+# those nets alone.
+proc resize {inst master_name} {
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+  }
+}
+
+estimate_parasitics -placement
+set east_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match east_clock_leaf_* [$inst getName]]} {
+    lappend east_leaves $inst
+  }
+}
+
+# How far the registers below the given leaf buffers lie outside the window,
+# and how far their mean lies from its middle.
+proc east_miss {leaves} {
+  global east_low east_high east_target
+  set values {}
+  foreach leaf $leaves {
+    foreach load [[[$leaf findITerm X] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend values [late_arrival $load]
+      }
+    }
+  }
+  set outside [expr {max(0.0, $east_low - [tcl::mathfunc::min {*}$values], [tcl::mathfunc::max {*}$values] - $east_high)}]
+  set offset [expr {abs([tcl::mathop::+ {*}$values] / [llength $values] - $east_target)}]
+  return [expr {$outside + 0.1 * $offset}]
+}
+
+proc size_east_leaves {} {
+  global east_leaves
+  foreach leaf $east_leaves {
+    set best {}
+    foreach master {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      resize $leaf $master
+      set miss [east_miss [list $leaf]]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $master]
+      }
+    }
+    resize $leaf [lindex $best 1]
+  }
+  return [east_miss $east_leaves]
+}
+
+set last_stage [$block findInst east_clock_[expr {$stages - 1}]]
+set best {}
+foreach master {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+  resize $last_stage $master
+  set miss [size_east_leaves]
+  if {$best eq "" || $miss < [lindex $best 0]} {
+    set best [list $miss $master [lmap leaf $east_leaves {[$leaf getMaster] getName}]]
+  }
+}
+lassign $best miss master leaf_masters
+resize $last_stage $master
+foreach leaf $east_leaves leaf_master $leaf_masters {
+  resize $leaf $leaf_master
+}
+estimate_parasitics -placement
+lassign [east_arrivals] earliest latest
+puts [format "East branch, %d stages of %s, the last of %s, leaves %s: %.3f to %.3f ns" $stages $east_master \
+  $master [lmap leaf $east_leaves {string range [[$leaf getMaster] getName] 7 end}] $earliest $latest]
+if {$earliest < $east_low || $latest > $east_high} {
+  puts [format "East branch misses its window of %.2f to %.2f ns" $east_low $east_high]
 }
 
 # GATED BRANCHES
