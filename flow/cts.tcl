@@ -78,9 +78,21 @@ proc pin_point {iterm} {
 }
 
 # Groups of at most eight points, each group within reach um across (width
-# plus height), or of any extent for a reach of zero.
+# plus height), or of any extent for a reach of zero. No group spans two
+# bands.
 proc cluster_points {points reach} {
   global dbu
+  set by_band {}
+  foreach point $points {
+    dict lappend by_band [point_band [lindex $point 0] [lindex $point 1]] $point
+  }
+  if {[dict size $by_band] > 1} {
+    set groups {}
+    foreach band [lsort -integer [dict keys $by_band]] {
+      lappend groups {*}[cluster_points [dict get $by_band $band] $reach]
+    }
+    return $groups
+  }
   set xs {}
   set ys {}
   foreach point $points {
@@ -120,6 +132,153 @@ proc cluster_loads {points net master prefix reach} {
 }
 
 set core [$block getCoreArea]
+
+# BANDS AND PASSAGES
+# The macros stand in rows across the core. Metal4 is blocked over them, so
+# a clock net whose pins lie on both sides of a row would be routed around
+# it, far from its estimate and through the crowded ends of the rows. The
+# free stretches of the core between the rows are bands, the free columns
+# beside and between the macros are passages, and the tree is built band by
+# band, with the few nets that join two bands running through a passage.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# The free parts of the interval from low to high outside the given
+# intervals, each at least 10 um long.
+proc free_intervals {low high taken} {
+  global dbu
+  set free {}
+  set start $low
+  foreach interval [lsort -integer -index 0 $taken] {
+    lassign $interval from to
+    if {$from > $start} {
+      lappend free [list $start $from]
+    }
+    set start [expr {max($start, $to)}]
+  }
+  if {$high > $start} {
+    lappend free [list $start $high]
+  }
+  return [lmap interval $free {
+    if {[lindex $interval 1] - [lindex $interval 0] < 10 * $dbu} continue
+    set interval
+  }]
+}
+
+set bands [free_intervals [$core yMin] [$core yMax] [lmap box $macro_boxes {list [lindex $box 1] [lindex $box 3]}]]
+set passages [free_intervals [$core xMin] [$core xMax] [lmap box $macro_boxes {list [lindex $box 0] [lindex $box 2]}]]
+puts "Bands (um): [lmap band $bands {lmap value $band {format %.1f [micron $value]}}]"
+puts "Passages (um): [lmap passage $passages {lmap value $passage {format %.1f [micron $value]}}]"
+
+# The band of a height in database units: the one it lies in, or else the
+# nearest, for points in a passage beside a macro.
+proc band_of {y} {
+  global bands
+  set best 0
+  set best_distance {}
+  set index 0
+  foreach band $bands {
+    lassign $band low high
+    set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# A point in a passage is reachable from every band. While home_band is
+# set, as it is for a gate's flops, such a point belongs to that band;
+# otherwise it belongs to the nearest.
+set home_band ""
+proc point_band {x y} {
+  global passages home_band
+  if {$home_band ne ""} {
+    foreach passage $passages {
+      if {$x >= [lindex $passage 0] && $x <= [lindex $passage 1]} {
+        return $home_band
+      }
+    }
+  }
+  return [band_of $y]
+}
+
+# The point in um where a net from (x, y) leaves its band for the band of
+# (to_x, to_y), through the side passage that makes the route shortest:
+# just outside the edge of its own band that faces the other, as near to
+# the target as the passage allows, 10 um from its sides. The point still
+# counts as part of the source's band. A point already taken by another
+# branch moves on in steps of 8 um away from the macros, so that branches
+# through one passage do not crowd one spot. The gap between the macros is
+# left to the trunk and to the macros' signals, which fill it.
+set outer_passages [lmap passage $passages {
+  if {[lindex $passage 0] > [$core xMin] && [lindex $passage 1] < [$core xMax]} continue
+  set passage
+}]
+set doors {}
+proc door {x y to_x to_y} {
+  global bands outer_passages core dbu doors
+  lassign [lmap value [lindex $bands [band_of [expr {round($y * $dbu)}]]] {micron $value}] low high
+  set door_y [expr {$to_y > $high ? $high + 4.0 : ($to_y < $low ? $low - 4.0 : $y)}]
+  set best {}
+  foreach passage $outer_passages {
+    lassign [lmap value $passage {micron $value}] left right
+    set door_x [expr {max($left + 10.0, min($right - 10.0, $to_x))}]
+    set length [expr {abs($x - $door_x) + abs($door_x - $to_x)}]
+    if {$best eq "" || $length < [lindex $best 0]} {
+      set step [list [expr {$left <= [micron [$core xMin]] + 1.0 ? -8.0 : 8.0}] 0.0]
+      set best [list $length $door_x $step]
+    }
+  }
+  lassign $best length door_x step
+  while {[lsearch -exact $doors [format "%.0f %.0f" $door_x $door_y]] >= 0} {
+    set door_x [expr {$door_x + [lindex $step 0]}]
+    set door_y [expr {$door_y + [lindex $step 1]}]
+  }
+  lappend doors [format "%.0f %.0f" $door_x $door_y]
+  return [list $door_x $door_y]
+}
+
+# The length in um of a route from (x, y) to (to_x, to_y), through a
+# passage when the two lie in different bands.
+proc route_length {x y to_x to_y} {
+  global dbu outer_passages
+  if {[band_of [expr {round($y * $dbu)}]] == [band_of [expr {round($to_y * $dbu)}]]} {
+    return [expr {abs($x - $to_x) + abs($y - $to_y)}]
+  }
+  set best {}
+  foreach passage $outer_passages {
+    lassign [lmap value $passage {micron $value}] left right
+    set door_x [expr {max($left + 10.0, min($right - 10.0, $to_x))}]
+    set length [expr {abs($x - $door_x) + abs($door_x - $to_x) + abs($y - $to_y)}]
+    if {$best eq "" || $length < $best} {
+      set best $length
+    }
+  }
+  return $best
+}
+
+# Branches of a net into other bands than its driver's start at the
+# passage that leads there.
+proc move_to_doors {points net} {
+  global dbu
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  foreach point $points {
+    if {[point_band [lindex $point 0] [lindex $point 1]] == [band_of $y]} continue
+    set branch [[lindex $point 2] getInst]
+    lassign [$branch getLocation] branch_x branch_y
+    lassign [door [micron $x] [micron $y] [micron $branch_x] [micron $branch_y]] door_x door_y
+    $branch setLocation [expr {round($door_x * $dbu)}] [expr {round($door_y * $dbu)}]
+  }
+}
+
 set core_bottom [micron [$core yMin]]
 set core_middle [micron [expr {([$core yMin] + [$core yMax]) / 2}]]
 set port_net [[$block findBTerm core_clk] getNet]
@@ -220,14 +379,24 @@ set east_y [expr {$y_sum / [llength $east_registers]}]
 set branch_start_x [expr {$root_x + 4.0}]
 set branch_length [expr {($east_y - $root_y) + ($east_x - $branch_start_x)}]
 
-# The position a distance along the branch: north first, then east.
+# The branch leaves the gap at the band next to the pin and runs east along
+# it, then north beside the east edge, so that the gap above that band
+# carries only the trunk among the clock nets.
+lassign [lindex $bands [band_of [expr {round($root_y * $dbu)}]]] band_low band_high
+set branch_turn_y [micron [expr {($band_low + $band_high) / 2}]]
+
+# The position a distance along the branch: north, east, then north.
 proc branch_point {distance} {
-  global branch_start_x root_y east_x east_y
-  set rise [expr {$east_y - $root_y}]
-  if {$distance <= $rise} {
+  global branch_start_x root_y east_x east_y branch_turn_y
+  set first [expr {$branch_turn_y - $root_y}]
+  set second [expr {$east_x - $branch_start_x}]
+  if {$distance <= $first} {
     return [list $branch_start_x [expr {$root_y + $distance}]]
   }
-  return [list [expr {$branch_start_x + $distance - $rise}] $east_y]
+  if {$distance <= $first + $second} {
+    return [list [expr {$branch_start_x + $distance - $first}] $branch_turn_y]
+  }
+  return [list $east_x [expr {$branch_turn_y + $distance - $first - $second}]]
 }
 
 proc build_east_branch {stages master} {
@@ -400,7 +569,10 @@ if {$earliest < $east_low || $latest > $east_high} {
 # its flops are spread. Below that buffer, up to eight flops hang directly,
 # more through leaf buffers of at most eight flops each, and more than eight
 # leaf buffers through middle levels of buffers too. The gate's class is the
-# number of buffer levels below it.
+# number of buffer levels below it. A gate whose flops lie in more than one
+# band gets at least one middle level, and the middle buffers of other bands
+# than the gate's sit at the passage that leads there, so that only trunk
+# nets cross to another band.
 set classes {1 {} 2 {} 3 {}}
 set gate_count 0
 foreach iterm [$tap_net getITerms] {
@@ -420,7 +592,9 @@ foreach iterm [$tap_net getITerms] {
   set drive_net [clock_buffer clock_gate_$gate_count \
     [expr {[llength $flops] <= 8 ? $middle_buffer : $tree_buffer}] \
     [micron [expr {$x + [[$gate getMaster] getWidth]}]] [micron $y] $gated_net]
-  if {[llength $flops] <= 8} {
+  set home_band [band_of $y]
+  set flop_bands [lsort -unique [lmap point $flops {point_band [lindex $point 0] [lindex $point 1]}]]
+  if {[llength $flops] <= 8 && [llength $flop_bands] == 1} {
     foreach point $flops {
       set load [lindex $point 2]
       $load disconnect
@@ -431,13 +605,15 @@ foreach iterm [$tap_net getITerms] {
     set loads [cluster_loads $flops $drive_net $leaf_buffer clock_gate_${gate_count}_leaf $leaf_reach]
     set class 2
     set reach $middle_reach
-    while {[llength $loads] > 8} {
+    while {[llength $loads] > 8 || ([llength $flop_bands] > 1 && $class == 2)} {
       set loads [cluster_loads $loads $drive_net $middle_buffer clock_gate_${gate_count}_middle_$class $reach]
       set reach 0
       incr class
     }
+    move_to_doors $loads $drive_net
     dict lappend classes $class [pin_point $iterm]
   }
+  set home_band ""
   incr gate_count
 }
 
@@ -460,9 +636,13 @@ dict for {class points} $classes {
 # UPPER TREE
 # The tree is built upwards from the gates and leaf buffers, eight to a
 # buffer at the centre of its loads. Sinks of level 1 join at the bottom and
-# those of higher levels one level higher each.
+# those of higher levels one level higher each. The nets of a level may
+# span three times as far as those of the level below, 250 um at level 1, so
+# that a level's stages are alike in the channels too, where the sinks lie
+# in a line and eight of them would span far more.
+set upper_reach 250.0
 proc build_upper_tree {levels} {
-  global tap_net tree_buffer
+  global tap_net tree_buffer upper_reach
   set carried {}
   set level 0
   set top [tcl::mathfunc::max {*}[dict keys $levels]]
@@ -471,9 +651,38 @@ proc build_upper_tree {levels} {
     if {[dict exists $levels $level]} {
       lappend carried {*}[dict get $levels $level]
     }
-    set carried [cluster_loads $carried $tap_net $tree_buffer clock_level_$level 0]
+    set reach [expr {$upper_reach * pow(3, $level - 1)}]
+    set carried [join_bands [cluster_loads $carried $tap_net $tree_buffer clock_level_$level $reach]]
   }
   puts "Upper tree: $level levels, [llength $carried] branches from the trunk"
+  return $level
+}
+
+# A band other than the trunk's whose tree has come down to one buffer
+# moves that buffer to the passage towards the trunk, where it joins the
+# trunk's band at the next level. A chain of single buffers would be faster
+# than the loaded levels beside it.
+proc join_bands {points} {
+  global tap_net dbu
+  lassign [[[$tap_net getFirstOutput] getInst] getLocation] tap_x tap_y
+  set tap_band [band_of $tap_y]
+  set by_band {}
+  foreach point $points {
+    dict lappend by_band [point_band [lindex $point 0] [lindex $point 1]] $point
+  }
+  set joined {}
+  dict for {band members} $by_band {
+    if {$band == $tap_band || [llength $members] > 1} {
+      lappend joined {*}$members
+      continue
+    }
+    lassign [lindex $members 0] x y pin
+    set branch [$pin getInst]
+    lassign [door [micron $tap_x] [micron $tap_y] [micron $x] [micron $y]] door_x door_y
+    $branch setLocation [expr {round($door_x * $dbu)}] [expr {round($door_y * $dbu)}]
+    lappend joined [pin_point $pin]
+  }
+  return $joined
 }
 
 proc remove_upper_tree {} {
@@ -557,52 +766,125 @@ foreach item $delays {
 }
 puts [format "Tree level %.3f ns, fastest sink %.3f ns" $stage $fastest]
 remove_upper_tree
-build_upper_tree $levels
 
-# Sinks whose flops arrive more than 0.6 of a level after the median move up
-# a level, once.
-estimate_parasitics -placement
-set arrivals {}
-dict for {level points} $levels {
-  foreach point $points {
-    lappend arrivals [list [mean_arrival [flops_below [lindex $point 2]]] $level $point]
+# Then, in up to three rounds, sinks whose flops arrive more than half a
+# level after the median move up a level, and those a whole level before it
+# move down, within the levels of the tree as it stands. A sink is never
+# raised above the top, and a round that leaves the tree deeper than the
+# round before is undone, since either would add a level over every other
+# sink.
+set top [tcl::mathfunc::max {*}[dict keys $levels]]
+set depth [build_upper_tree $levels]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {level points} $levels {
+    foreach point $points {
+      lappend arrivals [list [mean_arrival [flops_below [lindex $point 2]]] $level $point]
+    }
   }
-}
-set median [lindex [lsort -real [lmap item $arrivals {lindex $item 0}]] [expr {[llength $arrivals] / 2}]]
-set levels {}
-set raised 0
-foreach item $arrivals {
-  lassign $item arrival level point
-  if {$arrival > $median + 0.6 * $stage} {
-    incr level
-    incr raised
+  set median [lindex [lsort -real [lmap item $arrivals {lindex $item 0}]] [expr {[llength $arrivals] / 2}]]
+  set new_levels {}
+  set raised 0
+  set lowered 0
+  foreach item $arrivals {
+    lassign $item arrival level point
+    if {$arrival > $median + 0.5 * $stage && $level < $top} {
+      incr level
+      incr raised
+    } elseif {$arrival < $median - $stage && $level > 1} {
+      incr level -1
+      incr lowered
+    }
+    dict lappend new_levels $level $point
   }
-  dict lappend levels $level $point
+  puts [format "Round %d: sinks %.3f to %.3f ns, median %.3f ns; %d raised, %d lowered" $round \
+    [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 0}]] \
+    [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 0}]] $median $raised $lowered]
+  if {$raised + $lowered == 0} break
+  remove_upper_tree
+  set new_depth [build_upper_tree $new_levels]
+  if {$new_depth > $depth} {
+    puts "Round $round deepens the tree and is undone"
+    remove_upper_tree
+    build_upper_tree $levels
+    break
+  }
+  set depth $new_depth
+  set levels $new_levels
 }
-puts "$raised late sinks raised a level"
-remove_upper_tree
-build_upper_tree $levels
 
 # SKEW PADDING
-# Every buffer that drives flops is a leaf driver. Leaf drivers whose flops
-# arrive more than 0.1 ns before the median of all of them get up to two
-# buffers ahead of their input, one for each pad delay of the difference.
-# A second round uses the pad delay measured in the first.
-set leaf_drivers {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match east_clock_* [$net getName]]} continue
-  foreach load [$net getITerms] {
+# A buffer that drives flops is a leaf driver, and its arrival is the mean
+# of its flops'. The latest leaf driver sets the target. Working down the
+# tree from the trunk one level at a time, a buffer or gate whose leaf
+# drivers all arrive early gets pad buffers ahead of its input, as many as
+# bring the earliest of them within pad_window of the target without taking
+# the latest past it, at most three. An early branch is so padded once at
+# its top, not at each of its leaves.
+set pad_buffer sg13g2_buf_2
+set pad_delay 0.15
+set pad_window 0.12
+
+proc tree_children {inst} {
+  set children {}
+  foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set child [$load getInst]
+    if {[$child findITerm SCD] eq "NULL" && ![[$child getMaster] isBlock] && [$child getFirstOutput] ne "NULL"} {
+      lappend children $child
+    }
+  }
+  return $children
+}
+
+proc flop_mean {inst} {
+  set sum 0.0
+  set count 0
+  foreach load [[[$inst getFirstOutput] getNet] getITerms] {
     if {[$load isInputSignal] && [[$load getInst] findITerm SCD] ne "NULL"} {
-      lappend leaf_drivers [[$net getFirstOutput] getInst]
-      break
+      set sum [expr {$sum + [late_arrival $load]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Nodes by depth below the trunk, and the leaf drivers below each node.
+set depth_nodes {}
+set below {}
+set pending [lmap load [$tap_net getITerms] {
+  if {![$load isInputSignal]} continue
+  list [$load getInst] 1
+}]
+set leaf_drivers {}
+while {[llength $pending]} {
+  set pending [lassign $pending item]
+  lassign $item inst depth
+  dict lappend depth_nodes $depth $inst
+  set children [tree_children $inst]
+  if {![llength $children] && [flop_mean $inst] ne ""} {
+    lappend leaf_drivers $inst
+  }
+  foreach child $children {
+    lappend pending [list $child [expr {$depth + 1}]]
+  }
+}
+foreach driver $leaf_drivers {
+  dict lappend below $driver $driver
+}
+foreach depth [lsort -integer -decreasing [dict keys $depth_nodes]] {
+  foreach inst [dict get $depth_nodes $depth] {
+    foreach child [tree_children $inst] {
+      if {[dict exists $below $child]} {
+        dict lappend below $inst {*}[dict get $below $child]
+      }
     }
   }
 }
-set pad_buffer sg13g2_buf_2
-set pad_delay 0.10
+
 set pads {}
-set padded {}
-for {set round 1} {$round <= 2} {incr round} {
+foreach depth [lsort -integer [dict keys $depth_nodes]] {
   estimate_parasitics -placement
   if {[llength $pads]} {
     set sum 0.0
@@ -611,42 +893,37 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set pad_delay [expr {$sum / [llength $pads]}]
   }
-  set arrivals {}
+  set arrival {}
   foreach driver $leaf_drivers {
-    set flops {}
-    foreach load [[[$driver getFirstOutput] getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend flops [list $load [late_arrival $load]]
-      }
-    }
-    lappend arrivals [list $driver [mean_arrival $flops]]
+    dict set arrival $driver [flop_mean $driver]
   }
-  set sorted [lsort -real [lmap item $arrivals {lindex $item 1}]]
-  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
-  puts [format "Padding round %d: leaf drivers %.3f to %.3f ns, median %.3f ns, pad %.3f ns" \
-    $round [lindex $sorted 0] [lindex $sorted end] $target $pad_delay]
+  set values [lsort -real [dict values $arrival]]
+  set target [lindex $values end]
   set added 0
-  foreach item $arrivals {
-    lassign $item driver arrival
-    if {$arrival > $target - 0.1} continue
-    set name [$driver getName]
-    set existing [expr {[dict exists $padded $name] ? [dict get $padded $name] : 0}]
-    set count [expr {min(2 - $existing, int(round(($target - $arrival) / $pad_delay)))}]
-    lassign [$driver getLocation] x y
-    set pin [$driver findITerm A]
+  foreach inst [dict get $depth_nodes $depth] {
+    if {![dict exists $below $inst]} continue
+    set times [lmap driver [dict get $below $inst] {dict get $arrival $driver}]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set count [expr {min(3, int(($target - $latest) / (1.1 * $pad_delay)),
+      int(round(($target - $pad_window - $earliest) / $pad_delay)))}]
+    set pin [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+    lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
       set net [$pin getNet]
       $pin disconnect
-      set output [clock_buffer ${name}_pad_[expr {$existing + $index}] $pad_buffer [micron $x] [micron $y] $net]
+      set output [clock_buffer clock_pad_[llength $pads] $pad_buffer [micron $x] [micron $y] $net]
       $pin connect $output
       lappend pads [[$output getFirstOutput] getInst]
       incr added
     }
-    dict set padded $name [expr {$existing + max(0, $count)}]
   }
-  puts "  $added pad buffers added"
+  puts [format "Padding at depth %d: leaf drivers %.3f to %.3f ns, median %.3f ns, pad %.3f ns, %d pads added" \
+    $depth [lindex $values 0] $target [lindex $values [expr {[llength $values] / 2}]] $pad_delay $added]
 }
 estimate_parasitics -placement
+set values [lsort -real [lmap driver $leaf_drivers {flop_mean $driver}]]
+puts [format "After padding: leaf drivers %.3f to %.3f ns, %d pads" [lindex $values 0] [lindex $values end] [llength $pads]]
 
 # SRAM CLOCKS
 # The macro clock pins join the tree in four groups, one per channel, each
@@ -681,9 +958,14 @@ foreach iterm $sram_clock_pins {
 # Each group tries the twelve tree nets with room for one more load and of
 # lowest estimated cost, where the buffer is taken as 0.2 ns, and keeps the
 # first that lands its pins in the window, or else the one nearest 0.28 ns.
+# A group fed from another band gets its buffer at the passage.
 proc hang_group {group net index} {
-  global middle_buffer
+  global middle_buffer dbu
   lassign [centroid $group] x y
+  lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+  if {[band_of $net_y] != [band_of [expr {round($y * $dbu)}]]} {
+    lassign [door [micron $net_x] [micron $net_y] $x $y] x y
+  }
   set output [clock_buffer clock_sram_$index $middle_buffer $x $y $net]
   foreach point $group {
     [lindex $point 2] connect $output
@@ -707,7 +989,7 @@ foreach group [cluster_points $sram_points 200.0] {
   foreach candidate $candidates {
     lassign $candidate net arrival net_x net_y
     if {[llength [$net getITerms]] > 8} continue
-    set distance [expr {abs([micron $net_x] - $x) + abs([micron $net_y] - $y)}]
+    set distance [route_length [micron $net_x] [micron $net_y] $x $y]
     lappend ranked [list [expr {abs($arrival + 0.2 + $distance * 0.0002 - $sram_target)}] $net]
   }
   set nearest {}
@@ -749,8 +1031,12 @@ foreach net [$block getNets] {
 # TRUNK RULE
 # Every clock net that drives a buffer or a gate, from the root down to the
 # nets into the last buffers above the flops and macros, is routed at twice
-# the minimum width and spacing. The router keeps these nets on Metal4 and
-# Metal5, because they are clock nets without a register clock pin.
+# the minimum width and spacing. The global router keeps these nets on
+# Metal4 and Metal5, because they are clock nets without a register clock
+# pin, but the detailed router only pays a cost for leaving a guide's layer
+# and did so where run 09's trunk nets crossed a macro row through the
+# crowded ends of the rows. The bands and side passages above keep the tree
+# from such crossings.
 set metal4 [[[ord::get_db] getTech] findLayer Metal4]
 set rule_width [expr {2 * [micron [$metal4 getWidth]]}]
 set rule_spacing [expr {2 * [micron [$metal4 getSpacing]]}]
