@@ -928,9 +928,12 @@ puts [format "After padding: leaf drivers %.3f to %.3f ns, %d pads" [lindex $val
 # SRAM CLOCKS
 # The macro clock pins join the tree in four groups, one per channel, each
 # through a buffer of its own. The buffer's input goes to a tree net that
-# brings the pins 0.18 to 0.38 ns ahead of the mean flop arrival, inside the
-# 0.4 ns that the macros may lead, because the read path from the macros is
-# the longest in the block and their inputs have time to spare.
+# brings the pins 0.10 to 0.35 ns ahead of the mean flop arrival at the slow
+# corner, because the read path from the macros is the longest in the block
+# and their inputs have time to spare, but no earlier than the east output
+# registers' window, which bounds the skew from below. At the fast corner,
+# where wire weighs more against the faster cells, the pins must not lag
+# the flop mean, whose hold on the macro inputs the lead is meant to ease.
 set flop_sum 0.0
 set flop_count 0
 foreach iterm [$block getITerms] {
@@ -941,7 +944,29 @@ foreach iterm [$block getITerms] {
   }
 }
 set flop_mean [expr {$flop_sum / $flop_count}]
-set sram_target [expr {$flop_mean - 0.28}]
+set sram_target [expr {max($flop_mean - 0.22, $east_low + 0.05)}]
+
+# The late arrival at a pin at the fast corner.
+proc fast_arrival {iterm} {
+  utl::redirectStringBegin
+  report_arrival -scene fast -digits 3 [get_pins [$iterm getName]]
+  set report [utl::redirectStringEnd]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $report -> late]} {
+    error "no fast arrival at [$iterm getName]"
+  }
+  return $late
+}
+
+# The fast-corner mean is taken over every 40th flop.
+set sample {}
+set count 0
+foreach iterm [$block getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+      && [[$iterm getInst] findITerm SCD] ne "NULL" && [incr count] % 40 == 0} {
+    lappend sample [fast_arrival $iterm]
+  }
+}
+set fast_flop_mean [expr {[tcl::mathop::+ {*}$sample] / [llength $sample]}]
 
 set candidates {}
 foreach inst [$block getInsts] {
@@ -957,7 +982,8 @@ foreach iterm $sram_clock_pins {
 }
 # Each group tries the twelve tree nets with room for one more load and of
 # lowest estimated cost, where the buffer is taken as 0.2 ns, and keeps the
-# first that lands its pins in the window, or else the one nearest 0.28 ns.
+# first that lands its pins in the window, or else the one nearest the
+# target.
 # A group fed from another band gets its buffer at the passage.
 proc hang_group {group net index} {
   global middle_buffer dbu
@@ -997,27 +1023,30 @@ foreach group [cluster_points $sram_points 200.0] {
   foreach choice [lrange [lsort -real -index 0 $ranked] 0 11] {
     set net [lindex $choice 1]
     set output [hang_group $group $net $index]
-    set lead [expr {$flop_mean - [late_arrival [lindex $group 0 2]]}]
-    if {$lead >= 0.18 && $lead <= 0.38} {
+    set arrival [late_arrival [lindex $group 0 2]]
+    set lead [expr {$flop_mean - $arrival}]
+    set fast_lead [expr {$fast_flop_mean - [fast_arrival [lindex $group 0 2]]}]
+    if {$lead >= 0.10 && $lead <= 0.35 && $arrival >= $east_low + 0.02 && $fast_lead >= 0.0} {
       set placed 1
       break
     }
-    if {$nearest eq "" || abs($lead - 0.28) < [lindex $nearest 0]} {
-      set nearest [list [expr {abs($lead - 0.28)}] $net]
+    set miss [expr {abs($arrival - $sram_target) + 2 * max(0.0, -$fast_lead)}]
+    if {$nearest eq "" || $miss < [lindex $nearest 0]} {
+      set nearest [list $miss $net]
     }
     unhang_group $group $output
   }
   if {!$placed} {
     hang_group $group [lindex $nearest 1] $index
-    puts "[[lindex $group 0 2] getName] and its group miss the window of 0.18 to 0.38 ns"
+    puts "[[lindex $group 0 2] getName] and its group miss their window"
   }
   incr index
 }
 estimate_parasitics -placement
 foreach iterm $sram_clock_pins {
-  puts [format "%-60s %.3f ns" [$iterm getName] [late_arrival $iterm]]
+  puts [format "%-60s %.3f ns, fast %.3f ns" [$iterm getName] [late_arrival $iterm] [fast_arrival $iterm]]
 }
-puts [format "Mean flop arrival %.3f ns, SRAM target %.3f ns" $flop_mean $sram_target]
+puts [format "Mean flop arrival %.3f ns, fast %.3f ns; SRAM target %.3f ns" $flop_mean $fast_flop_mean $sram_target]
 
 # FANOUT
 foreach net [$block getNets] {
