@@ -642,7 +642,12 @@ dict for {class points} $classes {
 # in a line and eight of them would span far more.
 set upper_reach 250.0
 proc build_upper_tree {levels} {
-  global tap_net tree_buffer upper_reach
+  global tap_net tree_buffer upper_reach doors doors_below
+  # Each build starts from the passage spots taken below the upper tree.
+  if {![info exists doors_below]} {
+    set doors_below $doors
+  }
+  set doors $doors_below
   set carried {}
   set level 0
   set top [tcl::mathfunc::max {*}[dict keys $levels]]
