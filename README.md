@@ -31,7 +31,10 @@ clock report's skew (0.674 ns against 0.6 ns) and trunk layers. The ECO
 stage that was to repair the small misses failed its own check (its
 route opened six clock nets), so the routed database went to sign-off
 unchanged. The flow was changed after run 11 for each of those misses
-(commit d67c1ee), and that has not been through a routed run. Figures
+(commit d67c1ee), and a banded clock tree aimed at the planned window
+was merged (cab6d41; on run 11's placement its tree stage gives a mean
+flop arrival of 2.031 ns and setup of -0.171 ns after the stage's repair,
+against run 11's -0.288 ns). Neither has been through a routed run. Figures
 below come from run 11 unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
@@ -167,7 +170,7 @@ signs the block off.
 | `make model` | The Murphi models (outside CI, about six minutes) |
 | `make scan-sim`, `make xcheck`, `make utilization`, `make clock-report` | Own checks: scan shift through every chain, four-state check after reset, utilization, clock insertion, skew and trunk wiring |
 | `make views-check` | The hand-off views against the routed block: LEF pins and sides, SPEF corners, and every Liberty arc against the block's own timing at both corners |
-| `make reset-domain-bad`, `make reset-domain-sync-bad`, `make constrained-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven`, `make views-check-bad` | Each own check on a bad input, which it must fail |
+| `make reset-domain-bad`, `make reset-domain-sync-bad`, `make constrained-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven`, `make views-check-bad`, `make open-net-bad`, `make clock-report-bad` | Each own check on a bad input, which it must fail |
 
 The test command is `make test THREADS=8`. It gives the function checks
 the seven cores of the CI machine's 15 that the flow's eight threads leave
