@@ -225,6 +225,11 @@ misses stand in ``signoff/pending``.
        just before the reset falls: such a read has taken its word one
        core cycle after the handshake, and flagging it would delay every
        R response by a lite cycle. It stays open in ``signoff/pending``.
+       The change that delays the R response by that lite cycle and
+       answers such a read with SLVERR is on branch
+       ``read-reset-slverr`` (260073d) and passes the bench, coverage and
+       mutants there; its layout, run 17, has not passed sign-off, so it
+       is not merged (runs/17).
      - ``test=core_reset``, ``test=review_cases`` (read-back cases: a core
        reset in each cycle from four before to three after the AR
        handshake of a table read and of a register read)

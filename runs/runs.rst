@@ -179,3 +179,13 @@ area at that stage (um2, without macros).
      - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
      - 1,204,399 (finish-stage area less the macros)
      - 16_signoff_pass.rst
+   * - 17
+     - 260073d, then 36adc10 from global route (branch ``read-reset-slverr``)
+     - GDS, views, own checks, whole sign-off (``make signoff``): SIGNOFF FAIL; ECO rejected
+     - -0.176
+     - -0.62
+     - -0.011 (fast, shift mode, 5 ``csr_araddr`` paths)
+     - 0
+     - 0 router violations; sign-off DRC and LVS in the record
+     - see record
+     - 17_read_slverr.rst

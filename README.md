@@ -42,6 +42,9 @@ which the sign-off does not judge:
   attempts have not closed it (runs 08 to 15).
 - Design-review row 23: a control read accepted just before `core_rst_n`
   falls ends with OKAY and the word held before the reset, not SLVERR.
+  The change that answers it with SLVERR is on branch `read-reset-slverr`
+  (260073d); it passes the bench, coverage and mutants, but its layout,
+  run 17, did not reach sign-off (below), so it is not merged.
 
 Figures below come from run 16 unless a row says otherwise.
 
@@ -113,6 +116,21 @@ Open, each in `signoff/pending` with its figure and cause:
   0.655 ns, so it stays on branch `trunk-route` (runs/15).
 - Design-review row 23: a control read accepted just before `core_rst_n`
   falls ends with OKAY and the word held before the reset, not SLVERR.
+  Branch `read-reset-slverr` holds the change (260073d): the R response
+  waits one lite cycle after the read takes its word, and the bench's
+  read-back cases require SLVERR for a fall one or two cycles after the
+  AR handshake (that rule fails on the RTL of main, runs/17). Run
+  17 took it through the flow from a fresh clone and did not pass: its
+  first global route read -0.663 ns, from a hold delay cell on
+  `chk_req_ready`'s net, which a guard on the first hold repair removed
+  (36adc10, -0.179 ns); the ECO made the routed database worse, because
+  the resizer counted antenna diodes as fanout, and was rejected, so the
+  sign-off read the routed database: setup -0.176 ns on 4 endpoints
+  (`axi_rdata[50]`), shift-mode hold -0.011 ns on 5 `csr_araddr` paths
+  at the fast corner, and 10 pins over the slew limit. The own clock
+  report read 0.637 ns of skew. An ECO that holds the diode nets (210db0b)
+  took the ECO's own figures from -0.242 to -0.036 ns in a trial. The
+  rest is in runs/17.
 
 Closed since run 13:
 
