@@ -180,3 +180,13 @@ while the capturing ``read_index`` registers sit on the lite branch at
 0.869 ns, and the ports have no hold delay because the flow's hold repairs
 and the ECO time the functional SDC only (run 16 kept +0.021 ns on the
 same kind of path).
+
+The other checks that had reported when this record was written passed:
+design, size, structure, placement, equivalence, antenna, crossings,
+parasitics, corners, bench, grid, coverage, routing, exceptions,
+constrained, clocks, sdc, macros, rtl, power, gatesim, IR drop, LVS and
+mutants. The sign-off's DRC had been running for about 85 minutes and had
+not reported (run 16's took 4,052 s from the start of the sign-off); the
+run's verdict is a failure on slack and electrical whatever DRC gives, and
+no generated sign-off record (``scripts/run_record.py``) was written for
+it.

@@ -186,6 +186,6 @@ area at that stage (um2, without macros).
      - -0.62
      - -0.011 (fast, shift mode, 5 ``csr_araddr`` paths)
      - 0
-     - 0 router violations; sign-off DRC and LVS in the record
-     - see record
+     - 0 router violations, LVS clean; sign-off DRC had not reported when recorded
+     - not recorded
      - 17_read_slverr.rst
