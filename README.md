@@ -44,7 +44,7 @@ which the sign-off does not judge:
   falls ends with OKAY and the word held before the reset, not SLVERR.
   The change that answers it with SLVERR is on branch `read-reset-slverr`
   (260073d); it passes the bench, coverage and mutants, but its layout,
-  run 17, did not reach sign-off (below), so it is not merged.
+  run 17, did not pass sign-off (below), so it is not merged.
 
 Figures below come from run 16 unless a row says otherwise.
 
