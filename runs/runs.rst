@@ -189,3 +189,23 @@ area at that stage (um2, without macros).
      - 0 router violations, LVS clean; sign-off DRC had not reported when recorded
      - not recorded
      - 17_read_slverr.rst
+   * - 18
+     - 18c0550, then 182a108 and dea1253 from the tree stage (branch ``read-reset-slverr``)
+     - global route (verdict), detailed routing; stopped by a machine stop in its second antenna round
+     - -0.354 (global route)
+     - -1.5 (global route)
+     - +0.080 (fast, global route)
+     - 0
+     - 0 router violations before the second antenna round
+     - not recorded
+     - 18_closure_read_slverr.rst
+   * - 19
+     - cffaa54 (branch ``read-reset-slverr``, flow of dea1253)
+     - GDS, views, own checks, whole sign-off (``make signoff``): SIGNOFF FAIL; both functional ECO rounds rejected
+     - -0.374
+     - -0.85
+     - +0.025 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
+     - 1,207,700 (sign-off cell area)
+     - 19_closure_fresh_clone.rst

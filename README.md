@@ -43,8 +43,9 @@ which the sign-off does not judge:
 - Design-review row 23: a control read accepted just before `core_rst_n`
   falls ends with OKAY and the word held before the reset, not SLVERR.
   The change that answers it with SLVERR is on branch `read-reset-slverr`
-  (260073d); it passes the bench, coverage and mutants, but its layout,
-  run 17, did not pass sign-off (below), so it is not merged.
+  (260073d); it passes the bench, coverage and mutants, but its layout
+  did not pass sign-off in run 17 nor, after fixes at each of run 17's
+  causes, in run 19 (below), so it is not merged.
 
 Figures below come from run 16 unless a row says otherwise.
 
@@ -132,6 +133,24 @@ Open, each in `signoff/pending` with its figure and cause:
   took the ECO's own figures from -0.242 to -0.036 ns in a trial. The
   rest is in runs/17.
 
+  Run 19 (runs/19) took the branch from a fresh clone of cffaa54 to
+  sign-off with fixes at those causes: the east output branch one stage
+  later (skew 0.529 ns), a shift-mode hold repair after the tree (hold
+  +0.025 ns at the fast corner in both modes), the guard on the tree's
+  first hold repair, and the ECO in three rounds with the diode nets
+  held. Its sign-off is SIGNOFF FAIL on setup, -0.374 ns on 3 endpoints
+  (`read_pointer[0]` to `axi_rdata[52]`), and on 8 pins over the slew
+  limit (up to 1.052 ns); DRC, LVS and every other check pass. Both
+  misses lie on the R register's FIFO head select: one read-pointer
+  register selects all 139 bits of eight entries, and the placement
+  buffered its net as a chain of ten buffers (2.2 ns to 6.4 ns on the
+  path). Both functional ECO rounds were rejected, on DRC markers between
+  their new nets and held clock wiring. Branch `read-pointer-slices`
+  (5218fae) gives each 18-bit slice of the select its own kept copy of
+  the pointer; it passes lock, design, bench, coverage and mutants, and
+  its global route reads -0.118 ns with no R-register path among the
+  misses (runs/19). It has not been routed.
+
 Closed since run 13:
 
 - Slew: the global-route repair keeps a 40% slew margin (406fec3). Run 15
@@ -160,9 +179,18 @@ Known weaknesses:
   count.
 - The ECO's verdict rules are seen to reject each bad outcome on
   figures and a router report written for the test (`make
-  eco-verdict-bad`), not on a database that the ECO made worse: only the
-  rejections on open and rewired clock nets have been seen on a real one
-  (run 15's ECO and the first trial on its database, runs/15).
+  eco-verdict-bad`). On real databases they have rejected open and
+  rewired clock nets (runs/15), a result worse on setup and slew than its
+  input (run 17's ECO, runs/17), and results with DRC markers left
+  (runs/18 and run 19's two functional rounds, runs/19). The held-net
+  route leaves a new cell no clean pin access where held clock wiring
+  passes close to it, which the ECO has not yet mended.
+- With both corners loaded, OpenROAD's fast scene reads the generated
+  `lite_clk`'s clock path with the slow corner's delays (capture at
+  1.42 ns where the fast corner alone gives 0.87 ns, runs/18). The flow's
+  functional sessions load both corners, so their fast-corner hold into
+  the lite flops is pessimistic. The hand-off models are written with one
+  corner loaded.
 
 Three mutants survive. By our reading no port can tell any of them from
 the design, but that is reasoning, not a proof.
