@@ -228,8 +228,11 @@ misses stand in ``signoff/pending``.
        The change that delays the R response by that lite cycle and
        answers such a read with SLVERR is on branch
        ``read-reset-slverr`` (260073d) and passes the bench, coverage and
-       mutants there; its layout, run 17, has not passed sign-off, so it
-       is not merged (runs/17).
+       mutants there; its layouts, runs 17 and 19, have not passed
+       sign-off (run 19: setup -0.374 ns and 8 slew pins on the R
+       register's FIFO head select), so it is not merged (runs/17,
+       runs/19). Branch ``read-pointer-slices`` takes that path at its
+       cause and has been run to global route only.
      - ``test=core_reset``, ``test=review_cases`` (read-back cases: a core
        reset in each cycle from four before to three after the AR
        handshake of a table read and of a register read)
