@@ -216,18 +216,18 @@ misses stand in ``signoff/pending``.
        reads of a table held in reset.
      - Serious
      - The table read register is reset synchronously by the core run
-       signal, so that read returns the word held before the reset, with
-       OKAY. A read that could see the register's reset value sees the run
-       signal low and gets SLVERR. The port refuses transfers once the run
+       signal, so it never returns a value cleared between edges. The R
+       response waits one lite cycle after the read takes its word, until
+       a core reset that fell in either of the two cycles after the AR
+       handshake has reached the lite side; such a read ends with SLVERR
+       and 0, as a write does. The port refuses transfers once the run
        signal has reached the lite side, and a transfer accepted before
-       that in the window of the interface note gets SLVERR. This
-       departs from the finding, which asks for SLVERR on a read accepted
-       just before the reset falls: such a read has taken its word one
-       core cycle after the handshake, and flagging it would delay every
-       R response by a lite cycle. It stays open in ``signoff/pending``.
+       that in the window of the interface note gets SLVERR. The extra
+       lite cycle is stated in the interface note.
      - ``test=core_reset``, ``test=review_cases`` (read-back cases: a core
-       reset in each cycle from four before to three after the AR
-       handshake of a table read and of a register read)
+       reset in each cycle from four before to four after the AR
+       handshake of a table read and of a register read; SLVERR required
+       for a fall one or two cycles after the AR handshake)
    * - 24
      - One more read-back stage (address at E0, table register at E1,
        read-back register at E2) misses the lite edge at E2, and a slave
@@ -235,10 +235,11 @@ misses stand in ``signoff/pending``.
        address's word.
      - Lesser
      - The lite read data register loads from the register beside the
-       table directly, so the read keeps its timing, which the interface
-       note states.
+       table directly, so the read takes its word in the core cycle after
+       the AR handshake. The R response is held one lite cycle more for
+       row 23, and the interface note states that timing.
      - ``test=core_reset``, ``test=review_cases`` (every table word read
-       back to back, four core cycles from AR to R)
+       back to back, six core cycles from AR to R)
    * - 25
      - The east output branch is planned at 1.75 ns of insertion delay,
        where the fetch outputs keep 5 ps of their budget, so any

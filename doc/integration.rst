@@ -95,12 +95,13 @@ that phase.
 - In shift mode the clock gate is held open and ``lite_clk_en`` is ignored.
 
 A control read returns the register values of the core cycle after its AR
-handshake, and its R handshake can come two lite cycles after the AR
-handshake at the earliest. The next AR handshake can follow one lite cycle
-after the R handshake, so back-to-back reads complete once every three
-lite cycles (45.1 ns). This is the timing of run 16's RTL (unchanged
-since run 11), with the table read register. *Interface of iecc_checker*
-(Registers) gives it edge by edge.
+handshake, and its R handshake can come three lite cycles after the AR
+handshake at the earliest: the response waits one lite cycle after the
+values are taken, so that a read accepted just before ``core_rst_n`` falls
+ends with SLVERR. The next AR handshake can follow one lite cycle after
+the R handshake, so back-to-back reads complete once every four lite
+cycles (60.2 ns). *Interface of iecc_checker* (Registers) gives it edge by
+edge.
 
 Clock latency
 ~~~~~~~~~~~~~

@@ -199,13 +199,16 @@ Core reset (``core_rst_n`` low):
   and its last in cycle ``C``, that is when ``core_rst_n`` was low in any
   cycle from ``F - 4`` to ``C + 2``. For a read with its AR handshake in
   cycle ``A`` it is when ``core_rst_n`` was low in any cycle from ``A - 4``
-  to ``A``, and ``csr_rdata`` is then 0. Every other transfer is answered
-  with OKAY. A write answered with OKAY took effect, and a later core reset
-  clears it with the rest.
-- A read whose AR handshake comes before ``core_rst_n`` falls has taken its
-  values in cycle ``A + 1``, before the reset clears them. It is answered
-  with OKAY and those values, also when ``core_rst_n`` falls in cycle
-  ``A + 1`` and before its R response.
+  to ``A + 2``, and ``csr_rdata`` is then 0. So a read accepted just before
+  ``core_rst_n`` falls, in cycle ``A + 1`` or ``A + 2``, ends with SLVERR.
+  Every other transfer is answered with OKAY. A write answered with OKAY
+  took effect, and a later core reset clears it with the rest; a read
+  answered with OKAY returns the values held in cycle ``A + 1``.
+- The R response of a read is driven from lite edge ``A + 4``, one lite
+  cycle after its values are taken, so that a core reset that falls up to
+  cycle ``A + 2`` has reached the lite side by then. A core reset that
+  falls in cycle ``A + 3`` or later meets a read that has already taken
+  its values and has no effect on it.
 
 Lite reset (``lite_rst_n`` low):
 
@@ -432,10 +435,12 @@ handshake, and its B response follows two core cycles later.
 
 A read with its AR handshake at lite edge ``A`` returns the values held in
 core cycle ``A + 1``, for the table as for every other register. Its R
-response is driven from the next lite edge (``A + 2``), so the earliest R
-handshake is at lite edge ``A + 4``. The next AR handshake can come at the
-lite edge after the R handshake, so back-to-back reads complete once every
-three lite cycles.
+response is driven from lite edge ``A + 4``, one lite cycle after the
+values are taken, so that a core reset falling after the AR handshake is
+answered with SLVERR (see *Clocks and resets*); the earliest R handshake
+is at lite edge ``A + 6``. The next AR handshake can come at the lite edge
+after the R handshake, so back-to-back reads complete once every four lite
+cycles.
 
 .. list-table::
    :header-rows: 1

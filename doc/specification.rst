@@ -253,6 +253,10 @@ such path, as in a synchronizer.
   across the block. The run signal is low for at least two cycles, so a
   read that could take the register's reset value sees the run signal low
   at its AR handshake or at its response and is answered with SLVERR.
+- A read's R response waits one lite cycle after the read takes its
+  values, so that a core reset falling in either of the two cycles after
+  its AR handshake has reached the lite side and the read ends with
+  SLVERR, as a write does.
 - A write that meets a core reset is answered with SLVERR. The B response
   waits two core cycles after the table strobe, until a core reset that
   could have cleared the strobe has reached the lite side.
@@ -507,7 +511,7 @@ Run                        What it drives
                            misses while ``chk_req_ready`` is low; control transfers around core
                            resets. Then the control read-back cases: every table word read back to
                            back with core registers between, and ``core_rst_n`` falling in each
-                           cycle from four before to three after the AR handshake of a table read
+                           cycle from four before to four after the AR handshake of a table read
                            and of an ``IRQ_ENABLE`` read.
 =========================  ==========================================================================
 

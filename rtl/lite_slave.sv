@@ -58,6 +58,7 @@ module lite_slave (
   logic [3:0]  w_strb_q;
   logic        read_pending_q;
   logic        read_cancel_q;
+  logic        read_wait_q;
   logic        r_valid_q;
   logic        r_error_q;
   logic [31:0] r_data_q;
@@ -75,7 +76,7 @@ module lite_slave (
 
   assign csr_awready = run & port_open_q & ~aw_full_q & ~write_busy;
   assign csr_wready  = run & port_open_q & ~w_full_q & ~write_busy;
-  assign csr_arready = run & port_open_q & ~read_pending_q & ~r_valid_q;
+  assign csr_arready = run & port_open_q & ~read_pending_q & ~read_wait_q & ~r_valid_q;
 
   assign aw_fire = csr_awvalid & csr_awready;
   assign w_fire  = csr_wvalid & csr_wready;
@@ -91,6 +92,9 @@ module lite_slave (
   // that could have cleared the strobe has reached this side.
   assign write_lost = write_cancel_q | ~core_run;
   assign b_set      = write_wait_q | (write_complete & write_lost);
+  // A read takes its word in the core cycle after the AR handshake and is answered one lite cycle
+  // later, once a core reset that fell up to the next lite edge has reached this side. A read that
+  // met a core reset in that window gets SLVERR and 0, like a write.
   assign read_error = read_cancel_q | ~core_run;
 
   // PORT STATE
@@ -108,6 +112,7 @@ module lite_slave (
       b_error_q      <= 1'b0;
       read_pending_q <= 1'b0;
       read_cancel_q  <= 1'b0;
+      read_wait_q    <= 1'b0;
       r_valid_q      <= 1'b0;
       r_error_q      <= 1'b0;
       r_data_q       <= '0;
@@ -141,10 +146,16 @@ module lite_slave (
 
       read_pending_q <= ar_fire;
       read_cancel_q  <= ar_fire & ~core_run;
+      read_wait_q    <= read_pending_q;
       if (read_pending_q) begin
-        r_valid_q <= 1'b1;
         r_error_q <= read_error;
         r_data_q  <= read_error ? 32'd0 : read_data;
+      end else if (read_wait_q & ~core_run) begin
+        r_error_q <= 1'b1;
+        r_data_q  <= 32'd0;
+      end
+      if (read_wait_q) begin
+        r_valid_q <= 1'b1;
       end else if (csr_rready) begin
         r_valid_q <= 1'b0;
       end

@@ -1196,7 +1196,7 @@ module iecc_checker_tb;
         fail("R response with no read outstanding");
       end else if (csr_rready) begin
         bit caught;
-        caught = core_low_in(reader_ar_cycle - CAUGHT_BEFORE, reader_ar_cycle);
+        caught = core_low_in(reader_ar_cycle - CAUGHT_BEFORE, reader_ar_cycle + READ_CAUGHT_AFTER);
         if (csr_rresp != (caught ? RESP_SLVERR : RESP_OKAY) || (caught && csr_rdata != 32'd0)) begin
           fail($sformatf("read of %03h answered with RRESP %0d and %08h, AR in cycle %0d, core reset %0d to %0d",
                           reader_address, csr_rresp, csr_rdata, reader_ar_cycle, core_assert_cycle, core_rise_cycle));
@@ -3268,8 +3268,8 @@ module iecc_checker_tb;
     previous_r = -1;
     foreach (order[i]) begin
       csr_expect(order[i], $sformatf("%s read back to back", register_name(order[i])));
-      if (reader_r_cycle - reader_ar_cycle != 4) begin
-        fail($sformatf("read of %s: R handshake %0d cycles after AR, expected 4", register_name(order[i]), reader_r_cycle - reader_ar_cycle));
+      if (reader_r_cycle - reader_ar_cycle != 6) begin
+        fail($sformatf("read of %s: R handshake %0d cycles after AR, expected 6", register_name(order[i]), reader_r_cycle - reader_ar_cycle));
       end
       if (previous_r >= 0 && reader_ar_cycle - previous_r != 2) begin
         fail($sformatf("bench fault: read of %s not back to back (AR %0d cycles after the last R)", register_name(order[i]), reader_ar_cycle - previous_r));
@@ -3314,7 +3314,10 @@ module iecc_checker_tb;
 
     if (offset > 0 && reader_ar_cycle != fall - offset) fail($sformatf("bench fault: AR in cycle %0d, core reset in %0d", reader_ar_cycle, fall));
     if (offset <= 0 && offset > -4 && reader_ar_cycle != handshake) fail($sformatf("read of %s: AR in cycle %0d instead of %0d", register_name(address), reader_ar_cycle, handshake));
-    if (offset <= 0 && offset > -4 && !reader_lost) fail($sformatf("read of %s with core_rst_n low %0d cycles held_value its AR answered with OKAY", register_name(address), -offset));
+    if (offset <= 0 && offset > -4 && !reader_lost) fail($sformatf("read of %s with core_rst_n low %0d cycles before its AR answered with OKAY", register_name(address), -offset));
+    if (offset > 0 && offset <= READ_CAUGHT_AFTER && !reader_lost) begin
+      fail($sformatf("read of %s with core_rst_n falling %0d cycles after its AR answered with OKAY", register_name(address), offset));
+    end
     if (!reader_lost) begin
       logic [31:0] expected;
       expected = (reader_ar_cycle < fall) ? held_value : reset_value;
@@ -3337,7 +3340,7 @@ module iecc_checker_tb;
 
     targets = '{REG_REGION + 12'h0B8, REG_IRQ_ENABLE};
     foreach (targets[t]) begin
-      for (int offset = -4; offset <= 3; offset++) read_across_core_reset(targets[t], offset, 3 + offset + 4 * t);
+      for (int offset = -4; offset <= 4; offset++) read_across_core_reset(targets[t], offset, 3 + offset + 4 * t);
     end
     read_back_to_back();
     front_pause = 0;

@@ -23,9 +23,11 @@ package iecc_model_pkg;
 
   // A control transfer is answered with SLVERR, and has no effect, when core_rst_n is low in
   // any cycle of its window: from CAUGHT_BEFORE cycles before its first handshake to
-  // WRITE_CAUGHT_AFTER cycles after the last handshake of a write, or to the AR handshake of a read.
+  // WRITE_CAUGHT_AFTER cycles after the last handshake of a write, or READ_CAUGHT_AFTER cycles after
+  // the AR handshake of a read.
   localparam int CAUGHT_BEFORE      = 4;
   localparam int WRITE_CAUGHT_AFTER = 2;
+  localparam int READ_CAUGHT_AFTER  = 2;
 
   // REGISTER OFFSETS
   localparam logic [11:0] REG_CTRL = 12'h000;
