@@ -165,8 +165,65 @@ if {$step eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   repair_step {repair_timing -setup -setup_margin 0.03 -repair_tns 50 -max_passes 3}
+
+  # HOLD REPAIR AWAY FROM SHARED INPUT NETS
+  # In run 17's first global route, one short fast-corner hold path from
+  # chk_req_ready to u_check_line_directory.fetch_fire_q_reg (+0.079 ns on
+  # the placement estimate, under the 0.08 ns margin) drew a 0.725 ns delay
+  # cell onto the port's own net, ahead of the logic that loads the
+  # chk_req_* output registers on the early east branch, and setup there
+  # fell from +0.23 ns to -0.663 ns. So the first hold repair may not touch
+  # the nets from an input port through its buffers and delay cells to the
+  # first logic gate, where the port's setup slack is under 1.0 ns (a delay
+  # cell is about 0.7 ns at the slow corner): a delay then lands on the
+  # branch to the hold endpoint. A second repair without that guard takes
+  # any hold miss left, as the single repair did before.
+  set guarded_nets {}
+  set guarded_ports {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in {core_clk core_rst_n scan_en test_mode}} {
+      continue
+    }
+    set slack [get_property [get_ports $name] slack_max]
+    if {![string is double -strict $slack] || $slack >= 1.0} {
+      continue
+    }
+    lappend guarded_ports $name
+    set net [$bterm getNet]
+    while {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend guarded_nets $net
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {![regexp {^sg13g2_(buf_\d+|dlygate\w+)$} [[$inst getMaster] getName]]} {
+        break
+      }
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+  puts "Hold repair guard: [llength $guarded_nets] nets of [llength $guarded_ports] input ports under 1.0 ns of setup slack held out of the first hold repair"
+  puts "Hold repair guard ports: [lsort -dictionary $guarded_ports]"
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
+  repair_step {repair_timing -hold -hold_margin 0.08 -allow_setup_violations}
+  foreach net $guarded_nets {
+    $net setDoNotTouch 0
+  }
+  puts "Hold repair guard released: [slack_summary]"
   repair_step {repair_timing -hold -hold_margin 0.08 -allow_setup_violations}
 
   foreach name $fragile_nets {

@@ -77,9 +77,12 @@ and chosen by a one-hot word select loaded at the AR handshake (b5e4bed),
 both for `u_control_regs.read_data_q` (-0.278 ns), and the region compare
 gets a copy of the line address for each group of four regions, with the
 group choice moved to the next stage (0c6b3a2, `r1_upper_check`, -0.40 ns
-in run 08). Port timing is unchanged
-(doc/interface.rst). Synthesis now gives 41,601 cells and 780,608 um2,
-52.50% of the fixed core.
+in run 08). A fourth change answers design-review row 23 (260073d): the
+control port holds a read's R response one lite cycle after the read
+takes its word, so that a read accepted just before `core_rst_n` falls
+ends with SLVERR. Port budgets are unchanged; a control read now
+completes six core cycles after its AR handshake instead of four
+(doc/interface.rst).
 
 ## What is closed and what is open
 
