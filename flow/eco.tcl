@@ -176,7 +176,30 @@ set_dont_use $clocked_masters
 # only the reroute of the changed nets.
 global_route -start_incremental
 if {$slew_before > 0 || $cap_before > 0} {
+  # Antenna diodes are no logic load, and the sign-off does not count them
+  # in a pin's fanout, but the resizer does. In run 17 the ten slew misses
+  # started this repair, which also split ten nets that reached a fanout
+  # of up to 26 only with their diodes: the new buffers, placed without a
+  # wire to see, gave 52 slew misses of up to 2.11 ns and -1.389 ns of
+  # setup. The nets that carry a diode are held for this repair alone. A
+  # slew or capacitance miss on one of them then stays, and the verdict
+  # below shows it.
+  set diode_nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend diode_nets $net
+      }
+    }
+  }
+  puts "ECO: [llength $diode_nets] nets with antenna diodes held in the electrical repair"
   repair_design -slew_margin 20 -cap_margin 20
+  foreach net $diode_nets {
+    $net setDoNotTouch 0
+  }
 }
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
