@@ -2,7 +2,9 @@ CTS_INPUT_ODB ?= $(PLACED_ODB)
 CTS_ODB := $(FLOW_OUT)/4_cts.odb
 GRT_ODB := $(FLOW_OUT)/5_1_grt.odb
 ROUTE_ODB := $(FLOW_OUT)/5_route.odb
-ECO_ODB := $(FLOW_OUT)/5_3_eco.odb
+ECO1_ODB := $(FLOW_OUT)/5_3_eco.odb
+ECO2_ODB := $(FLOW_OUT)/5_4_eco.odb
+ECO_ODB := $(FLOW_OUT)/5_5_eco.odb
 FINAL_ODB := $(FLOW_OUT)/final.odb
 FINAL_GDS := $(FLOW_OUT)/final.gds
 FINAL_V := $(FLOW_OUT)/final.v
@@ -71,11 +73,22 @@ $(ROUTE_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.stamp
 eco: $(ECO_ODB)
 
 $(FLOW_STAMPS)/eco.stamp: $(FLOW_STAMPS)/route.stamp flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/route.stamp; echo ECO_FALLBACK=$(ECO_FALLBACK),$(SDC_FUNC) flow/setup.tcl flow/eco.tcl flow/eco_verdict.tcl flow/eco_route.tcl flow/scale_spef.py flow/spef_opens.py)
+	$(call flow_stamp,cat $(FLOW_STAMPS)/route.stamp; echo ECO_FALLBACK=$(ECO_FALLBACK),$(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/eco.tcl flow/eco_verdict.tcl flow/eco_route.tcl flow/scale_spef.py flow/spef_opens.py)
 
-$(ECO_ODB): $(ROUTE_ODB) $(FLOW_STAMPS)/eco.stamp
-	$(call backend_openroad,flow/eco.tcl,5_3_eco_extract,slow,ECO_STEP=extract SIGNOFF_LIBS=1)
-	$(call backend_openroad,flow/eco.tcl,5_3_eco,slow fast,ECO_STEP=repair ECO_FALLBACK=$(ECO_FALLBACK) SIGNOFF_LIBS=1,$(ROUTE_THREADS))
+# Three rounds, each on the one before's database and extraction: two in
+# the functional mode, one for hold in the shift mode (see the head of
+# flow/eco.tcl).
+$(ECO1_ODB): $(ROUTE_ODB) $(FLOW_STAMPS)/eco.stamp
+	$(call backend_openroad,flow/eco.tcl,5_3_eco_extract,slow,ECO_ROUND=1 ECO_STEP=extract SIGNOFF_LIBS=1)
+	$(call backend_openroad,flow/eco.tcl,5_3_eco,slow fast,ECO_ROUND=1 ECO_STEP=repair ECO_FALLBACK=$(ECO_FALLBACK) SIGNOFF_LIBS=1,$(ROUTE_THREADS))
+
+$(ECO2_ODB): $(ECO1_ODB) $(FLOW_STAMPS)/eco.stamp
+	$(call backend_openroad,flow/eco.tcl,5_4_eco_extract,slow,ECO_ROUND=2 ECO_STEP=extract SIGNOFF_LIBS=1)
+	$(call backend_openroad,flow/eco.tcl,5_4_eco,slow fast,ECO_ROUND=2 ECO_STEP=repair ECO_FALLBACK=$(ECO_FALLBACK) SIGNOFF_LIBS=1,$(ROUTE_THREADS))
+
+$(ECO_ODB): $(ECO2_ODB) $(FLOW_STAMPS)/eco.stamp
+	$(call backend_openroad,flow/eco.tcl,5_5_eco_extract,slow,ECO_ROUND=3 ECO_STEP=extract SIGNOFF_LIBS=1)
+	$(call backend_openroad,flow/eco.tcl,5_5_eco,slow fast,ECO_ROUND=3 ECO_STEP=repair ECO_FALLBACK=$(ECO_FALLBACK) SIGNOFF_LIBS=1,$(ROUTE_THREADS))
 
 # FILL, CHECKS, GDS AND NETLIST
 finish: $(FINAL_GDS)

@@ -188,8 +188,13 @@ foreach iterm [$port_net getITerms] {
 # root: a chain of buffers north through the gap and east to the registers,
 # then one leaf buffer per group of at most eight registers. The number of
 # stages is set so that the late arrival at the slow corner lies between
-# 1.45 and 1.60 ns, the early part of the plan's window of 1.45 to 1.75 ns,
-# because the fetch outputs leave 2.62 ns after the edge at the pin.
+# 1.52 and 1.62 ns on this stage's estimate, below the plan's 1.60 to
+# 1.65 ns because the fetch outputs leave 2.62 ns after the edge at the pin.
+# The extraction reads the branch about 0.06 ns earlier than the estimate.
+# Built at 1.45 to 1.60 ns, the branch landed at 1.413 ns extracted in run
+# 17, 0.637 ns ahead of the latest flop, over the 0.6 ns skew limit, while
+# the east outputs kept 0.19 ns of setup slack; one stage more (about
+# 0.10 ns) trades part of that slack for skew.
 set east_groups {}
 set group {}
 foreach inst [lsort -command {apply {{a b} {
@@ -295,20 +300,20 @@ while 1 {
   lassign [east_arrivals] earliest latest
   puts [format "East branch, %d stages: %.3f to %.3f ns" $stages $earliest $latest]
   lappend tried $stages
-  if {$earliest < 1.45 && $latest < 1.60} {
-    set next [expr {$stages + max(1, round((1.51 - $earliest) / 0.10))}]
-  } elseif {$latest > 1.60 && $earliest > 1.45} {
-    set next [expr {$stages - max(1, round(($latest - 1.54) / 0.10))}]
+  if {$earliest < 1.52 && $latest < 1.62} {
+    set next [expr {$stages + max(1, round((1.57 - $earliest) / 0.10))}]
+  } elseif {$latest > 1.62 && $earliest > 1.52} {
+    set next [expr {$stages - max(1, round(($latest - 1.57) / 0.10))}]
   } else {
     break
   }
   if {$next in $tried || $next < 2} {
-    error "the east branch does not settle between 1.45 and 1.60 ns"
+    error "the east branch does not settle between 1.52 and 1.62 ns"
   }
   remove_east_branch
   set stages $next
 }
-if {$earliest < 1.45 || $latest > 1.60} {
+if {$earliest < 1.52 || $latest > 1.62} {
   error [format "east branch spans %.3f to %.3f ns" $earliest $latest]
 }
 
@@ -700,7 +705,9 @@ check_placement -verbose
 # The clocks are propagated from here on. Setup is repaired at the slow
 # corner with the SDC's functional case analysis, then the mode pins are
 # freed as in placement, so that shift paths get hold repair too. Hold is
-# repaired at both corners. The fast SRAM view is characterized at -55 C
+# repaired at both corners, first away from the input nets with little
+# setup slack (guard_input_nets in setup.tcl), then without that guard.
+# The fast SRAM view is characterized at -55 C
 # only, so the macro's fast-corner hold (DIN about 1.03 ns and ADDR about
 # 0.85 ns at the slow corner) is judged with it beside the -40 C cells.
 set ::clock_tree_built 1
@@ -716,6 +723,11 @@ estimate_parasitics -placement
 
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+set guarded_nets [guard_input_nets 1.0]
+repair_timing -hold -hold_margin 0.08 -allow_setup_violations
+foreach net $guarded_nets {
+  $net setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 0.08 -allow_setup_violations
 detailed_placement
 optimize_mirroring

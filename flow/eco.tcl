@@ -1,7 +1,34 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/eco_verdict.tcl
 set step $::env(ECO_STEP)
-load_stage 5_route
+# ROUNDS
+# The resizer sees no wire on the nets that it creates (EST-0027), so a
+# repair that meets timing on its own view can miss once those nets are
+# routed: on run 17's routed database one round took setup from -0.242 to
+# -0.036 ns. A second round repeats the stage on the first round's
+# database and its own extraction, where the first round's new nets now
+# have wires. A third round repairs hold in the shift mode: there every
+# tester input, csr_* among them, is timed from the core tree's mean
+# register, while the functional mode times csr_* from the lite branch,
+# later at the fast corner, so shift hold on csr_* is the tighter (run 17:
+# -0.011 ns at the fast corner, csr_araddr[11] to
+# u_control_regs.read_index[9]_reg). A functional session cannot stand in
+# for it: with both corners loaded, the fast scene reads lite_clk's
+# generated clock path with the slow corner's delays (1.42 ns against
+# 0.87 ns), so a core_clk reference on csr_* read -0.56 ns there. The shift
+# SDC has one clock and no generated clock.
+# Round 1 reads 5_route and writes 5_3_eco, round 2 reads 5_3_eco and
+# writes 5_4_eco, round 3 reads 5_4_eco and writes 5_5_eco; each has its
+# own logs and reports.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round ni {1 2 3}} {
+  error "ECO_ROUND must be 1, 2 or 3, not $round"
+}
+set input_stage [dict get {1 5_route 2 5_3_eco 3 5_4_eco} $round]
+set eco [dict get {1 5_3_eco 2 5_4_eco 3 5_5_eco} $round]
+set mode [expr {$round == 3 ? "shift" : "func"}]
+puts "ECO round $round ($mode mode): $input_stage to $eco"
+load_stage $input_stage
 set block [ord::get_db_block]
 
 # NET NAMES
@@ -29,7 +56,7 @@ puts "Nets renamed apart from their drivers: $renamed"
 define_process_corner -ext_model_index 0 nominal
 if {$step eq "extract"} {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $out_dir/5_3_eco_before.spef
+  write_spef $out_dir/${eco}_before.spef
   exit
 }
 
@@ -60,27 +87,33 @@ proc eco_summary {label} {
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-read_corner_spefs $out_dir/5_3_eco_before.spef
+read_constraints [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+read_corner_spefs $out_dir/${eco}_before.spef
 eco_summary "Before the ECO"
 lassign [eco_figures] setup_before hold_slow_before hold_fast_before slew_before cap_before
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco_before.rpt
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/5_3_eco_before.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report_dir/5_3_eco_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco}_before.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/${eco}_before.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report_dir/${eco}_before.rpt
 
 # NOTHING TO REPAIR
 # A clean extraction keeps the routed database as it is.
+# The shift round repairs hold alone.
 proc eco_violations {} {
+  global mode
+  if {$mode eq "shift"} {
+    return [expr {[sta::worst_slack_scene [sta::find_scene slow] min] < 0
+      || [sta::worst_slack_scene [sta::find_scene fast] min] < 0}]
+  }
   return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0
     || [sta::worst_slack_scene [sta::find_scene slow] min] < 0
     || [sta::worst_slack_scene [sta::find_scene fast] min] < 0
     || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 }
-set verdict_file [open $report_dir/5_3_eco_verdict.txt w]
+set verdict_file [open $report_dir/${eco}_verdict.txt w]
 if {![eco_violations]} {
   puts $verdict_file "ECO PASS: no violation on the extraction, routed database kept"
   close $verdict_file
-  save_stage 5_3_eco
+  save_stage $eco
   puts "ECO: nothing to repair"
   exit
 }
@@ -146,22 +179,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set_dont_use $clocked_masters
 
-# CLOCKED CELLS
-# Registers and clock gates keep their size: the resizer may not choose
-# any cell with a clock pin. Upsizing a register rewires its clock leaf,
-# and on run 11's database the legalizer moved three of 24 upsized
-# registers by up to 67 um. With dont_touch on them instead, the resizer
-# stops (RSZ-3006) rather than buffer their inputs.
-set clocked_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master findMTerm CLK] ne "NULL"} {
-      lappend clocked_masters [$master getName]
-    }
-  }
-}
-set_dont_use $clocked_masters
-
 # REPAIR
 # Slew and capacitance first, then setup at the slow corner in the
 # functional mode, then hold at both corners with the mode pins free, all
@@ -175,7 +192,7 @@ set_dont_use $clocked_masters
 # to -0.498 ns. With the sign-off's view the hold margin needs to cover
 # only the reroute of the changed nets.
 global_route -start_incremental
-if {$slew_before > 0 || $cap_before > 0} {
+if {$mode eq "func" && ($slew_before > 0 || $cap_before > 0)} {
   # Antenna diodes are no logic load, and the sign-off does not count them
   # in a pin's fanout, but the resizer does. In run 17 the ten slew misses
   # started this repair, which also split ten nets that reached a fanout
@@ -201,10 +218,12 @@ if {$slew_before > 0 || $cap_before > 0} {
     $net setDoNotTouch 0
   }
 }
-if {$setup_before < 0} {
+if {$mode eq "func" && $setup_before < 0} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
 }
-if {$hold_slow_before < 0 || $hold_fast_before < 0} {
+if {$mode eq "shift" && ($hold_slow_before < 0 || $hold_fast_before < 0)} {
+  repair_timing -hold -hold_margin 0.02 -allow_setup_violations
+} elseif {$hold_slow_before < 0 || $hold_fast_before < 0} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_timing -hold -hold_margin 0.02 -allow_setup_violations
@@ -299,6 +318,14 @@ proc destroy_wires {nets} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+# A repair that changed nothing leaves the database as it is.
+if {$changed == 0 && ![llength $skewed]} {
+  puts $verdict_file "ECO PASS: the repair changed no instance, database kept"
+  close $verdict_file
+  save_stage $eco
+  puts "ECO: nothing to repair that the resizer could change"
+  exit
 }
 destroy_wires $changed_nets
 puts "ECO: $changed instances new, moved or resized, [llength $skewed] nets with skewed wires,\
@@ -410,14 +437,14 @@ proc layer_rule {block rule} {
 }
 
 proc route_changed {cells nets label} {
-  global out_dir report_dir
+  global out_dir report_dir eco
   set block [ord::get_db_block]
   file mkdir $out_dir/logs
-  set ::env(ECO_NETS) $out_dir/5_3_eco_$label.nets
-  set ::env(ECO_CELLS) $out_dir/5_3_eco_$label.cells
-  set ::env(ECO_WIRES) $out_dir/5_3_eco_$label.wires
-  set ::env(ECO_DRC) $report_dir/5_3_eco_${label}_drc.rpt
-  set ::env(ECO_DEF) $out_dir/5_3_eco_$label.def
+  set ::env(ECO_NETS) $out_dir/${eco}_$label.nets
+  set ::env(ECO_CELLS) $out_dir/${eco}_$label.cells
+  set ::env(ECO_WIRES) $out_dir/${eco}_$label.wires
+  set ::env(ECO_DRC) $report_dir/${eco}_${label}_drc.rpt
+  set ::env(ECO_DEF) $out_dir/${eco}_$label.def
   set channel [open $::env(ECO_CELLS) w]
   puts $channel [join $cells \n]
   close $channel
@@ -431,7 +458,7 @@ proc route_changed {cells nets label} {
     set channel [open $::env(ECO_NETS) w]
     puts $channel [dict keys $nets]
     close $channel
-    set log $out_dir/logs/5_3_eco_${label}_$session.log
+    set log $out_dir/logs/${eco}_${label}_$session.log
     if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
           $::env(FLOW_DIR)/eco_route.tcl >& $log}]} {
       error "ECO route ($label) failed, see $log"
@@ -499,7 +526,7 @@ if {[check_antennas]} {
   # markers are kept in the count.
   incr drc_violations [route_changed $diode_cells $diode_nets antenna]
 }
-check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
+check_antennas -report_file $report_dir/${eco}_antennas.rpt
 global_connect
 
 set moved_clocks {}
@@ -510,25 +537,25 @@ dict for {name signature} $clock_wiring {
   }
 }
 puts "Clock nets whose wiring the ECO changed: [llength $moved_clocks] [lrange $moved_clocks 0 9]"
-save_stage 5_3_eco
+save_stage $eco
 
 # TIMING AFTER THE ECO
 # The database is saved, so the patches that extraction drops are kept.
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out_dir/5_3_eco_after.spef
-read_corner_spefs $out_dir/5_3_eco_after.spef
+write_spef $out_dir/${eco}_after.spef
+read_corner_spefs $out_dir/${eco}_after.spef
 eco_summary "After the ECO"
 lassign [eco_figures] setup_after hold_slow_after hold_fast_after slew_after cap_after
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco_after.rpt
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/5_3_eco_after.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report_dir/5_3_eco_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco}_after.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report_dir/${eco}_after.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report_dir/${eco}_after.rpt
 
 # VERDICT
 # The ECO stands only with every net connected in its own extraction,
 # every clock net wired as routed and no DRC violation from the router.
 # Otherwise the stage fails, or with ECO_FALLBACK=1 hands on the routed
 # database unchanged.
-set opens_ok [expr {![catch {exec python3 $::env(FLOW_DIR)/spef_opens.py $out_dir/5_3_eco_after.spef} opens_report]}]
+set opens_ok [expr {![catch {exec python3 $::env(FLOW_DIR)/spef_opens.py $out_dir/${eco}_after.spef} opens_report]}]
 puts $opens_report
 set problems [eco_problems $opens_ok $moved_clocks $drc_violations \
   [list $setup_before $hold_slow_before $hold_fast_before $slew_before $cap_before] \
@@ -541,12 +568,12 @@ if {![llength $problems]} {
   close $verdict_file
   # file copy keeps the source's time, which would leave the copy older
   # than the stage's stamp and make the next make run the stage again.
-  file copy -force $out_dir/5_route.odb $out_dir/5_3_eco.odb
-  file mtime $out_dir/5_3_eco.odb [clock seconds]
+  file copy -force $out_dir/$input_stage.odb $out_dir/$eco.odb
+  file mtime $out_dir/$eco.odb [clock seconds]
   puts "ECO FAIL: [join $problems {, }]; routed database handed on unchanged"
 } else {
   puts $verdict_file "ECO FAIL: [join $problems {, }]"
   close $verdict_file
-  file delete $out_dir/5_3_eco.odb
+  file delete $out_dir/$eco.odb
   error "ECO FAIL: [join $problems {, }]"
 }

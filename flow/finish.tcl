@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 5_3_eco
+load_stage 5_5_eco
 set block [ord::get_db_block]
 
 # NET NAMES

@@ -38,7 +38,7 @@ if {$step eq "global"} {
   set_route_layers
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FUNC)
-  set block [ord::get_db_block]
+    set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
   # RESET RELEASE IN SHIFT
@@ -177,46 +177,9 @@ if {$step eq "global"} {
   # first logic gate, where the port's setup slack is under 1.0 ns (a delay
   # cell is about 0.7 ns at the slow corner): a delay then lands on the
   # branch to the hold endpoint. A second repair without that guard takes
-  # any hold miss left, as the single repair did before.
-  set guarded_nets {}
-  set guarded_ports {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in {core_clk core_rst_n scan_en test_mode}} {
-      continue
-    }
-    set slack [get_property [get_ports $name] slack_max]
-    if {![string is double -strict $slack] || $slack >= 1.0} {
-      continue
-    }
-    lappend guarded_ports $name
-    set net [$bterm getNet]
-    while {$net ne "NULL" && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend guarded_nets $net
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      if {[llength $loads] != 1} {
-        break
-      }
-      set inst [[lindex $loads 0] getInst]
-      if {![regexp {^sg13g2_(buf_\d+|dlygate\w+)$} [[$inst getMaster] getName]]} {
-        break
-      }
-      set net NULL
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
-    }
-  }
-  puts "Hold repair guard: [llength $guarded_nets] nets of [llength $guarded_ports] input ports under 1.0 ns of setup slack held out of the first hold repair"
-  puts "Hold repair guard ports: [lsort -dictionary $guarded_ports]"
+  # any hold miss left, as the single repair did before. The tree stage's
+  # hold repair is guarded the same way (guard_input_nets in setup.tcl).
+  set guarded_nets [guard_input_nets 1.0]
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_step {repair_timing -hold -hold_margin 0.08 -allow_setup_violations}

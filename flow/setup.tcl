@@ -250,3 +250,57 @@ proc require_constrained {} {
     error "check_setup: [join [lrange $problems 0 19] {; }]"
   }
 }
+
+# HOLD REPAIR GUARD
+# A hold repair may put its delay cell on an input port's own net, ahead
+# of every load, where it also delays the port's setup paths. In run 17 the
+# tree stage's repair put 0.64 ns on chk_inv_valid's net and 0.76 ns on
+# req_addr[16]'s, and the global route's put 0.725 ns on chk_req_ready's
+# (-0.663 ns of setup there). So the first hold repair of a stage holds the
+# nets from each input port whose setup slack is under limit ns, through
+# its buffers and delay cells to the first logic gate: a delay then lands
+# on the branch to the hold endpoint. The caller releases the returned
+# nets and repairs again without the guard for any miss left.
+proc guard_input_nets {limit} {
+  set block [ord::get_db_block]
+  set guarded_nets {}
+  set guarded_ports {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in {core_clk core_rst_n scan_en test_mode}} {
+      continue
+    }
+    set slack [get_property [get_ports $name] slack_max]
+    if {![string is double -strict $slack] || $slack >= $limit} {
+      continue
+    }
+    lappend guarded_ports $name
+    set net [$bterm getNet]
+    while {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend guarded_nets $net
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {![regexp {^sg13g2_(buf_\d+|dlygate\w+)$} [[$inst getMaster] getName]]} {
+        break
+      }
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+  puts "Hold repair guard: [llength $guarded_nets] nets of [llength $guarded_ports] input ports under $limit ns of setup slack held out of the first hold repair"
+  puts "Hold repair guard ports: [lsort -dictionary $guarded_ports]"
+  return $guarded_nets
+}

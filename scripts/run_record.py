@@ -52,7 +52,9 @@ def main():
     # FLOW FIGURES
     stages = []
     for log, stage in [("4_cts", "Clock tree and repair"), ("5_1_grt", "Global route and repair"),
-                       ("5_2_route", "Detailed route"), ("5_3_eco", "ECO on extracted parasitics"),
+                       ("5_2_route", "Detailed route"), ("5_3_eco", "ECO on extracted parasitics, round 1"),
+                       ("5_4_eco", "ECO on extracted parasitics, round 2"),
+                       ("5_5_eco", "ECO on extracted parasitics, round 3 (shift hold)"),
                        ("6_finish", "Fill, GDS, extraction")]:
         text = read(logs / f"{log}.log")
         seconds = search(r"^Elapsed (\d+) s", text, f"{log}.log").group(1)
@@ -63,30 +65,38 @@ def main():
     drc_counts = re.findall(r"^\[INFO DRT-0199\]\s+Number of violations = (\d+)", route_log, re.MULTILINE)
     if not drc_counts:
         fail("no violation count in 5_2_route.log")
-    eco_log = read(logs / "5_3_eco.log")
-    eco_verdict = read(reports / "5_3_eco_verdict.txt").strip()
-    if not re.match(r"^ECO (PASS|FAIL): ", eco_verdict):
-        fail(f"unparsed ECO verdict: {eco_verdict}")
-    eco_lines = [search(r"^Before the ECO: .*$", eco_log, "5_3_eco.log").group(0),
-                 search(r"^ECO: .*$", eco_log, "5_3_eco.log").group(0)]
-    # The ECO routes its changed nets in sessions of their own
-    # (flow/eco_route.tcl), each with a log 5_3_eco_LABEL_SESSION.log, and
-    # reports each session in 5_3_eco.log.
+    # The ECO runs in three rounds (flow/eco.tcl), 5_3_eco to 5_5_eco, each
+    # with its log, verdict, and route sessions in logs of their own
+    # (flow/eco_route.tcl), ECO_LABEL_SESSION.log, reported in the round's log.
+    eco_lines = []
     eco_drc = []
-    if "nothing to repair" not in eco_lines[1]:
-        sessions = re.findall(r"^ECO route \((\w+), session (\d+)\): .*$", eco_log, re.MULTILINE)
-        if not sessions:
-            fail("no ECO route session in 5_3_eco.log")
-        eco_lines += re.findall(r"^ECO route \(\w+, session \d+\): .*$", eco_log, re.MULTILINE)
-        eco_lines.append(search(r"^Clock nets whose wiring the ECO changed: .*$", eco_log, "5_3_eco.log").group(0).rstrip())
-        eco_lines.append(search(r"^After the ECO: .*$", eco_log, "5_3_eco.log").group(0))
-        for label, session in sessions:
-            name = f"5_3_eco_{label}_{session}.log"
-            counts = re.findall(r"^\[INFO DRT-0199\]\s+Number of violations = (\d+)",
-                                read(logs / name), re.MULTILINE)
-            if not counts:
-                fail(f"no violation count in {name}")
-            eco_drc.append(f"{label} session {session}: {', '.join(counts)}")
+    eco_verdicts = []
+    for round_number, eco in ((1, "5_3_eco"), (2, "5_4_eco"), (3, "5_5_eco")):
+        eco_log = read(logs / f"{eco}.log")
+        eco_verdict = read(reports / f"{eco}_verdict.txt").strip()
+        if not re.match(r"^ECO (PASS|FAIL): ", eco_verdict):
+            fail(f"unparsed ECO verdict in round {round_number}: {eco_verdict}")
+        eco_verdicts.append(f"round {round_number}: ``{eco_verdict}``")
+        round_lines = [f"Round {round_number}:",
+                       search(r"^Before the ECO: .*$", eco_log, f"{eco}.log").group(0),
+                       search(r"^ECO: (nothing to repair.*|\d+ instances new.*)$", eco_log, f"{eco}.log").group(0)]
+        round_lines[2:2] = re.findall(r"^ECO: \d+ nets with antenna diodes held.*$", eco_log, re.MULTILINE)
+        if "nothing to repair" not in round_lines[-1]:
+            sessions = re.findall(r"^ECO route \((\w+), session (\d+)\): .*$", eco_log, re.MULTILINE)
+            if not sessions:
+                fail(f"no ECO route session in {eco}.log")
+            round_lines += re.findall(r"^ECO route \(\w+, session \d+\): .*$", eco_log, re.MULTILINE)
+            round_lines.append(search(r"^Clock nets whose wiring the ECO changed: .*$", eco_log, f"{eco}.log").group(0).rstrip())
+            round_lines.append(search(r"^After the ECO: .*$", eco_log, f"{eco}.log").group(0))
+            for label, session in sessions:
+                name = f"{eco}_{label}_{session}.log"
+                counts = re.findall(r"^\[INFO DRT-0199\]\s+Number of violations = (\d+)",
+                                    read(logs / name), re.MULTILINE)
+                if not counts:
+                    fail(f"no violation count in {name}")
+                eco_drc.append(f"round {round_number} {label} session {session}: {', '.join(counts)}")
+        eco_lines += round_lines
+    eco_verdict = "; ".join(eco_verdicts)
     finish_log = read(logs / "6_finish.log")
     corners = {}
     for corner in ("slow", "fast"):
@@ -133,7 +143,7 @@ def main():
         "",
         f"ECO route violations by iteration: {'; '.join(eco_drc) or 'no route'}.",
         "",
-        f"ECO verdict: ``{eco_verdict}``.",
+        f"ECO verdicts: {eco_verdict}.",
         "",
         table(("Corner", "Setup WNS (ns)", "Hold WNS (ns)"),
               [(corner, *values) for corner, values in corners.items()]),
