@@ -87,8 +87,15 @@ proc eco_summary {label} {
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set ::clock_tree_built 1
-read_constraints [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+# The parasitics are read before the SDC, as the sign-off reads them: the
+# SDC's input references (at_mean_arrival) take the register nearest the
+# clock's mean arrival when the SDC is read, and before the parasitics
+# that is another register. On run 17's trial database the shift SDC read
+# first took one 0.76 ns late at the fast corner, against the sign-off's
+# 0.705 ns, and csr_araddr[11]'s hold read +0.04 ns where the sign-off
+# gives -0.01 ns.
 read_corner_spefs $out_dir/${eco}_before.spef
+read_constraints [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
 eco_summary "Before the ECO"
 lassign [eco_figures] setup_before hold_slow_before hold_fast_before slew_before cap_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco}_before.rpt
@@ -218,8 +225,12 @@ if {$mode eq "func" && ($slew_before > 0 || $cap_before > 0)} {
     $net setDoNotTouch 0
   }
 }
+# The second round's setup margin is the loss that routing the repaired
+# nets cost in run 17's trials: setup read +0.05 ns on the resizer's view
+# and -0.036 ns routed after round 1, +0.057 and -0.007 ns after round 2.
+set setup_margin [expr {$round == 1 ? 0.05 : 0.10}]
 if {$mode eq "func" && $setup_before < 0} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
 }
 if {$mode eq "shift" && ($hold_slow_before < 0 || $hold_fast_before < 0)} {
   repair_timing -hold -hold_margin 0.02 -allow_setup_violations
