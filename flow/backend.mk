@@ -47,10 +47,11 @@ endef
 cts: $(CTS_ODB)
 
 $(FLOW_STAMPS)/cts.stamp: $(CTS_INPUT_ODB) flow-force
-	$(call flow_stamp,openroad -version,$(CTS_INPUT_ODB) $(SDC_FUNC) flow/setup.tcl flow/layer_rc.tcl flow/cts.tcl)
+	$(call flow_stamp,openroad -version,$(CTS_INPUT_ODB) $(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/layer_rc.tcl flow/cts.tcl flow/shift_hold.tcl)
 
 $(CTS_ODB): $(FLOW_STAMPS)/cts.stamp
 	$(call backend_openroad,flow/cts.tcl,4_cts,slow fast,CTS_INPUT_ODB=$(CTS_INPUT_ODB))
+	$(call backend_openroad,flow/shift_hold.tcl,4_3_shift_hold,slow fast)
 
 # ROUTING
 route: $(ROUTE_ODB)

@@ -738,4 +738,6 @@ global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $report_dir/4_cts_grid_$net.txt
 }
-save_stage 4_cts
+# flow/shift_hold.tcl repairs hold in the shift mode on this database and
+# saves 4_cts.
+save_stage 4_2_func

@@ -51,7 +51,8 @@ def main():
 
     # FLOW FIGURES
     stages = []
-    for log, stage in [("4_cts", "Clock tree and repair"), ("5_1_grt", "Global route and repair"),
+    for log, stage in [("4_cts", "Clock tree and repair"), ("4_3_shift_hold", "Shift-mode hold repair"),
+                       ("5_1_grt", "Global route and repair"),
                        ("5_2_route", "Detailed route"), ("5_3_eco", "ECO on extracted parasitics, round 1"),
                        ("5_4_eco", "ECO on extracted parasitics, round 2"),
                        ("5_5_eco", "ECO on extracted parasitics, round 3 (shift hold)"),
