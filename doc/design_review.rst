@@ -246,10 +246,14 @@ misses stand in ``signoff/pending``.
        extraction or aging difference breaks them.
      - Serious
      - The branch is judged by the outputs' slack on the extracted tree,
-       not by its insertion delay. It is built at 1.45 to 1.60 ns on the
-       tree stage's estimate and lands at 1.42 to 1.45 ns extracted. A tree
-       that built it at 1.60 to 1.65 ns cost 0.35 ns of skew between
-       connected flops and was dropped (``runs/12_banded_tree.rst``).
+       not by its insertion delay. Up to run 17 it was built at 1.45 to
+       1.60 ns on the tree stage's estimate and landed at 1.41 to 1.45 ns
+       extracted; in run 17 that left the skew over all sinks at 0.637 ns
+       against the latest flop (2.050 ns) while the east outputs kept
+       0.19 ns. From run 18 it is built one stage later, at 1.52 to
+       1.62 ns on the estimate. A tree that built it at 1.60 to 1.65 ns
+       cost 0.35 ns of skew between connected flops and was dropped
+       (``runs/12_banded_tree.rst``).
      - Sign-off slack on the east outputs in run 16: ``chk_inv_ready``
        +0.174 ns and ``chk_req_valid`` +0.181 ns at the slow corner
        (``runs/16_signoff_pass.rst``, run 13 in ``runs/13_macro_lead.rst``)
