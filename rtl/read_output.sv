@@ -86,7 +86,32 @@ module read_output (
     assign entry[i] = entry_q;
   end
 
-  assign fifo_head = entry[read_pointer];
+  // HEAD SELECT
+  // Each slice of the entry selects the head with its own copy of the read pointer, so that no single
+  // register drives the select of all 139 bits across the eight entries. The block is kept because
+  // synthesis would merge the copies.
+  localparam int SELECT_SLICES = 8;
+  localparam int SLICE_WIDTH   = (ENTRY_WIDTH + SELECT_SLICES - 1) / SELECT_SLICES;
+
+  logic [2:0] read_select [SELECT_SLICES];
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SELECT_SLICES; s++) begin
+        read_select[s] <= 3'd0;
+      end
+    end else begin
+      for (int s = 0; s < SELECT_SLICES; s++) begin
+        read_select[s] <= read_pointer + {2'd0, fifo_read};
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SELECT_SLICES; s++) begin : g_head
+    localparam int LOW   = s * SLICE_WIDTH;
+    localparam int WIDTH = (LOW + SLICE_WIDTH <= ENTRY_WIDTH) ? SLICE_WIDTH : ENTRY_WIDTH - LOW;
+    assign fifo_head[LOW +: WIDTH] = entry[read_select[s]][LOW +: WIDTH];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
