@@ -38,7 +38,7 @@ if {$step eq "global"} {
   set_route_layers
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FUNC)
-  set block [ord::get_db_block]
+    set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
   # RESET RELEASE IN SHIFT
@@ -165,8 +165,28 @@ if {$step eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   repair_step {repair_timing -setup -setup_margin 0.03 -repair_tns 50 -max_passes 3}
+
+  # HOLD REPAIR AWAY FROM SHARED INPUT NETS
+  # In run 17's first global route, one short fast-corner hold path from
+  # chk_req_ready to u_check_line_directory.fetch_fire_q_reg (+0.079 ns on
+  # the placement estimate, under the 0.08 ns margin) drew a 0.725 ns delay
+  # cell onto the port's own net, ahead of the logic that loads the
+  # chk_req_* output registers on the early east branch, and setup there
+  # fell from +0.23 ns to -0.663 ns. So the first hold repair may not touch
+  # the nets from an input port through its buffers and delay cells to the
+  # first logic gate, where the port's setup slack is under 1.0 ns (a delay
+  # cell is about 0.7 ns at the slow corner): a delay then lands on the
+  # branch to the hold endpoint. A second repair without that guard takes
+  # any hold miss left, as the single repair did before. The tree stage's
+  # hold repair is guarded the same way (guard_input_nets in setup.tcl).
+  set guarded_nets [guard_input_nets 1.0]
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
+  repair_step {repair_timing -hold -hold_margin 0.08 -allow_setup_violations}
+  foreach net $guarded_nets {
+    $net setDoNotTouch 0
+  }
+  puts "Hold repair guard released: [slack_summary]"
   repair_step {repair_timing -hold -hold_margin 0.08 -allow_setup_violations}
 
   foreach name $fragile_nets {

@@ -16,6 +16,8 @@ pairs along the north and south edges, request and R-channel pins on the
 west edge, PHY and fetch pins on the east edge, control, clock and scan
 pins on the south edge.
 
+**Status (run 20, commit 5218fae): SIGNOFF PASS; the clock-trunk layer rule is not met.** Run 20 built branch `read-pointer-slices` (design-review row 23's SLVERR change, the flow of dea1253, and a kept copy of the read pointer for each 18-bit slice of the FIFO head select) with `make signoff THREADS=8` in a clone of cffaa54 in which 5218fae was committed before any stage ran; it ran to global route, then `make signoff` went on with nothing else changed. Setup +0.047 ns (slow, `chk_req_addr[16]`), hold +0.054 ns (fast), no slew miss, DRC and LVS clean; skew 0.577 ns (slow) and 0.248 ns (fast); 222 trunk segments off Metal4/Metal5 (`signoff/pending`). `runs/signoff_record.rst` is run 20's, generated. No release-bar run, no tag and no runs/20 record were made for it yet; the integration and release notes and the table below still give run 16's figures (release 1.0).
+
 **Status: sign-off passes; the clock-trunk layer rule is not met.** Run 16
 (runs/16) rebuilt the block in a fresh clone of commit 80a1712 to GDS and
 the hand-off views, ran the own checks and the whole `signoff run`, with
@@ -81,9 +83,12 @@ and chosen by a one-hot word select loaded at the AR handshake (b5e4bed),
 both for `u_control_regs.read_data_q` (-0.278 ns), and the region compare
 gets a copy of the line address for each group of four regions, with the
 group choice moved to the next stage (0c6b3a2, `r1_upper_check`, -0.40 ns
-in run 08). Port timing is unchanged
-(doc/interface.rst). Synthesis now gives 41,601 cells and 780,608 um2,
-52.50% of the fixed core.
+in run 08). A fourth change answers design-review row 23 (260073d): the
+control port holds a read's R response one lite cycle after the read
+takes its word, so that a read accepted just before `core_rst_n` falls
+ends with SLVERR. Port budgets are unchanged; a control read now
+completes six core cycles after its AR handshake instead of four
+(doc/interface.rst).
 
 ## What is closed and what is open
 
