@@ -227,7 +227,11 @@ misses stand in ``signoff/pending``.
      - ``test=core_reset``, ``test=review_cases`` (read-back cases: a core
        reset in each cycle from four before to four after the AR
        handshake of a table read and of a register read; SLVERR required
-       for a fall one or two cycles after the AR handshake)
+       for a fall one or two cycles after the AR handshake; this rule
+       fails on the RTL before the change, runs/17). Layout: runs 17 and
+       19 failed sign-off on the R register's FIFO head select; run 20,
+       with a copy of the read pointer for each slice, gives SIGNOFF PASS
+       (``runs/20_read_pointer_slices.rst``)
    * - 24
      - One more read-back stage (address at E0, table register at E1,
        read-back register at E2) misses the lite edge at E2, and a slave
@@ -254,9 +258,13 @@ misses stand in ``signoff/pending``.
        1.62 ns on the estimate. A tree that built it at 1.60 to 1.65 ns
        cost 0.35 ns of skew between connected flops and was dropped
        (``runs/12_banded_tree.rst``).
-     - Sign-off slack on the east outputs in run 16: ``chk_inv_ready``
-       +0.174 ns and ``chk_req_valid`` +0.181 ns at the slow corner
-       (``runs/16_signoff_pass.rst``, run 13 in ``runs/13_macro_lead.rst``)
+     - Sign-off slack on the east outputs. Run 20: the worst path of the
+       block is an east output, ``chk_req_addr[16]`` at +0.047 ns at the
+       slow corner, with the branch's registers at 1.518 to 1.541 ns
+       extracted and the skew at 0.577 ns
+       (``runs/20_read_pointer_slices.rst``). Run 16: ``chk_inv_ready``
+       +0.174 ns and ``chk_req_valid`` +0.181 ns
+       (``runs/16_signoff_pass.rst``; run 13 in ``runs/13_macro_lead.rst``)
    * - 26
      - With the outline fixed at RTL freeze, a later RTL change could
        leave the design over- or under-filled without any check saying so.

@@ -209,3 +209,13 @@ area at that stage (um2, without macros).
      - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
      - 1,207,700 (sign-off cell area)
      - 19_closure_fresh_clone.rst
+   * - 20
+     - 5218fae in a clone of cffaa54 (branch ``read-pointer-slices``): to global route, then ``make signoff`` from detailed routing
+     - GDS, views, own checks, whole sign-off: SIGNOFF PASS; ECO found nothing to repair
+     - +0.047
+     - 0.00
+     - +0.054 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
+     - 1,198,800 (sign-off cell area)
+     - 20_read_pointer_slices.rst

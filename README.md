@@ -10,65 +10,54 @@ eight two-port 256x32 SRAM macros and a 40-entry ordered window.
 
 ![Routed iecc_checker](doc/images/iecc_checker_routed.png)
 
-The picture is the routed block of run 16, written by
+The picture is the routed block of run 16 (release 1.0), written by
 `scripts/layout_picture.tcl`: staging and check-line macros in facing
 pairs along the north and south edges, request and R-channel pins on the
 west edge, PHY and fetch pins on the east edge, control, clock and scan
 pins on the south edge.
 
-**Status (run 20, commit 5218fae): SIGNOFF PASS; the clock-trunk layer rule is not met.** Run 20 built branch `read-pointer-slices` (design-review row 23's SLVERR change, the flow of dea1253, and a kept copy of the read pointer for each 18-bit slice of the FIFO head select) with `make signoff THREADS=8` in a clone of cffaa54 in which 5218fae was committed before any stage ran; it ran to global route, then `make signoff` went on with nothing else changed. Setup +0.047 ns (slow, `chk_req_addr[16]`), hold +0.054 ns (fast), no slew miss, DRC and LVS clean; skew 0.577 ns (slow) and 0.248 ns (fast); 222 trunk segments off Metal4/Metal5 (`signoff/pending`). `runs/signoff_record.rst` is run 20's, generated. No release-bar run, no tag and no runs/20 record were made for it yet; the integration and release notes and the table below still give run 16's figures (release 1.0).
+**Status: SIGNOFF PASS (run 20, commit 5218fae); the clock-trunk layer
+rule of the requirements is not met, so the block is not complete by
+them.** Run 20 built the RTL and flow of 5218fae (now merged into main as
+61de084, whose other commits change only documents and records) with
+`make signoff THREADS=8`: to global route first, then on from detailed
+routing with nothing changed in between. The sign-off verdict is
+`SIGNOFF PASS iecc_checker: 28 passed` (`runs/signoff_record.rst`,
+`runs/signoff.csv`, `runs/20_read_pointer_slices.rst`). Setup, hold,
+removal and recovery are met in both modes at every corner, no pin breaks
+a slew, capacitance or fanout limit, no net breaks an antenna rule, and
+routing, parasitics, DRC and LVS pass. The ECO stage found nothing to
+repair on the extraction. The own checks all pass except the clock
+report's trunk rule. No release-bar run (`--release`, with the locked
+limits compared) has been made on run 20; release 1.0 (tag `v1.0`,
+run 16) is the last released database, and doc/integration.rst and
+doc/release_notes.rst give run 16's figures.
 
-**Status: sign-off passes; the clock-trunk layer rule is not met.** Run 16
-(runs/16) rebuilt the block in a fresh clone of commit 80a1712 to GDS and
-the hand-off views, ran the own checks and the whole `signoff run`, with
-nothing pulled into the clone during the run. The verdict is SIGNOFF PASS
-(`runs/signoff_record.rst`, `runs/signoff.csv`). Setup, hold, removal and
-recovery are met in both modes at every corner, no pin breaks a slew,
-capacitance or fanout limit, no net breaks an antenna rule, and routing,
-parasitics, DRC and LVS pass. The ECO stage repaired the last two hold
-misses of the routed database (two delay cells, routed with every other
-net held) and passed its own check. The own clock report passes insertion
-and skew at both corners. `signoff run --release` on run 16's build, with
-the locked limits compared, also gave SIGNOFF PASS (30 checks passed,
-runs/16). Release 1.0 (tag `v1.0`, doc/release_notes.rst) hands this
-database over; the figures in this README are run 16's, and the commits
-after 80a1712 change only the run record script, the records and the
-documents.
+One item stays open in `signoff/pending`, as the project's own row, which
+the sign-off does not judge: 222 clock-trunk segments lie on Metal2 and
+Metal3 beyond pin access (run 20; run 16: 322). The recorded attempts
+(runs 08 to 15, listed in the row) have not closed it.
 
-Two items stay open in `signoff/pending`, as the project's own rows,
-which the sign-off does not judge:
-
-- 322 clock-trunk segments lie on Metal2 and Metal3 beyond pin access.
-  The requirements count the job as done only when the trunk report shows
-  none, so the block is not complete by the requirements. Four recorded
-  attempts have not closed it (runs 08 to 15).
-- Design-review row 23: a control read accepted just before `core_rst_n`
-  falls ends with OKAY and the word held before the reset, not SLVERR.
-  The change that answers it with SLVERR is on branch `read-reset-slverr`
-  (260073d); it passes the bench, coverage and mutants, but its layout
-  did not pass sign-off in run 17 nor, after fixes at each of run 17's
-  causes, in run 19 (below), so it is not merged.
-
-Figures below come from run 16 unless a row says otherwise.
+Figures below come from run 20 unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at the slow corner, OCV and aging derate | 7.52 ns | setup WNS +0.056 ns, met in both modes at every corner | runs/16, sign-off |
-| Hold and removal, both modes | 0 ns | hold met (+0.021 ns at the fast corner in both modes); removal and recovery met | runs/16, sign-off |
+| core_clk at the slow corner, OCV and aging derate | 7.52 ns | setup WNS +0.047 ns (`chk_req_addr[16]` output), met in both modes at every corner | runs/20, sign-off |
+| Hold and removal, both modes | 0 ns | hold met (+0.054 ns at the fast corner in both modes); removal and recovery met | runs/20, sign-off |
 | Throughput with check-line hits | 4.0 cycles a line | 4.00 | bench `test=workload` |
 | Retire latency | 6 cycles | 5 (largest over all runs) | bench, all runs |
-| Insertion delay | 2.7 ns | latest 1.974 ns, mean 1.748 ns (slow, extracted); latest 0.972 ns (fast) | runs/16, `make clock-report` |
-| Skew over all sinks | 0.6 ns | 0.553 ns (slow), 0.326 ns (fast), macro clock pins and east output registers included; the macro clock pins lead the flop mean by 0.209 to 0.245 ns | runs/16, `make clock-report` |
-| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 322 segments off Metal4/Metal5 beyond pin access (286 on Metal3, 36 on Metal2) | runs/16, `make clock-report` |
-| Max transition, capacitance and fanout | 0.6 ns, Liberty's limits, 8 | no pin over (worst slew 0.535 ns); every port buffered | runs/16, sign-off |
-| Antenna | no violation | none | runs/16, sign-off |
-| DRC and LVS | clean | 0 DRC markers; LVS clean | runs/16, sign-off |
-| Static IR drop | 2% a rail | 0.091% (1.09 mV) on VDD, 0.078% (0.94 mV) on VSS, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | runs/16, sign-off |
-| Power on the workload | reported | 79.3 mW at the typical corner on the workload run, 17.1 mW of it in the clock network (activity without cell delays, so glitches are left out) | runs/16, sign-off |
-| Size | about 32,000 instances (estimate) | 41,601 cells at synthesis without buffers and ties (WINDOW_DEPTH 40, the nearest accepted depth; 41,170 at RTL freeze) | runs/16 |
-| Outline | fixed at RTL freeze | core 2106.24 x 1402.38 um, die 2146.56 x 1447.74 um (3.108 mm2); utilization 52.50% | runs/16 |
-| Scan | 8 chains | 8 chains of 1,228 or 1,229 flops; shift simulation of the final netlist passes | runs/16 |
-| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 99.7% lines, 99.6% branches; 30 of 30 and 18 of 20 | runs/16, sign-off |
+| Insertion delay | 2.7 ns | latest 2.094 ns, mean 1.830 ns (slow, extracted); latest 0.937 ns (fast) | runs/20, `make clock-report` |
+| Skew over all sinks | 0.6 ns | 0.577 ns (slow), 0.248 ns (fast), 9,847 flops and 16 macro clock pins; east output registers at 1.518 to 1.541 ns (slow) | runs/20, `make clock-report` |
+| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 222 segments off Metal4/Metal5 beyond pin access (201 on Metal3, 21 on Metal2) | runs/20, `make clock-report` |
+| Max transition, capacitance and fanout | 0.6 ns, Liberty's limits, 8 | no pin over (worst slew 0.543 ns); every port buffered | runs/20, sign-off |
+| Antenna | no violation | none | runs/20, sign-off |
+| DRC and LVS | clean | 0 DRC markers; LVS clean | runs/20, sign-off |
+| Static IR drop | 2% a rail | 0.105% (1.27 mV), worst rail, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | runs/20, sign-off |
+| Power on the workload | reported | 78.9 mW at the typical corner on the workload run, 17.7 mW of it in the clock network and 27.2 mW in the macros (activity without cell delays, so glitches are left out) | runs/20, sign-off |
+| Size | about 32,000 instances (estimate) | 41,527 cells at synthesis without buffers and ties, 51,821 with them (WINDOW_DEPTH 40, the nearest accepted depth; 41,170 at RTL freeze) | runs/20 |
+| Outline | fixed at RTL freeze | core 2106.24 x 1402.38 um, die 2146.56 x 1447.74 um (3.108 mm2); utilization 52.54% at synthesis | runs/20 |
+| Scan | 8 chains | 8 chains; shift simulation of the final netlist passes through every chain | runs/20 |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass; 99.7% lines, 99.6% branches; 30 of 30 and 18 of 20 | runs/20, sign-off |
 
 ## RTL freeze
 
@@ -76,19 +65,25 @@ The RTL was frozen at commit 3d53c58, where the flow's synthesis gave
 41,170 cells (buffers and ties aside) and 767,655 um2 of cells. With the
 770,133 um2 of the eight macros a 3:2 core at 52% utilization was
 2,106.24 x 1,402.38 um in a die of 2,146.56 x 1,447.74 um (3.108 mm2),
-and the floorplan has taken those figures as given since. Three RTL
-changes came after the freeze, each for a path that run 09's sign-off
-named: the table's read word is registered beside the table (0a71032)
-and chosen by a one-hot word select loaded at the AR handshake (b5e4bed),
-both for `u_control_regs.read_data_q` (-0.278 ns), and the region compare
-gets a copy of the line address for each group of four regions, with the
-group choice moved to the next stage (0c6b3a2, `r1_upper_check`, -0.40 ns
-in run 08). A fourth change answers design-review row 23 (260073d): the
-control port holds a read's R response one lite cycle after the read
-takes its word, so that a read accepted just before `core_rst_n` falls
-ends with SLVERR. Port budgets are unchanged; a control read now
-completes six core cycles after its AR handshake instead of four
-(doc/interface.rst).
+and the floorplan has taken those figures as given since. Five RTL
+changes came after the freeze, each with a report as its reason:
+
+- The table's read word is registered beside the table (0a71032) and
+  chosen by a one-hot word select loaded at the AR handshake (b5e4bed),
+  both for `u_control_regs.read_data_q` (-0.278 ns in run 09's sign-off).
+- The region compare gets a copy of the line address for each group of
+  four regions, with the group choice moved to the next stage (0c6b3a2,
+  `r1_upper_check`, -0.40 ns in run 08).
+- Design-review row 23 (260073d): the control port holds a read's R
+  response one lite cycle after the read takes its word, so that a read
+  accepted just before `core_rst_n` falls ends with SLVERR. Port budgets
+  are unchanged; a control read now completes six core cycles after its
+  AR handshake instead of four (doc/interface.rst).
+- The R register's FIFO head select gets a kept copy of the read pointer
+  for each 18-bit slice (5218fae), for the path from `read_pointer[0]` to
+  `axi_rdata[50..52]` that run 17's sign-off (-0.176 ns) and run 19's
+  (-0.374 ns, through ten buffers in series, and eight slew pins on the
+  same cone) named.
 
 ## What is closed and what is open
 
@@ -99,76 +94,57 @@ mutants; the constraints of both modes; the flow from synthesis through
 scan, the scripted clock tree, routing, the ECO stage, fill and GDS to the
 hand-off views (GDS, netlist, LEF, SPEF and Liberty at both corners, the
 Liberty written from libraries aged by 5%, SDC of both modes), which
-`make views-check` compares with the routed block; `make signoff` from a
-clean checkout to SIGNOFF PASS (run 16). The own checks (reset domains,
-the flow's constraint check, floorplan and chains on the routed database,
-scan shift through every chain of the final netlist, four-state after
-reset, utilization, views, clock report, the ECO's open-net check and its
-verdict) ran, and each fails on its bad input (`make reset-domain-bad`,
-`reset-domain-sync-bad`, `constrained-bad`, `floorplan-check-bad`,
-`scan-sim-broken`, `xcheck-undriven`, `views-check-bad`, `open-net-bad`,
-`eco-verdict-bad`, `clock-report-bad`). All of them pass on run 16
-except the clock report's trunk rule.
+`make views-check` compares with the routed block; `make signoff` to
+SIGNOFF PASS (runs 16 and 20); design-review row 23 (a read accepted just
+before a core reset ends with SLVERR), in RTL, bench and layout (run 20).
+The own checks (reset domains, the flow's constraint check, floorplan and
+chains on the routed database, scan shift through every chain of the
+final netlist, four-state after reset, utilization, views, clock report,
+the ECO's open-net check and its verdict) ran, and each fails on its bad
+input (`make reset-domain-bad`, `reset-domain-sync-bad`,
+`constrained-bad`, `floorplan-check-bad`, `scan-sim-broken`,
+`xcheck-undriven`, `views-check-bad`, `open-net-bad`, `eco-verdict-bad`,
+`clock-report-bad`). All of them pass on run 20 except the clock report's
+trunk rule.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure and cause:
 
-- 322 clock trunk segments off Metal4 and Metal5 beyond pin access (run
-  16). Every trunk guide of the global route lies on Metal4 and Metal5
-  (b223f6e), so the rest comes from the detailed router, which treats a
-  guide's layer as a cost only: it joins close trunk pins on Metal3 and
-  leaves Metal4 in crowded rows. A reroute of the failing trunk nets
-  after detailed routing, with every other net held, brought run 13's 275
-  segments down to 41, but left 21 DRC markers and raised the skew to
-  0.655 ns, so it stays on branch `trunk-route` (runs/15).
-- Design-review row 23: a control read accepted just before `core_rst_n`
-  falls ends with OKAY and the word held before the reset, not SLVERR.
-  Branch `read-reset-slverr` holds the change (260073d): the R response
-  waits one lite cycle after the read takes its word, and the bench's
-  read-back cases require SLVERR for a fall one or two cycles after the
-  AR handshake (that rule fails on the RTL of main, runs/17). Run
-  17 took it through the flow from a fresh clone and did not pass: its
-  first global route read -0.663 ns, from a hold delay cell on
-  `chk_req_ready`'s net, which a guard on the first hold repair removed
-  (36adc10, -0.179 ns); the ECO made the routed database worse, because
-  the resizer counted antenna diodes as fanout, and was rejected, so the
-  sign-off read the routed database: setup -0.176 ns on 4 endpoints
-  (`axi_rdata[50]`), shift-mode hold -0.011 ns on 5 `csr_araddr` paths
-  at the fast corner, and 10 pins over the slew limit. The own clock
-  report read 0.637 ns of skew. An ECO that holds the diode nets (210db0b)
-  took the ECO's own figures from -0.242 to -0.036 ns in a trial. The
-  rest is in runs/17.
+- 222 clock trunk segments off Metal4 and Metal5 beyond pin access (run
+  20: 201 on Metal3, 21 on Metal2; run 19: 282; run 16: 322). Every trunk
+  guide of the global route lies on Metal4 and Metal5 (b223f6e), so the
+  rest comes from the detailed router, which treats a guide's layer as a
+  cost only: it joins close trunk pins on Metal3 and leaves Metal4 in
+  crowded rows. A reroute of the failing trunk nets after detailed
+  routing, with every other net held, brought run 13's 275 segments down
+  to 41, but left 21 DRC markers and raised the skew to 0.655 ns, so it
+  stays on branch `trunk-route` (runs/15).
 
-  Run 19 (runs/19) took the branch from a fresh clone of cffaa54 to
-  sign-off with fixes at those causes: the east output branch one stage
-  later (skew 0.529 ns), a shift-mode hold repair after the tree (hold
-  +0.025 ns at the fast corner in both modes), the guard on the tree's
-  first hold repair, and the ECO in three rounds with the diode nets
-  held. Its sign-off is SIGNOFF FAIL on setup, -0.374 ns on 3 endpoints
-  (`read_pointer[0]` to `axi_rdata[52]`), and on 8 pins over the slew
-  limit (up to 1.052 ns); DRC, LVS and every other check pass. Both
-  misses lie on the R register's FIFO head select: one read-pointer
-  register selects all 139 bits of eight entries, and the placement
-  buffered its net as a chain of ten buffers (2.2 ns to 6.4 ns on the
-  path). Both functional ECO rounds were rejected, on DRC markers between
-  their new nets and held clock wiring. Branch `read-pointer-slices`
-  (5218fae) gives each 18-bit slice of the select its own kept copy of
-  the pointer; it passes lock, design, bench, coverage and mutants, and
-  its global route reads -0.118 ns with no R-register path among the
-  misses (runs/19). It has not been routed.
+Open outside `signoff/pending`:
 
-Closed since run 13:
+- No release-bar run has been made on run 20, and the hand-off views of
+  run 20 were checked (`VIEWS PASS: 3895 figures compared, 0 failures`)
+  but their figures are not yet in doc/integration.rst, which gives run
+  16's.
 
-- Slew: the global-route repair keeps a 40% slew margin (406fec3). Run 15
-  left no pin over the limit (run 13: 16, run 14: 8).
-- ECO: the stage times on the sign-off's view (the flow platform's cell
-  libraries and the sign-off's capacitance scaling), repairs only what
-  misses, and routes the changed nets with every other net held as
-  special wiring (08f8ddb, 385eef1). On run 15's routed database, and
-  again in run 16, it mended the two fast-corner hold misses of -0.005 ns
-  with two delay cells, and no clock net changed.
+How design-review row 23 was closed: run 17 took the SLVERR change
+(260073d) through the flow and failed (setup -0.176 ns at `axi_rdata[50]`,
+shift-mode hold -0.011 ns, 10 slew pins, skew 0.637 ns; runs/17). Fixes at
+each cause followed: a guard on the tree stage's first hold repair
+(36adc10), the east output branch one stage later, a shift-mode hold
+repair after the tree, and the ECO in three rounds with the antenna-diode
+nets held. Run 19 (runs/19) with them failed on setup -0.374 ns and 8 slew
+pins, all on the R register's FIFO head select, and both functional ECO
+rounds were rejected on DRC markers against held clock wiring. Run 20
+added the pointer copies (5218fae) and passed.
 
 Known weaknesses:
 
+- The worst setup path of run 20 is an east output (`chk_req_addr[16]`,
+  +0.047 ns at the slow corner), and the global route's own verdict read
+  -0.118 ns there before detailed routing, short of the +0.10 ns that the
+  flow asks for at that stage; the signoff target routes on regardless
+  (`ROUTE_FORCE`). The margin of the east outputs rests on their branch
+  of the tree (design-review row 25).
 - The stages up to detailed routing time against the kit's cell
   libraries (revision 0.1.4), and the ECO and the sign-off against the
   flow platform's copies (0.1.3). The kit's pin capacitance ranges read
@@ -177,11 +153,10 @@ Known weaknesses:
   from the kit's libraries, so its arcs carry the same difference against
   the sign-off's view.
 - The finish stage's own timing line reads the nominal extraction at both
-  corners on the kit's libraries, not the sign-off's view: in run 16 it
-  gave hold -0.019 ns at the fast corner where the sign-off gives
-  +0.021 ns, and setup +0.177 ns where it gives +0.056 ns. The run record
-  shows it as the flow's progress figure; only the sign-off's figures
-  count.
+  corners on the kit's libraries, not the sign-off's view (run 20: setup
+  +0.071 ns where the sign-off gives +0.047 ns, fast hold +0.045 ns where
+  it gives +0.054 ns). The run record shows it as the flow's progress
+  figure; only the sign-off's figures count.
 - The ECO's verdict rules are seen to reject each bad outcome on
   figures and a router report written for the test (`make
   eco-verdict-bad`). On real databases they have rejected open and
@@ -189,33 +164,40 @@ Known weaknesses:
   input (run 17's ECO, runs/17), and results with DRC markers left
   (runs/18 and run 19's two functional rounds, runs/19). The held-net
   route leaves a new cell no clean pin access where held clock wiring
-  passes close to it, which the ECO has not yet mended.
+  passes close to it, which the ECO has not yet mended; in run 20 the ECO
+  had nothing to repair, so that weakness was not exercised.
 - With both corners loaded, OpenROAD's fast scene reads the generated
   `lite_clk`'s clock path with the slow corner's delays (capture at
   1.42 ns where the fast corner alone gives 0.87 ns, runs/18). The flow's
   functional sessions load both corners, so their fast-corner hold into
-  the lite flops is pessimistic. The hand-off models are written with one
-  corner loaded.
+  the lite flops is pessimistic. The hand-off models and the timing views
+  are written with one corner loaded in each session.
+- Run 20 reached detailed routing in one `make` and was resumed from it
+  by a second `make signoff` in the same clone; the stages before were
+  not run again. No single `make signoff` from a fresh clone of main has
+  yet been recorded at 5218fae or later.
 
-Three mutants survive. By our reading no port can tell any of them from
-the design, but that is reasoning, not a proof.
+Two mutants survive (survivors 106 and 108 of the sign-off's draw on
+main). By our reading no port can tell either from the design, but that
+is reasoning, not a proof.
 
-- `ue_events_q` without its reset is loaded from the decoder's UE events
-  at every edge, and those are low in a core reset, so it can differ only
-  until the first edge after the reset is asserted. The UE counter takes it
-  at the two edges before the core run signal falls, and clears at the
-  third. A read whose data is taken in that time finds the run signal low,
-  so it is answered with SLVERR and 0.
-- The stale flags without their reset are read only together with the
-  slot's valid bit, which the reset clears. Every slot is unheld in and
-  just after a reset, so the first edge in the reset (or, in test mode,
-  the first after it) clears the flags before a slot can be valid again.
-- Slot 8's count-is-zero term stuck at 1 frees a stale slot at its first
-  release instead of its last. Its valid and stale bits then clear early,
-  but a stale slot is never hit and is not taken again until its count is
-  zero, when the design clears both bits as well. The bench leaves a stale
-  copy one holder at a time in every slot (`test=model_cases`), and the
-  mutant passes it.
+- 106: the stale flags without their reset. They are read only together
+  with the slot's valid bit, which the reset clears. Every slot is unheld
+  in and just after a reset, so the first edge in the reset (or, in test
+  mode, the first after it) clears the flags before a slot can be valid
+  again.
+- 108: slot 8's count-is-zero term stuck at 1 frees a stale slot at its
+  first release instead of its last. Its valid and stale bits then clear
+  early, but a stale slot is never hit and is not taken again until its
+  count is zero, when the design clears both bits as well. The bench
+  leaves a stale copy one holder at a time in every slot
+  (`test=model_cases`), and the mutant passes it.
+
+Earlier draws also left `ue_events_q` without its reset, which this draw
+does not hold. It is loaded from the decoder's UE events at every edge,
+and those are low in a core reset, so it can differ only until the first
+edge after the reset is asserted; a read whose data is taken in that time
+finds the run signal low and is answered with SLVERR and 0.
 
 The global-route stage holds one net,
 `u_ordered_window.look_select[4]`, and every net on its cells out of its
@@ -235,6 +217,7 @@ hand-off Liberty also gives each
 output only its latest clock-to-output, so a hold check at the SoC on the
 block's outputs is optimistic by up to 0.739 ns at the slow corner (run 09
 views, `doc/integration.rst`).
+
 
 ## Use
 
