@@ -8,7 +8,11 @@ integration notes, the largest setup and hold and the latest
 clock-to-output at each corner, the spread between the earliest and the
 latest clock-to-output, the clock tree path of the block and of the
 models, and the largest difference between the models and the block.
-Any line it cannot read, and any group without a figure, is an error.
+With a second argument, the views folder (build/iecc_checker/views), it
+also prints the views' own figures that doc/release_notes.rst quotes: SPEF
+net counts and total capacitance, the SDC's port delays, and the Liberty
+models' arcs and area. Any line it cannot read, and any group without a
+figure, is an error.
 """
 import re
 import statistics
@@ -129,8 +133,44 @@ def main():
         except KeyError as error:
             missing = True
             print(f"{corner}: no {error} figure in views_check.txt")
+    if len(sys.argv) > 2:
+        missing |= views_figures(Path(sys.argv[2]))
     if missing:
         sys.exit("integration figures: a group has no figure")
+
+
+def views_figures(views):
+    missing = False
+    design = "iecc_checker"
+    for corner in ("slow", "fast"):
+        nets, total, unit = 0, 0.0, None
+        with open(views / f"{design}_{corner}.spef") as spef:
+            for line in spef:
+                if line.startswith("*C_UNIT"):
+                    number, name = line.split()[1:3]
+                    unit = float(number) * {"FF": 1e-3, "PF": 1.0, "NF": 1e3}[name.upper()]
+                elif line.startswith("*D_NET"):
+                    nets += 1
+                    total += float(line.split()[2])
+        if unit is None or nets == 0:
+            missing = True
+            print(f"{corner} SPEF: no *C_UNIT or no net")
+        else:
+            print(f"{corner} SPEF: {nets} nets, {total * unit:.1f} pF in all")
+    sdc = (views / f"{design}_func.sdc").read_text()
+    inputs = len(re.findall(r"^\s*set_input_delay", sdc, re.M))
+    outputs = len(re.findall(r"^\s*set_output_delay", sdc, re.M))
+    print(f"func SDC: {inputs} set_input_delay and {outputs} set_output_delay commands")
+    for corner in ("slow", "fast"):
+        lib = (views / f"{design}_{corner}.lib").read_text()
+        arcs = {kind: len(re.findall(rf"timing_type\s*:\s*\"?{kind}\"?\s*;", lib))
+                for kind in ("setup_rising", "hold_rising", "rising_edge", "min_clock_tree_path", "max_clock_tree_path")}
+        area = re.search(rf"cell\s*\(\s*\"?{design}\"?\s*\)\s*{{[^}}]*?area\s*:\s*([0-9.]+)", lib, re.S)
+        if not all(arcs.values()) or area is None:
+            missing = True
+        print(f"{corner} Liberty: " + ", ".join(f"{n} {k}" for k, n in arcs.items())
+              + f"; cell area {area.group(1) if area else 'missing'} um2")
+    return missing
 
 
 if __name__ == "__main__":
