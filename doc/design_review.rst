@@ -231,7 +231,8 @@ misses stand in ``signoff/pending``.
        fails on the RTL before the change, runs/17). Layout: runs 17 and
        19 failed sign-off on the R register's FIFO head select; run 20,
        with a copy of the read pointer for each slice, gives SIGNOFF PASS
-       (``runs/20_read_pointer_slices.rst``)
+       (``runs/20_read_pointer_slices.rst``), and so does run 21 from a
+       fresh clone of main (``runs/21_fresh_clone_of_main.rst``)
    * - 24
      - One more read-back stage (address at E0, table register at E1,
        read-back register at E2) misses the lite edge at E2, and a slave
@@ -262,7 +263,8 @@ misses stand in ``signoff/pending``.
        block is an east output, ``chk_req_addr[16]`` at +0.047 ns at the
        slow corner, with the branch's registers at 1.518 to 1.541 ns
        extracted and the skew at 0.577 ns
-       (``runs/20_read_pointer_slices.rst``). Run 16: ``chk_inv_ready``
+       (``runs/20_read_pointer_slices.rst``; run 21 from a fresh clone of
+       main gives the same figures, ``runs/21_fresh_clone_of_main.rst``). Run 16: ``chk_inv_ready``
        +0.174 ns and ``chk_req_valid`` +0.181 ns
        (``runs/16_signoff_pass.rst``; run 13 in ``runs/13_macro_lead.rst``)
    * - 26

@@ -10,14 +10,16 @@ ports and registers is defined in *Interface of iecc_checker*, and its
 internal design in *Specification of iecc_checker*. This note gives what
 the SoC must provide around the block.
 
-Every figure names the run it comes from. "Run 16" is the routed database
-of runs/16, with the own checks and the sign-off that ``make signoff`` ran
-on it. "Run 16 views" are the hand-off views that ``make views`` wrote
-from that database, and the block's own timing that ``make views-check``
-measured on it. Where run 16 has not given a figure, the figure is an
-earlier run's and says so. Run 16's sign-off passes, but the clock-trunk
-layer rule is not met (see *Open items*), so a run that meets it will
-replace these figures.
+Every figure names the run it comes from. "Run 21" is the routed database
+of runs/21, a ``make signoff`` from a fresh clone of commit 61de084, with
+the own checks and the sign-off that it ran on it. "Run 21 views" are the
+hand-off views that ``make views`` wrote from that database, and the
+block's own timing that ``make views-check`` measured on it; the port and
+clock figures below were read from them by
+``scripts/integration_figures.py``. Where run 21 has not given a figure,
+the figure is an earlier run's and says so. Run 21's sign-off passes, but
+the clock-trunk layer rule is not met (see *Open items*), so a run that
+meets it will replace these figures.
 
 Pins
 ----
@@ -26,7 +28,7 @@ Signal pins are 0.2 um wide and 0.72 um deep at the die edge (0.8 um deep
 for ``core_clk`` and ``core_rst_n``), on Metal3 along the east and west
 edges and on Metal2 along the south edge. The north edge has no pin,
 since the staging and check-line macros are flush with it. Positions are
-the pin centres along the edge, from the south-west corner (run 16
+the pin centres along the edge, from the south-west corner (run 21
 views, unchanged from run 09).
 
 .. list-table::
@@ -69,7 +71,7 @@ views, unchanged from run 09).
      - x 1,107.4 and 1,117.4
 
 The 517 signal pins are the same in the LEF, the netlist, both Liberty
-models and the routed database (``make views-check``, run 16 views).
+models and the routed database (``make views-check``, run 21 views).
 ``core_clk`` enters in the central gap between the south macro pairs, and
 its trunk runs north from there.
 
@@ -121,43 +123,43 @@ clock-to-output arcs include the insertion delay.
      - Model clock tree path, min to max
      - Block's own, min to max
    * - Slow
-     - 1.607 ns (run 16)
-     - 1.421 / 1.748 / 1.974 ns (run 16)
-     - 1.238 to 1.792 ns (run 16 views)
-     - 1.238 to 1.785 ns (run 16 views)
+     - 1.685 ns (run 21)
+     - 1.518 / 1.830 / 2.094 ns (run 21)
+     - 1.330 to 1.910 ns (run 21 views)
+     - 1.330 to 1.901 ns (run 21 views)
    * - Typical
-     - 1.051 ns (run 16)
+     - 1.091 ns (run 21)
      - not measured
      - no model
      - not measured
    * - Fast
-     - 0.731 ns (run 16)
-     - 0.645 / 0.800 / 0.972 ns (run 16)
-     - 0.564 to 0.893 ns (run 16 views)
-     - 0.564 to 0.890 ns (run 16 views)
+     - 0.750 ns (run 21)
+     - 0.690 / 0.819 / 0.937 ns (run 21)
+     - 0.606 to 0.862 ns (run 21 views)
+     - 0.606 to 0.858 ns (run 21 views)
 
 The sign-off's mean lies midway between its early and late arrivals under
 5% OCV and 5% aging on cells. The clock report (``make clock-report``)
 gives the late arrival with the same derates, on the extraction scaled as
 the sign-off scales it (capacitance x1.12 at the slow corner and x0.88 at
-the fast one, resistance at nominal), over all 9,825 flops and 16 macro
+the fast one, resistance at nominal), over all 9,847 flops and 16 macro
 clock pins. The model and the block's own figures carry the aging derate
 alone, rising edge.
 
-Run 16's layout is the database that the ECO stage wrote. The ECO added
-two delay cells and routed their nets with every other net held, and no
-clock net changed (runs/16). The extraction of the routed database has no
-open net, so these arrivals read the whole tree. Run 09's mean of
-1.344 ns at the slow corner read a tree with 245 open clock nets and was
-understated. At the slow corner run 16's clock report gives a mean of
-1.748 ns and a latest sink at 1.974 ns, inside the plan's 2.1 ns and
-2.2 ns, and a skew of 0.553 ns over all sinks (0.326 ns at the fast
-corner). The macro clock pins arrive 0.209 to 0.245 ns before the flop
+In run 21 the ECO stage found nothing to repair on the extraction, so the
+database of detailed routing is the final one and no wire changed after
+it (runs/21). The extraction has no open net, so these arrivals read the
+whole tree. At the slow corner run 21's clock report gives a mean of
+1.830 ns and a latest sink at 2.094 ns, inside the plan's window of 1.60 to
+2.15 ns, and a skew of 0.577 ns over all sinks (0.248 ns at the fast
+corner). The macro clock pins arrive 0.131 to 0.270 ns before the flop
 mean, within the 0.4 ns that the specification allows. The 35 east output
-registers arrive at 1.421 to 1.448 ns, below the 1.60 to 1.65 ns that
-their branch was built for, and the sign-off's clock check passes with
-every port register within 0.294 ns of the mean. The SoC tree should be
-balanced to run 16's figures.
+registers arrive at 1.518 to 1.541 ns, below the 1.60 to 1.65 ns that the
+plan gives their branch; the worst setup path of the block is one of
+their outputs (``chk_req_addr[16]``, +0.047 ns at the slow corner), and
+the sign-off's clock check passes with every port register within
+0.281 ns of the mean. The SoC tree should be balanced to run 21's
+figures.
 
 Resets
 ------
@@ -236,9 +238,9 @@ Ports                   Edge   Input delay (func)            Output delay (func)
 The Liberty models give the block's side of each budget. The table lists
 the largest setup and hold at each interface, and the latest
 clock-to-output at 15 fF, all against the rising edge at the ``core_clk``
-pin, as the block's own timing gives them (run 16 views, aging derate, no
-OCV). The models match them to within 6.8 ps on setup and hold and
-9.9 ps on clock-to-output.
+pin, as the block's own timing gives them (run 21 views, aging derate, no
+OCV). The models match them to within 8.1 ps on setup and hold and
+6.8 ps on clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -248,67 +250,68 @@ OCV). The models match them to within 6.8 ps on setup and hold and
      - Hold, slow / fast
      - Clock to output, slow / fast
    * - ``phy_*``
-     - -0.068 / -0.115 ns
-     - 0.798 / 0.401 ns
+     - 0.390 / 0.063 ns
+     - 0.684 / 0.355 ns
      -
    * - ``chk_req_ready``
-     - 0.392 / 0.060 ns
-     - 0.773 / 0.410 ns
+     - 0.298 / 0.026 ns
+     - 0.589 / 0.358 ns
      -
    * - ``chk_inv_valid``, ``chk_inv_addr``
-     - -0.046 / -0.084 ns
-     - 0.501 / 0.270 ns
+     - 0.178 / -0.016 ns
+     - 0.668 / 0.358 ns
      -
    * - ``req_valid``, ``req_id``, ``req_addr``
-     - 1.747 / 0.547 ns
-     - 0.561 / 0.382 ns
+     - 1.779 / 0.573 ns
+     - 0.478 / 0.304 ns
      -
    * - ``axi_rready``
-     - 1.026 / 0.296 ns
-     - 0.371 / 0.289 ns
+     - 1.624 / 0.515 ns
+     - 0.272 / 0.215 ns
      -
    * - ``csr_*`` inputs
-     - 2.001 / 0.635 ns
-     - 1.069 / 0.544 ns
+     - 1.401 / 0.459 ns
+     - 1.015 / 0.485 ns
      -
    * - ``lite_clk_en``
-     - 0.633 / 0.160 ns
-     - 0.465 / 0.321 ns
+     - 0.528 / 0.170 ns
+     - 0.462 / 0.270 ns
      -
    * - ``chk_req_*`` outputs
      -
      -
-     - 2.033 / 0.890 ns
+     - 2.163 / 0.935 ns
    * - ``chk_inv_ready``
      -
      -
-     - 2.039 / 0.891 ns
+     - 2.070 / 0.917 ns
    * - ``req_ready``, ``req_slot``
      -
      -
-     - 3.078 / 1.389 ns
+     - 3.051 / 1.284 ns
    * - ``axi_r*`` outputs
      -
      -
-     - 2.531 / 1.095 ns
+     - 2.595 / 1.097 ns
    * - ``csr_*`` outputs
      -
      -
-     - 3.183 / 1.384 ns
+     - 3.332 / 1.402 ns
 
 The hold figures are positive because the block's clock arrives late:
 with the SoC tree balanced as above, they are covered by the SoC's own
-insertion delay. For the same reason the setup of ``phy_*`` and
-``chk_inv_valid`` is negative in run 16, since the data reaches their
-registers about 0.4 ns before the clock does. What the models do not say:
+insertion delay. For the same reason the fast-corner setup of
+``chk_inv_valid`` and ``chk_inv_addr`` is negative in run 21
+(-0.016 ns), since the data reaches their registers before the clock
+does. What the models do not say:
 
 - They are of the functional mode only. Shift timing at the SoC uses the
   shift SDC's 20 ns budgets, and ``scan_out`` has no arc in the models
   because ``test_mode`` holds it low.
 - Each output has one clock-to-output arc, the latest path. The earliest
-  path is up to 0.726 ns earlier at the slow corner and 0.293 ns at the
-  fast corner (both ``csr_irq``), and 0.066 ns (slow) and 0.044 ns (fast)
-  earlier at the median output (run 16 views). A hold check at the SoC
+  path is up to 0.816 ns earlier at the slow corner and 0.330 ns at the
+  fast corner (both ``csr_wready``), and 0.074 ns (slow) and 0.041 ns
+  (fast) earlier at the median output (run 21 views). A hold check at the SoC
   on the block's outputs reads the latest arrival and is optimistic by
   that much.
 - The ``csr_*`` arcs are against core_clk. The two-cycle relation of the
@@ -381,7 +384,7 @@ Power
 -----
 
 The block has two supply pins, each a set of vertical TopMetal1 stripes
-(run 16 views, unchanged from run 09). The SRAM supplies ``VDD!`` and
+(run 21 views, unchanged from run 09). The SRAM supplies ``VDD!`` and
 ``VDDARRAY!`` are joined to VDD inside the block, and its grid runs on
 Metal5 and TopMetal1.
 
@@ -399,17 +402,17 @@ TopVia2 where a strap crosses a stripe of its own net. The LEF obstructs
 TopMetal1 over the whole block apart from the pins, so the SoC routes
 nothing else there.
 
-Run 16's sign-off gives 79.3 mW at the typical corner (1.20 V, 25 C) with
-the activity of the testbench's workload run, 28.3 mW of it in the macros
-and 17.1 mW in the clock tree. That activity comes from a simulation
+Run 21's sign-off gives 78.9 mW at the typical corner (1.20 V, 25 C) with
+the activity of the testbench's workload run, 27.2 mW of it in the macros
+and 17.7 mW in the clock tree. That activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 Static IR drop is limited to 2% per rail (24 mV at 1.2 V) at the cells,
 and the drops of the block and of the SoC grid add. We keep 0.5% (6 mV)
 for the block, and the SoC keeps 1.5% (18 mV) from its supply to the
-block's TopMetal1 pins. Run 16's sign-off measured 0.091% (1.09 mV) on VDD
-and 0.078% (0.94 mV) on VSS at the activity of the workload run, with
-every TopMetal1 pin shape held at the supply (run 13: 0.093% and 0.080%).
+block's TopMetal1 pins. Run 21's sign-off measured 0.105% (1.26 mV) on VDD
+and 0.086% (1.03 mV) on VSS at the activity of the workload run, with
+every TopMetal1 pin shape held at the supply (run 16: 0.091% and 0.078%).
 The SoC's real feed, through its TopMetal2 straps only, has not been given
 to the check yet, so the block's share is a budget that a check with that
 feed must confirm.
@@ -427,18 +430,18 @@ low, ``scan_out`` is 0 and ``scan_en`` must be low.
 =====  ===============  ================  =====  =====
 Chain  Input            Output            Flops  Run
 =====  ===============  ================  =====  =====
-0      ``scan_in[0]``   ``scan_out[0]``   1,228  16
-1      ``scan_in[1]``   ``scan_out[1]``   1,228  16
-2      ``scan_in[2]``   ``scan_out[2]``   1,228  16
-3      ``scan_in[3]``   ``scan_out[3]``   1,228  16
-4      ``scan_in[4]``   ``scan_out[4]``   1,228  16
-5      ``scan_in[5]``   ``scan_out[5]``   1,228  16
-6      ``scan_in[6]``   ``scan_out[6]``   1,228  16
-7      ``scan_in[7]``   ``scan_out[7]``   1,229  16
+0      ``scan_in[0]``   ``scan_out[0]``   1,230  21
+1      ``scan_in[1]``   ``scan_out[1]``   1,231  21
+2      ``scan_in[2]``   ``scan_out[2]``   1,231  21
+3      ``scan_in[3]``   ``scan_out[3]``   1,231  21
+4      ``scan_in[4]``   ``scan_out[4]``   1,231  21
+5      ``scan_in[5]``   ``scan_out[5]``   1,231  21
+6      ``scan_in[6]``   ``scan_out[6]``   1,231  21
+7      ``scan_in[7]``   ``scan_out[7]``   1,231  21
 =====  ===============  ================  =====  =====
 
-The chains hold 9,825 flops. A full load takes 1,229 shift cycles,
-49.2 us at 25 MHz. The shift simulation of run 16's final database passes
+The chains hold 9,847 flops. A full load takes 1,231 shift cycles,
+49.2 us at 25 MHz. The shift simulation of run 21's final database passes
 through every chain, with 256 bits compared on each. In shift mode every
 scan port is held to 20 ns in and out against the scan clock.
 
@@ -500,43 +503,42 @@ Each model is written in an OpenROAD session with its corner alone, from
 ``constraints/timing_model.sdc``, which leaves the clock port without a
 driving cell and times the AXI4-Lite slave on core_clk. The mode SDCs
 reference internal register pins and suit timing with the netlist and
-SPEF. ``make views-check`` of run 16 views compared 3,895 timing figures,
+SPEF. ``make views-check`` of run 21 views compared 3,895 timing figures,
 besides the LEF's size, supply and pin items, with no failure. The largest
-differences were 6.8 ps (slow) and 3.6 ps (fast) on setup and hold, 0.36%
-on clock-to-output and 0.56% on insertion delay.
+differences were 8.1 ps (slow) and 3.9 ps (fast) on setup and hold, 0.39%
+on clock-to-output and 0.50% on insertion delay.
 
 Open items
 ----------
 
-The block is signed off by run 16's sign-off, except the clock-trunk layer
+The block is signed off by run 21's sign-off, except the clock-trunk layer
 rule of the requirements, which the sign-off does not judge and which is
-not met (322 segments off Metal4/Metal5 beyond pin access). The verdict is
-SIGNOFF PASS (see ``runs/signoff_record.rst``). Setup is met by 0.056 ns
-at the slow corner and hold by 0.021 ns at the fast corner in both modes,
-and removal and recovery are met in both modes. No pin is over the 0.6 ns
-slew limit (worst 0.535 ns at ``wire28271/A``), no net breaks an antenna
-rule, every scan port has a buffer, and routing, DRC, LVS and parasitics
-pass (run 16 sign-off). The ECO stage repaired two hold misses of
--0.005 ns at macro data inputs at the fast corner with two delay cells,
-so run 16's routed database is the ECO's output. These items stay
-open, each with the run it comes from. The first two stand in
-``signoff/pending``.
+not met (222 segments off Metal4/Metal5 beyond pin access). The verdict is
+SIGNOFF PASS (see ``runs/signoff_record.rst``). Setup is met by 0.047 ns
+at the slow corner (at the ``chk_req_addr[16]`` output) and hold by
+0.054 ns at the fast corner in both modes, and removal and recovery are
+met in both modes. No pin is over the 0.6 ns slew limit (worst 0.543 ns at ``_41382_/B1``),
+no net breaks an antenna rule, every scan port has a buffer, and routing,
+DRC, LVS and parasitics pass (run 21 sign-off). The ECO stage found
+nothing to repair, so run 21's final database is the detailed router's.
+These items stay open, each with the run it comes from. The first stands
+in ``signoff/pending``.
 
-- 322 clock-trunk segments (3,326 um) lie off Metal4 and Metal5, or below
-  0.40 um wide, beyond pin access, 223 of them shorter than 12 um (run 16,
-  run 13: 275). Four recorded attempts have not removed them (runs/15).
-- A control read whose AR handshake comes just before ``core_rst_n``
-  falls is answered with OKAY and the values taken before the reset, where
-  design-review row 23 asks for SLVERR (*Interface of iecc_checker*,
-  Clocks and resets).
+- 222 clock-trunk segments (2,638 um) lie off Metal4 and Metal5, or below
+  0.40 um wide, beyond pin access: 201 on Metal3 and 21 on Metal2 (run
+  21; run 16: 322, run 13: 275). The recorded attempts (runs/08 to
+  runs/15) have not removed them.
+- The east outputs keep the least margin of the block: ``chk_req_addr[16]``
+  meets its 4.9 ns output budget by 0.047 ns at the slow corner (run 21
+  sign-off), so the SoC budget on ``chk_req_*`` cannot be tightened.
 - The IR-drop check has not yet been fed through the SoC's TopMetal2
-  straps (run 16).
+  straps (run 21).
 - The models give only the latest clock-to-output of each port, and they
   cover the functional mode only (see *Port timing*).
 - The block is larger than the requirements' estimate of about 32,000
-  instances: synthesis gives 41,601 cells at a window depth of 40, the
-  smallest accepted depth (run 16). The locked cell count of 64,000 is the
+  instances: synthesis gives 41,527 cells at a window depth of 40, the
+  smallest accepted depth (run 21). The locked cell count of 64,000 is the
   ceiling that the size check applies, not a planned size.
 - Two control mutants survive the testbench, 30 of 30 and 18 of 20 being
-  caught (run 16 sign-off). By our reading neither changes a port, but
-  that is not proven.
+  caught (run 21 sign-off). By our reading neither changes a port, but
+  that is not proven (the README gives the reasoning).

@@ -219,3 +219,13 @@ area at that stage (um2, without macros).
      - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
      - 1,198,800 (sign-off cell area)
      - 20_read_pointer_slices.rst
+   * - 21
+     - 61de084 (main), fresh clone
+     - GDS, views, own checks, whole sign-off (``make signoff``): SIGNOFF PASS; ECO found nothing to repair; every stage line equal to run 20's
+     - +0.047
+     - 0.00
+     - +0.054 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
+     - 1,198,800 (sign-off cell area)
+     - 21_fresh_clone_of_main.rst

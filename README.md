@@ -10,54 +10,56 @@ eight two-port 256x32 SRAM macros and a 40-entry ordered window.
 
 ![Routed iecc_checker](doc/images/iecc_checker_routed.png)
 
-The picture is the routed block of run 16 (release 1.0), written by
+The picture is the routed block of run 21, written by
 `scripts/layout_picture.tcl`: staging and check-line macros in facing
 pairs along the north and south edges, request and R-channel pins on the
 west edge, PHY and fetch pins on the east edge, control, clock and scan
 pins on the south edge.
 
-**Status: SIGNOFF PASS (run 20, commit 5218fae); the clock-trunk layer
+**Status: SIGNOFF PASS (run 21, commit 61de084); the clock-trunk layer
 rule of the requirements is not met, so the block is not complete by
-them.** Run 20 built the RTL and flow of 5218fae (now merged into main as
-61de084, whose other commits change only documents and records) with
-`make signoff THREADS=8`: to global route first, then on from detailed
-routing with nothing changed in between. The sign-off verdict is
-`SIGNOFF PASS iecc_checker: 28 passed` (`runs/signoff_record.rst`,
-`runs/signoff.csv`, `runs/20_read_pointer_slices.rst`). Setup, hold,
-removal and recovery are met in both modes at every corner, no pin breaks
-a slew, capacitance or fanout limit, no net breaks an antenna rule, and
-routing, parasitics, DRC and LVS pass. The ECO stage found nothing to
-repair on the extraction. The own checks all pass except the clock
-report's trunk rule. No release-bar run (`--release`, with the locked
-limits compared) has been made on run 20; release 1.0 (tag `v1.0`,
-run 16) is the last released database, and doc/integration.rst and
-doc/release_notes.rst give run 16's figures.
+them.** Run 21 (runs/21) is one `make signoff THREADS=8` in a fresh clone
+of main at 61de084, with nothing pulled into the clone during the run: it
+built the block from RTL to GDS and the hand-off views, ran the own
+checks and the whole `signoff run`. The verdict is `SIGNOFF PASS
+iecc_checker: 28 passed` (`runs/signoff_record.rst`, `runs/signoff.csv`).
+Setup, hold, removal and recovery are met in both modes at every corner,
+no pin breaks a slew, capacitance or fanout limit, no net breaks an
+antenna rule, and routing, parasitics, DRC and LVS pass. The ECO stage
+found nothing to repair on the extraction. The own checks all pass
+except the clock report's trunk rule. Run 21 gave every stage line of
+run 20 (runs/20), which built the same RTL and flow in two steps.
+`signoff run signoff/iecc_checker.toml --release -j 15` on run 21's build,
+from the project's working folder where the locked limits are compared,
+gave `SIGNOFF PASS iecc_checker: 30 passed` (runs/21). Release 1.1 (tag
+`v1.1`, doc/release_notes.rst) hands this database over, and
+doc/integration.rst gives its figures.
 
 One item stays open in `signoff/pending`, as the project's own row, which
 the sign-off does not judge: 222 clock-trunk segments lie on Metal2 and
-Metal3 beyond pin access (run 20; run 16: 322). The recorded attempts
+Metal3 beyond pin access (run 21; run 16: 322). The recorded attempts
 (runs 08 to 15, listed in the row) have not closed it.
 
-Figures below come from run 20 unless a row says otherwise.
+Figures below come from run 21 (commit 61de084) unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at the slow corner, OCV and aging derate | 7.52 ns | setup WNS +0.047 ns (`chk_req_addr[16]` output), met in both modes at every corner | runs/20, sign-off |
-| Hold and removal, both modes | 0 ns | hold met (+0.054 ns at the fast corner in both modes); removal and recovery met | runs/20, sign-off |
+| core_clk at the slow corner, OCV and aging derate | 7.52 ns | setup WNS +0.047 ns (`chk_req_addr[16]` output), met in both modes at every corner | runs/21, sign-off |
+| Hold and removal, both modes | 0 ns | hold met (+0.054 ns at the fast corner in both modes); removal and recovery met | runs/21, sign-off |
 | Throughput with check-line hits | 4.0 cycles a line | 4.00 | bench `test=workload` |
 | Retire latency | 6 cycles | 5 (largest over all runs) | bench, all runs |
-| Insertion delay | 2.7 ns | latest 2.094 ns, mean 1.830 ns (slow, extracted); latest 0.937 ns (fast) | runs/20, `make clock-report` |
-| Skew over all sinks | 0.6 ns | 0.577 ns (slow), 0.248 ns (fast), 9,847 flops and 16 macro clock pins; east output registers at 1.518 to 1.541 ns (slow) | runs/20, `make clock-report` |
-| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 222 segments off Metal4/Metal5 beyond pin access (201 on Metal3, 21 on Metal2) | runs/20, `make clock-report` |
-| Max transition, capacitance and fanout | 0.6 ns, Liberty's limits, 8 | no pin over (worst slew 0.543 ns); every port buffered | runs/20, sign-off |
-| Antenna | no violation | none | runs/20, sign-off |
-| DRC and LVS | clean | 0 DRC markers; LVS clean | runs/20, sign-off |
-| Static IR drop | 2% a rail | 0.105% (1.27 mV), worst rail, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | runs/20, sign-off |
-| Power on the workload | reported | 78.9 mW at the typical corner on the workload run, 17.7 mW of it in the clock network and 27.2 mW in the macros (activity without cell delays, so glitches are left out) | runs/20, sign-off |
-| Size | about 32,000 instances (estimate) | 41,527 cells at synthesis without buffers and ties, 51,821 with them (WINDOW_DEPTH 40, the nearest accepted depth; 41,170 at RTL freeze) | runs/20 |
-| Outline | fixed at RTL freeze | core 2106.24 x 1402.38 um, die 2146.56 x 1447.74 um (3.108 mm2); utilization 52.54% at synthesis | runs/20 |
-| Scan | 8 chains | 8 chains; shift simulation of the final netlist passes through every chain | runs/20 |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass; 99.7% lines, 99.6% branches; 30 of 30 and 18 of 20 | runs/20, sign-off |
+| Insertion delay | 2.7 ns | latest 2.094 ns, mean 1.830 ns (slow, extracted); latest 0.937 ns (fast) | runs/21, `make clock-report` |
+| Skew over all sinks | 0.6 ns | 0.577 ns (slow), 0.248 ns (fast), 9,847 flops and 16 macro clock pins; east output registers at 1.518 to 1.541 ns (slow) | runs/21, `make clock-report` |
+| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 222 segments off Metal4/Metal5 beyond pin access (201 on Metal3, 21 on Metal2) | runs/21, `make clock-report` |
+| Max transition, capacitance and fanout | 0.6 ns, Liberty's limits, 8 | no pin over (worst slew 0.543 ns); every port buffered | runs/21, sign-off |
+| Antenna | no violation | none | runs/21, sign-off |
+| DRC and LVS | clean | 0 DRC markers; LVS clean | runs/21, sign-off |
+| Static IR drop | 2% a rail | 0.105% (1.26 mV) on VDD, 0.086% (1.03 mV) on VSS, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | runs/21, sign-off |
+| Power on the workload | reported | 78.9 mW at the typical corner on the workload run, 17.7 mW of it in the clock network and 27.2 mW in the macros (activity without cell delays, so glitches are left out) | runs/21, sign-off |
+| Size | about 32,000 instances (estimate) | 41,527 cells at synthesis without buffers and ties, 51,821 with them (WINDOW_DEPTH 40, the nearest accepted depth; 41,170 at RTL freeze) | runs/21 |
+| Outline | fixed at RTL freeze | core 2106.24 x 1402.38 um, die 2146.56 x 1447.74 um (3.108 mm2); utilization 52.54% at synthesis | runs/21 |
+| Scan | 8 chains | 8 chains of 1,230 or 1,231 flops (9,847); shift simulation of the final netlist passes through every chain | runs/21 |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass; 99.7% lines, 99.6% branches; 30 of 30 and 18 of 20 | runs/21, sign-off |
 
 ## RTL freeze
 
@@ -95,8 +97,9 @@ scan, the scripted clock tree, routing, the ECO stage, fill and GDS to the
 hand-off views (GDS, netlist, LEF, SPEF and Liberty at both corners, the
 Liberty written from libraries aged by 5%, SDC of both modes), which
 `make views-check` compares with the routed block; `make signoff` to
-SIGNOFF PASS (runs 16 and 20); design-review row 23 (a read accepted just
-before a core reset ends with SLVERR), in RTL, bench and layout (run 20).
+SIGNOFF PASS (runs 16, 20 and 21, run 21 from a fresh clone of main);
+design-review row 23 (a read accepted just before a core reset ends with
+SLVERR), in RTL, bench and layout (runs 20 and 21).
 The own checks (reset domains, the flow's constraint check, floorplan and
 chains on the routed database, scan shift through every chain of the
 final netlist, four-state after reset, utilization, views, clock report,
@@ -104,13 +107,13 @@ the ECO's open-net check and its verdict) ran, and each fails on its bad
 input (`make reset-domain-bad`, `reset-domain-sync-bad`,
 `constrained-bad`, `floorplan-check-bad`, `scan-sim-broken`,
 `xcheck-undriven`, `views-check-bad`, `open-net-bad`, `eco-verdict-bad`,
-`clock-report-bad`). All of them pass on run 20 except the clock report's
+`clock-report-bad`). All of them pass on run 21 except the clock report's
 trunk rule.
 
 Open, in `signoff/pending` with its figure and cause:
 
 - 222 clock trunk segments off Metal4 and Metal5 beyond pin access (run
-  20: 201 on Metal3, 21 on Metal2; run 19: 282; run 16: 322). Every trunk
+  21: 201 on Metal3, 21 on Metal2; run 19: 282; run 16: 322). Every trunk
   guide of the global route lies on Metal4 and Metal5 (b223f6e), so the
   rest comes from the detailed router, which treats a guide's layer as a
   cost only: it joins close trunk pins on Metal3 and leaves Metal4 in
@@ -119,12 +122,11 @@ Open, in `signoff/pending` with its figure and cause:
   to 41, but left 21 DRC markers and raised the skew to 0.655 ns, so it
   stays on branch `trunk-route` (runs/15).
 
-Open outside `signoff/pending`:
-
-- No release-bar run has been made on run 20, and the hand-off views of
-  run 20 were checked (`VIEWS PASS: 3895 figures compared, 0 failures`)
-  but their figures are not yet in doc/integration.rst, which gives run
-  16's.
+Open outside `signoff/pending`, as doc/integration.rst lists them: the
+IR-drop check has not been fed through the SoC's TopMetal2 straps; the
+models give each output only its latest clock-to-output and cover the
+functional mode only; the block is larger than the estimate of about
+32,000 instances.
 
 How design-review row 23 was closed: run 17 took the SLVERR change
 (260073d) through the flow and failed (setup -0.176 ns at `axi_rdata[50]`,
@@ -135,11 +137,12 @@ repair after the tree, and the ECO in three rounds with the antenna-diode
 nets held. Run 19 (runs/19) with them failed on setup -0.374 ns and 8 slew
 pins, all on the R register's FIFO head select, and both functional ECO
 rounds were rejected on DRC markers against held clock wiring. Run 20
-added the pointer copies (5218fae) and passed.
+added the pointer copies (5218fae) and passed; run 21 repeated it from a
+fresh clone of main.
 
 Known weaknesses:
 
-- The worst setup path of run 20 is an east output (`chk_req_addr[16]`,
+- The worst setup path of run 21 is an east output (`chk_req_addr[16]`,
   +0.047 ns at the slow corner), and the global route's own verdict read
   -0.118 ns there before detailed routing, short of the +0.10 ns that the
   flow asks for at that stage; the signoff target routes on regardless
@@ -153,7 +156,7 @@ Known weaknesses:
   from the kit's libraries, so its arcs carry the same difference against
   the sign-off's view.
 - The finish stage's own timing line reads the nominal extraction at both
-  corners on the kit's libraries, not the sign-off's view (run 20: setup
+  corners on the kit's libraries, not the sign-off's view (run 21: setup
   +0.071 ns where the sign-off gives +0.047 ns, fast hold +0.045 ns where
   it gives +0.054 ns). The run record shows it as the flow's progress
   figure; only the sign-off's figures count.
@@ -164,18 +167,14 @@ Known weaknesses:
   input (run 17's ECO, runs/17), and results with DRC markers left
   (runs/18 and run 19's two functional rounds, runs/19). The held-net
   route leaves a new cell no clean pin access where held clock wiring
-  passes close to it, which the ECO has not yet mended; in run 20 the ECO
-  had nothing to repair, so that weakness was not exercised.
+  passes close to it, which the ECO has not yet mended; in runs 20 and 21
+  the ECO had nothing to repair, so that weakness was not exercised.
 - With both corners loaded, OpenROAD's fast scene reads the generated
   `lite_clk`'s clock path with the slow corner's delays (capture at
   1.42 ns where the fast corner alone gives 0.87 ns, runs/18). The flow's
   functional sessions load both corners, so their fast-corner hold into
   the lite flops is pessimistic. The hand-off models and the timing views
   are written with one corner loaded in each session.
-- Run 20 reached detailed routing in one `make` and was resumed from it
-  by a second `make signoff` in the same clone; the stages before were
-  not run again. No single `make signoff` from a fresh clone of main has
-  yet been recorded at 5218fae or later.
 
 Two mutants survive (survivors 106 and 108 of the sign-off's draw on
 main). By our reading no port can tell either from the design, but that
@@ -232,10 +231,11 @@ signs the block off.
 | `make test` | The CI checks: lock, design, bench, coverage and mutants, run beside synthesis and placement; early sign-off of the placed database; the floorplan check; the reset-domain check |
 | `make place`, `make stitch` | Synthesis, floorplan, scan flops, power grid and placement, then eight scan chains by location, into `build/iecc_checker/` |
 | `make cts`, `make route`, `make eco`, `make finish`, `make views` | Clock tree and repair, global and detailed routing, the ECO on the extraction, fill and GDS, hand-off views |
-| `make signoff` | All of the above, the own checks on the routed database, the whole `signoff run`, `runs/signoff_record.rst` and `runs/signoff.csv` (outside CI; 13,758 s in run 16, most of it in routing and the sign-off's DRC) |
+| `make signoff` | All of the above, the own checks on the routed database, the whole `signoff run`, `runs/signoff_record.rst` and `runs/signoff.csv` (outside CI; about 3 h 11 min in run 21, most of it in routing and the sign-off's DRC; it ends with an error while the clock report fails its trunk rule, after writing the record) |
 | `make model` | The Murphi models (outside CI, about six minutes) |
 | `make scan-sim`, `make xcheck`, `make utilization`, `make clock-report` | Own checks: scan shift through every chain, four-state check after reset, utilization, clock insertion, skew and trunk wiring |
 | `make views-check` | The hand-off views against the routed block: LEF pins and sides, SPEF corners, and every Liberty arc against the block's own timing at both corners |
+| `scripts/integration_figures.py build/checks/views build/iecc_checker/views`, `scripts/clock_report_excerpt.sh` | Print the port, clock and view figures that doc/integration.rst and doc/release_notes.rst quote; write the runs/ excerpt of the clock report. Each fails on a missing or unreadable input |
 | `make reset-domain-bad`, `make reset-domain-sync-bad`, `make constrained-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven`, `make views-check-bad`, `make open-net-bad`, `make eco-verdict-bad`, `make clock-report-bad` | Each own check on a bad input, which it must fail |
 
 The test command is `make test THREADS=8`. It gives the function checks
