@@ -128,7 +128,10 @@ Own checks
       VIEWS FAIL: 3895 figures compared, 1 failures
 
 - ``scripts/integration_figures.py`` on the run's views printed the
-  figures of doc/integration.rst and doc/release_notes.rst.
+  figures of doc/integration.rst and doc/release_notes.rst. Before that
+  it was seen to fail (exit 1) on a block timing file with an unparsed
+  line, and ``scripts/clock_report_excerpt.sh`` on a folder without the
+  clock reports.
 
 Release bar
 -----------
