@@ -147,7 +147,7 @@ clock pins. The model and the block's own figures carry the aging derate
 alone, rising edge.
 
 In run 21 the ECO stage found nothing to repair on the extraction, so the
-database of detailed routing is the final one and no wire changed after
+database of detailed routing is the final one and no net's wiring changed after
 it (runs/21). The extraction has no open net, so these arrivals read the
 whole tree. At the slow corner run 21's clock report gives a mean of
 1.830 ns and a latest sink at 2.094 ns, inside the plan's window of 1.60 to

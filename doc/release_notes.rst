@@ -37,7 +37,7 @@ Changes since 1.0
   and the ECO in three rounds with the antenna-diode nets held.
 - Scan: 9,847 flops in chains of 1,230 or 1,231 (1.0: 9,825 in chains of
   1,228 or 1,229).
-- The fast-corner clock arrival, the port timing and the models' arcs
+- The clock arrivals at both corners, the port timing and the models' arcs
   move with the new layout; *Integration notes for iecc_checker* gives
   run 21's figures.
 

@@ -214,8 +214,8 @@ tens of picoseconds differs by 1 to 8 ps between the model and the block;
 clock-to-output and insertion delay are held to 2% of the figure. The
 hand-off Liberty also gives each
 output only its latest clock-to-output, so a hold check at the SoC on the
-block's outputs is optimistic by up to 0.739 ns at the slow corner (run 09
-views, `doc/integration.rst`).
+block's outputs is optimistic by up to 0.816 ns at the slow corner (run 21
+views, `csr_wready`; `doc/integration.rst`).
 
 
 ## Use
