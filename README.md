@@ -120,7 +120,8 @@ Open, in `signoff/pending` with its figure and cause:
   crowded rows. A reroute of the failing trunk nets after detailed
   routing, with every other net held, brought run 13's 275 segments down
   to 41, but left 21 DRC markers and raised the skew to 0.655 ns, so it
-  stays on branch `trunk-route` (runs/15).
+  was not merged; its script is not in this repository, and runs/15
+  records its settings and figures.
 
 Open outside `signoff/pending`, as doc/integration.rst lists them: the
 IR-drop check has not been fed through the SoC's TopMetal2 straps; the
