@@ -53,20 +53,37 @@ $(CTS_ODB): $(FLOW_STAMPS)/cts.stamp
 	$(call backend_openroad,flow/cts.tcl,4_cts,slow fast,CTS_INPUT_ODB=$(CTS_INPUT_ODB))
 	$(call backend_openroad,flow/shift_hold.tcl,4_3_shift_hold,slow fast)
 
+# TRUNK ROUTE
+# TRUNK_ROUTE=1 routes the clock trunk on its own after the tree stage
+# (4_4_trunk) and holds it through the rest of the flow. Without it the
+# trunk is routed with the other nets, as in release 1.1.
+TRUNK_ROUTE ?= 0
+TRUNK_ODB := $(FLOW_OUT)/4_4_trunk.odb
+GRT_INPUT_ODB := $(if $(filter 1,$(TRUNK_ROUTE)),$(TRUNK_ODB),$(CTS_ODB))
+.PHONY: trunk
+trunk: $(TRUNK_ODB)
+
+$(FLOW_STAMPS)/trunk.stamp: $(FLOW_STAMPS)/cts.stamp flow-force
+	$(call flow_stamp,cat $(FLOW_STAMPS)/cts.stamp,flow/trunk.tcl flow/eco_route.tcl flow/wire_splice.tcl flow/eco_verdict.tcl)
+
+$(TRUNK_ODB): $(CTS_ODB) $(FLOW_STAMPS)/trunk.stamp
+	$(call backend_openroad,flow/trunk.tcl,4_4_trunk,slow fast,,$(ROUTE_THREADS))
+
 # ROUTING
 route: $(ROUTE_ODB)
 
 $(FLOW_STAMPS)/grt.stamp: $(FLOW_STAMPS)/cts.stamp flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/cts.stamp; echo ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT),flow/route.tcl)
+	$(call flow_stamp,cat $(FLOW_STAMPS)/cts.stamp; echo ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) TRUNK_ROUTE=$(TRUNK_ROUTE); \
+	  $(if $(filter 1,$(TRUNK_ROUTE)),cat $(FLOW_STAMPS)/trunk.stamp),flow/route.tcl)
 
-$(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/grt.stamp
-	$(call backend_openroad,flow/route.tcl,5_1_grt,slow fast,ROUTE_STEP=global ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT))
+$(GRT_ODB): $(GRT_INPUT_ODB) $(FLOW_STAMPS)/grt.stamp
+	$(call backend_openroad,flow/route.tcl,5_1_grt,slow fast,ROUTE_STEP=global ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) TRUNK_ROUTE=$(TRUNK_ROUTE))
 
 $(FLOW_STAMPS)/route.stamp: $(FLOW_STAMPS)/grt.stamp flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/grt.stamp,flow/route.tcl)
+	$(call flow_stamp,cat $(FLOW_STAMPS)/grt.stamp,flow/route.tcl flow/eco_route.tcl flow/wire_splice.tcl flow/eco_verdict.tcl)
 
 $(ROUTE_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.stamp
-	$(call backend_openroad,flow/route.tcl,5_2_route,slow fast,ROUTE_STEP=detailed ROUTE_FORCE=$(ROUTE_FORCE),$(ROUTE_THREADS))
+	$(call backend_openroad,flow/route.tcl,5_2_route,slow fast,ROUTE_STEP=detailed ROUTE_FORCE=$(ROUTE_FORCE) TRUNK_ROUTE=$(TRUNK_ROUTE),$(ROUTE_THREADS))
 
 # ECO ON EXTRACTED PARASITICS
 # Repair on the routed nets' extraction, read back from SPEF, and an
@@ -74,7 +91,7 @@ $(ROUTE_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.stamp
 eco: $(ECO_ODB)
 
 $(FLOW_STAMPS)/eco.stamp: $(FLOW_STAMPS)/route.stamp flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/route.stamp; echo ECO_FALLBACK=$(ECO_FALLBACK),$(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/eco.tcl flow/eco_verdict.tcl flow/eco_route.tcl flow/scale_spef.py flow/spef_opens.py)
+	$(call flow_stamp,cat $(FLOW_STAMPS)/route.stamp; echo ECO_FALLBACK=$(ECO_FALLBACK),$(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/eco.tcl flow/eco_verdict.tcl flow/eco_route.tcl flow/wire_splice.tcl flow/scale_spef.py flow/spef_opens.py)
 
 # Three rounds, each on the one before's database and extraction: two in
 # the functional mode, one for hold in the shift mode (see the head of
@@ -146,6 +163,15 @@ clock-report: clock-report-slow clock-report-fast
 
 clock-report-slow clock-report-fast: clock-report-%: $(CLOCK_REPORT_ODB)
 	$(call backend_openroad,scripts/clock_report.tcl,clock_report_$*,$*,CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB))
+
+# The trunk stage's database has only the trunk routed, and its report
+# covers the trunk nets, with the leaf nets on placement estimates.
+.PHONY: clock-report-trunk clock-report-trunk-slow clock-report-trunk-fast
+
+clock-report-trunk: clock-report-trunk-slow clock-report-trunk-fast
+
+clock-report-trunk-slow clock-report-trunk-fast: clock-report-trunk-%: $(TRUNK_ODB)
+	$(call backend_openroad,scripts/clock_report.tcl,clock_report_trunk_$*,$*,CLOCK_REPORT_ODB=$(TRUNK_ODB) CLOCK_REPORT_SCOPE=trunk)
 
 # LAYER RC FIT
 # flow/layer_rc.tcl is regenerated from a routed database and its extraction

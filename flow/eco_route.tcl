@@ -146,49 +146,80 @@ puts "ECO route: [expr {[dict size $routed] - $released}] changed nets and $rele
   to route, $held nets held"
 
 # ROUTE
+# A full route reads the guides of the global-route stage (ECO_GUIDES), so
+# that it follows the route that the repair was timed on.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-global_route -allow_congestion
+if {[info exists ::env(ECO_GUIDES)]} {
+  read_guides $::env(ECO_GUIDES)
+} else {
+  global_route -allow_congestion
+}
 
 # CELLS AWAY FROM THE ROUTE
 # Pin access for every cell takes most of the router's time. Cells more
 # than two global-route cells from every guide of the routed nets are taken
 # out of this session, since the router does not go there.
-set dbu [$block getDbUnitsPerMicron]
-set cell_size [expr {round(7.2 * $dbu)}]
-set margin 2
-set near {}
-dict for {name net} $routed {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $cell_size - $margin}]} {$x <= [$box xMax] / $cell_size + $margin} {incr x} {
-      for {set y [expr {[$box yMin] / $cell_size - $margin}]} {$y <= [$box yMax] / $cell_size + $margin} {incr y} {
-        dict set near $x,$y 1
-      }
-    }
-  }
-}
+# A full route (ECO_KEEP_CELLS) keeps every cell.
 set removed 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set keep 0
-  for {set x [expr {[$box xMin] / $cell_size}]} {!$keep && $x <= [$box xMax] / $cell_size} {incr x} {
-    for {set y [expr {[$box yMin] / $cell_size}]} {$y <= [$box yMax] / $cell_size} {incr y} {
-      if {[dict exists $near $x,$y]} {
-        set keep 1
-        break
+if {![info exists ::env(ECO_KEEP_CELLS)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_size [expr {round(7.2 * $dbu)}]
+  set margin 2
+  set near {}
+  dict for {name net} $routed {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $cell_size - $margin}]} {$x <= [$box xMax] / $cell_size + $margin} {incr x} {
+        for {set y [expr {[$box yMin] / $cell_size - $margin}]} {$y <= [$box yMax] / $cell_size + $margin} {incr y} {
+          dict set near $x,$y 1
+        }
       }
     }
   }
-  if {!$keep} {
-    odb::dbInst_destroy $inst
-    incr removed
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set keep 0
+    for {set x [expr {[$box xMin] / $cell_size}]} {!$keep && $x <= [$box xMax] / $cell_size} {incr x} {
+      for {set y [expr {[$box yMin] / $cell_size}]} {$y <= [$box yMax] / $cell_size} {incr y} {
+        if {[dict exists $near $x,$y]} {
+          set keep 1
+          break
+        }
+      }
+    }
+    if {!$keep} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
   }
 }
 puts "ECO route: $removed cells away from the route taken out, [llength [$block getInsts]] kept"
 
+# OBSTRUCTIONS
+# ECO_OBSTRUCTIONS lists boxes, one per line as a layer and four corners in
+# database units, that the router must keep off. Each counts as a wire of
+# minimum width for spacing, since a wide obstruction would demand the
+# wide-metal spacing of its full size.
+if {[info exists ::env(ECO_OBSTRUCTIONS)]} {
+  set tech [[ord::get_db] getTech]
+  set channel [open $::env(ECO_OBSTRUCTIONS)]
+  set obstructions 0
+  while {[gets $channel line] >= 0} {
+    lassign $line layer x1 y1 x2 y2
+    set layer [$tech findLayer $layer]
+    set obstruction [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+    $obstruction setEffectiveWidth [$layer getWidth]
+    incr obstructions
+  }
+  close $channel
+  puts "ECO route: $obstructions obstructions"
+}
+
 # Markers that the router has not cleared by its tenth pass stay, and the
-# stage routes the data nets in them again in a new session.
-detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_end_iter 10
+# stage routes the data nets in them again in a new session. A full route
+# (ECO_ROUTE_ITERATIONS) runs as many passes as the first route.
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 10}]
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_end_iter $iterations
 
 # WIRES
 # Each routed net's wire goes out op for op, in the order of the encoder

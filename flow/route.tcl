@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 set step $::env(ROUTE_STEP)
+set trunk_first [expr {[info exists ::env(TRUNK_ROUTE)] && $::env(TRUNK_ROUTE) eq "1"}]
 
 # Signals use Metal2 to Metal5 with pin access on Metal1, and the clock nets
 # above the leaves stay on Metal4 and Metal5.
@@ -33,8 +34,52 @@ proc repair_step {command} {
   estimate_parasitics -global_routing
 }
 
+# TRUNK WIRING
+# With the trunk routed ahead of the rest (TRUNK_ROUTE, flow/trunk.tcl),
+# every later step must leave its cells and wires as they are. The
+# signature of each trunk net lists its pins with their positions and its
+# wire, op for op.
+proc trunk_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$iterm getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]]
+    }
+    set ops {}
+    if {[$net getWire] ne "NULL"} {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin [$net getWire]
+      while {[set op [$decoder next]] != 12} {
+        lappend ops $op
+        if {$op == 4} {
+          lappend ops [$decoder getPoint]
+        } elseif {$op == 5} {
+          lappend ops [$decoder getPoint_ext]
+        }
+      }
+    }
+    dict set signatures [$net getName] [list [lsort $pins] $ops]
+  }
+  return $signatures
+}
+
+proc changed_trunk_nets {block signatures} {
+  set now [trunk_signatures $block]
+  set changed {}
+  dict for {name signature} $signatures {
+    if {![dict exists $now $name] || [dict get $now $name] ne $signature} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
 if {$step eq "global"} {
-  load_stage 4_cts
+  load_stage [expr {$trunk_first ? "4_4_trunk" : "4_cts"}]
   set_route_layers
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FUNC)
@@ -147,6 +192,9 @@ if {$step eq "global"} {
     }
   }
   puts "Clock trunk: [llength $trunk_nets] nets, [llength $trunk_insts] cells held in place"
+  if {$trunk_first} {
+    set trunk_before [trunk_signatures $block]
+  }
 
   # TIMING AT GLOBAL ROUTE
   estimate_parasitics -global_routing
@@ -208,6 +256,28 @@ if {$step eq "global"} {
   foreach inst $trunk_insts {
     $inst setPlacementStatus PLACED
   }
+
+  # HELD TRUNK
+  # The trunk's own diodes were placed and wired in the trunk stage. A new
+  # diode on a trunk net could not be wired without rerouting the trunk, so
+  # it is taken out again; the trunk stage's antenna check covers those nets.
+  if {$trunk_first} {
+    set trunk_diodes 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [$inst getPlacementStatus] ne "PLACED"} continue
+      set net [[$inst findITerm A] getNet]
+      if {$net ne "NULL" && [dict exists $trunk_before [$net getName]]} {
+        odb::dbInst_destroy $inst
+        incr trunk_diodes
+      }
+    }
+    set moved_trunk [changed_trunk_nets $block $trunk_before]
+    puts "Trunk held: $trunk_diodes new diodes on trunk nets taken out, [llength $moved_trunk] trunk nets changed\
+      [lrange $moved_trunk 0 9]"
+    if {[llength $moved_trunk]} {
+      error "the global-route stage changed [llength $moved_trunk] trunk nets: [lrange $moved_trunk 0 9]"
+    }
+  }
   check_placement -verbose
   check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
 
@@ -228,7 +298,8 @@ if {$step eq "global"} {
   # TRUNK GUIDES
   # A trunk guide off Metal4 and Metal5 that covers one routing cell is the
   # via stack down to a pin. A longer one is trunk wiring on a lower layer,
-  # which the detailed router would follow.
+  # which the detailed router would follow. A trunk routed ahead of the rest
+  # keeps its wires, and its guides are not used.
   set gcell [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
   set layer_guides {}
   set stray_guides {}
@@ -242,6 +313,9 @@ if {$step eq "global"} {
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
         [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     }
+  }
+  if {$trunk_first} {
+    set stray_guides {}
   }
   set stray_nets [llength [lsort -unique [lmap line $stray_guides {lindex $line 0}]]]
   set layer_counts [join [lmap layer [lsort [dict keys $layer_guides]] {format "%s %d" $layer [dict get $layer_guides $layer]}] ", "]
@@ -313,15 +387,127 @@ if {$step eq "detailed"} {
   # DETAILED ROUTE
   # Nothing is routed above Metal5, which the block's power grid shares with
   # its straps. TopMetal2 stays free for the SoC.
-  set route_args [list -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-  detailed_route {*}$route_args
-
-  # Antenna diodes found now cost another detailed route each. One round
-  # left 5 nets over the limit in run 11, so up to three are allowed.
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  if {!$trunk_first} {
+    set route_args [list -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
     detailed_route {*}$route_args
+
+    # Antenna diodes found now cost another detailed route each. One round
+    # left 5 nets over the limit in run 11, so up to three are allowed.
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+      detailed_route {*}$route_args
+    }
+    check_antennas -report_file $report_dir/5_route_antennas.rpt
+    save_stage 5_route
+    exit
+  }
+
+  # ROUTE AROUND THE HELD TRUNK
+  # The router rips up and reroutes any wire in its way, the trunk's too,
+  # whatever its wire type or dont_touch. Every net but the trunk is
+  # therefore routed in a session of its own (eco_route.tcl) on a DEF of
+  # this database, where the trunk nets are special wiring that the router
+  # only routes around, along the guides of the global route, and the wires
+  # are written back here.
+  source $::env(FLOW_DIR)/eco_verdict.tcl
+  source $::env(FLOW_DIR)/wire_splice.tcl
+  set block [ord::get_db_block]
+  set trunk_before [trunk_signatures $block]
+  proc held_route {nets cells label guides} {
+    global out_dir report_dir
+    set block [ord::get_db_block]
+    foreach name {ECO_GUIDES ECO_KEEP_CELLS ECO_ROUTE_ITERATIONS ECO_OBSTRUCTIONS} {
+      unset -nocomplain ::env($name)
+    }
+    if {$guides} {
+      set ::env(ECO_GUIDES) $out_dir/5_2_route_$label.guides
+      set ::env(ECO_KEEP_CELLS) 1
+      set ::env(ECO_ROUTE_ITERATIONS) 64
+      write_guides $::env(ECO_GUIDES)
+    }
+    set ::env(ECO_NETS) $out_dir/5_2_route_$label.nets
+    set ::env(ECO_CELLS) $out_dir/5_2_route_$label.cells
+    set ::env(ECO_WIRES) $out_dir/5_2_route_$label.wires
+    set ::env(ECO_DRC) $report_dir/5_route_${label}_drc.rpt
+    set ::env(ECO_DEF) $out_dir/5_2_route_$label.def
+    set start [clock seconds]
+    destroy_wires $nets
+    set channel [open $::env(ECO_CELLS) w]
+    puts $channel [join $cells \n]
+    close $channel
+    set channel [open $::env(ECO_NETS) w]
+    puts $channel [dict keys $nets]
+    close $channel
+    write_def $::env(ECO_DEF)
+    set log $out_dir/logs/5_2_route_$label.log
+    if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+          $::env(FLOW_DIR)/eco_route.tcl >& $log}]} {
+      error "held-trunk route ($label) failed, see $log"
+    }
+    set channel [open $log]
+    foreach line [split [read $channel] \n] {
+      if {[string match {\[INFO DRT-0199\]*} $line]} {
+        puts $line
+      }
+    }
+    close $channel
+    set spliced [splice_wires $block $::env(ECO_WIRES)]
+    set markers [llength [eco_drc_markers $::env(ECO_DRC)]]
+    puts "Held-trunk route ($label): $spliced nets routed around the trunk, $markers DRC violations,\
+      [expr {[clock seconds] - $start}] s"
+    return $markers
+  }
+
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_before [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set nets [$net getName] $net
+  }
+  set markers [held_route $nets {} signals 1]
+
+  # Each antenna round places diodes with every other cell locked and
+  # routes only the nets that take one. A diode on a trunk net could not
+  # be wired, so it is taken out; the trunk stage met the rule on those.
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    set before {}
+    set locked {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set diode_nets {}
+    set diode_cells {}
+    set trunk_diodes 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]]} continue
+      set net [[$inst findITerm A] getNet]
+      if {$net ne "NULL" && [dict exists $trunk_before [$net getName]]} {
+        odb::dbInst_destroy $inst
+        incr trunk_diodes
+      } elseif {$net ne "NULL"} {
+        dict set diode_nets [$net getName] $net
+        set box [$inst getBBox]
+        lappend diode_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    puts "Antenna round $round: [dict size $diode_nets] nets take diodes, $trunk_diodes diodes on trunk nets taken out"
+    if {![dict size $diode_nets]} break
+    incr markers [held_route $diode_nets $diode_cells antenna_$round 0]
   }
   check_antennas -report_file $report_dir/5_route_antennas.rpt
+
+  set moved_trunk [changed_trunk_nets $block $trunk_before]
+  puts "Held-trunk route: $markers DRC violations, [llength $moved_trunk] trunk nets changed [lrange $moved_trunk 0 9]"
+  if {[llength $moved_trunk]} {
+    error "the detailed route changed [llength $moved_trunk] trunk nets: [lrange $moved_trunk 0 9]"
+  }
   save_stage 5_route
 }

@@ -31,6 +31,17 @@ proc stop_report {} {
 # loaded.
 set corner [expr {[info exists ::env(CORNERS)] ? [string trim $::env(CORNERS)] : ""}]
 set report_name [file rootname [file tail $::env(CLOCK_REPORT_ODB)]]_clock_$corner
+# The trunk scope judges a database on which only the trunk is routed: the
+# trunk nets' wires, layers and extraction, with the leaf nets on placement
+# estimates.
+set scope [expr {[info exists ::env(CLOCK_REPORT_SCOPE)] ? $::env(CLOCK_REPORT_SCOPE) : "full"}]
+if {$scope ni {full trunk}} {
+  lappend failures "unknown scope '$scope'"
+  stop_report
+}
+if {$scope eq "trunk"} {
+  append report_name _trunk
+}
 if {[llength $corner] != 1} {
   lappend failures "the report takes exactly one corner, not '$corner'"
   stop_report
@@ -135,23 +146,24 @@ if {[info exists ::env(CLOCK_REPORT_BREAK)] && $::env(CLOCK_REPORT_BREAK) ne ""}
   puts "Damaged for the test: $::env(CLOCK_REPORT_BREAK) on [$victim getName]"
 }
 
-say "Clock report for $database, $corner corner"
+say "Clock report for $database, $corner corner[expr {$scope eq "trunk" ? ", trunk nets only" : ""}]"
 say "Tree nets: [llength $clock_nets], of which [llength $trunk_nets] trunk nets; sinks: [llength $leaf_pins]"
 
 # CONNECTIVITY
 # Either no tree net is routed, and the tree is timed on placement
 # estimates, or every one is, and each must connect all of its pins through
 # its wires and vias, layer by layer. An open tree is not timed.
+set checked_nets [expr {$scope eq "trunk" ? $trunk_nets : $clock_nets}]
 set unrouted {}
-foreach net $clock_nets {
+foreach net $checked_nets {
   if {[$net getWire] eq "NULL"} {
     lappend unrouted [$net getName]
   }
 }
 set routed [expr {[llength $unrouted] == 0}]
 set open_tree 0
-if {[llength $unrouted] && [llength $unrouted] < [llength $clock_nets]} {
-  lappend failures "[llength $unrouted] of [llength $clock_nets] tree nets have no wires: [lrange $unrouted 0 4]"
+if {[llength $unrouted] && [llength $unrouted] < [llength $checked_nets]} {
+  lappend failures "[llength $unrouted] of [llength $checked_nets] tree nets have no wires: [lrange $unrouted 0 4]"
   set open_tree 1
 }
 
@@ -279,7 +291,7 @@ proc unreached_pins {net} {
 
 set open_nets {}
 if {$routed} {
-  foreach net $clock_nets {
+  foreach net $checked_nets {
     set unreached [unreached_pins $net]
     if {[llength $unreached]} {
       lappend open_nets "[$net getName] (not reaching [lrange $unreached 0 2])"
@@ -292,6 +304,7 @@ if {$routed} {
   }
 } elseif {!$open_tree} {
   say "The tree is not routed: timing on placement estimates, layers not checked"
+  set scope full
   lappend failures "the tree nets are not routed, so their layers, widths and extraction cannot be checked"
 }
 
@@ -394,6 +407,22 @@ if {$routed} {
   set scale [dict get $rc_scale $corner]
   exec python3 $::env(FLOW_DIR)/scale_spef.py $nominal $scaled 1.0 $scale
   file delete $nominal
+  # read_spef drops every estimate, so in the trunk scope the leaf nets'
+  # estimates are written out and the trunk's extraction merged into them.
+  if {$scope eq "trunk"} {
+    set_wire_rc -clock -layer Metal4
+    estimate_parasitics -placement -spef_file $out_dir/$report_name.estimate.spef
+    set estimate $out_dir/$report_name.estimate_$corner.spef
+    if {![file exists $estimate]} {
+      set estimate $out_dir/$report_name.estimate.spef
+    }
+    set channel [open $out_dir/$report_name.trunk_nets w]
+    puts $channel [join [lmap net $trunk_nets {$net getName}] \n]
+    close $channel
+    exec python3 $::env(FLOW_DIR)/merge_spef.py --only $out_dir/$report_name.trunk_nets $estimate $scaled $scaled.merged
+    file rename -force $scaled.merged $scaled
+    file delete $estimate
+  }
   utl::teeStringBegin
   read_spef -corner $corner $scaled
   set spef_log [utl::teeStringEnd]
@@ -407,7 +436,7 @@ if {$routed} {
     }
   }
   set missing {}
-  foreach net $clock_nets {
+  foreach net $checked_nets {
     set driver [$net getFirstOutput]
     set driver_name [expr {$driver eq "NULL" ? [[lindex [$net getBTerms] 0] getName] : [$driver getName]}]
     if {[dict exists $unannotated $driver_name]} {
@@ -422,7 +451,7 @@ if {$routed} {
     say "Timing not measured without the tree's parasitics"
     stop_report
   }
-  set parasitics "extracted"
+  set parasitics [expr {$scope eq "trunk" ? "the trunk extracted and the leaf nets on placement estimates" : "extracted"}]
 } else {
   set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement
