@@ -21,6 +21,7 @@ help:
 	@echo "make model     Murphi models of the ordering protocol (outside CI)"
 	@echo "make route     clock tree and routing; make finish: fill, GDS and netlist; make views: hand-off views"
 	@echo "make views-check  the views against the routed block; make views-check-bad: the same on a shifted model"
+	@echo "make views-check-early-bad  the same on an early model whose clock-to-output arc is shifted later"
 	@echo "make signoff   the block to GDS, the own checks and the whole sign-off run"
 
 # FUNCTION

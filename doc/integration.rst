@@ -17,9 +17,11 @@ hand-off views that ``make views`` wrote from that database, and the
 block's own timing that ``make views-check`` measured on it; the port and
 clock figures below were read from them by
 ``scripts/integration_figures.py``. Where run 21 has not given a figure,
-the figure is an earlier run's and says so. Run 21's sign-off passes, but
-the clock-trunk layer rule is not met (see *Open items*), so a run that
-meets it will replace these figures.
+the figure is an earlier run's and says so. The early models came after
+release 1.1. Their figures come from "run 21 rebuild", the same flow run
+again from commit 63cd29a, whose other views give run 21 views' figures
+unchanged. Run 21's sign-off passes, but the clock-trunk layer rule is not
+met (see *Open items*), so a run that meets it will replace these figures.
 
 Pins
 ----
@@ -308,21 +310,96 @@ does. What the models do not say:
 - They are of the functional mode only. Shift timing at the SoC uses the
   shift SDC's 20 ns budgets, and ``scan_out`` has no arc in the models
   because ``test_mode`` holds it low.
-- Each output has one clock-to-output arc, the latest path. The earliest
-  path is up to 0.816 ns earlier at the slow corner and 0.330 ns at the
-  fast corner (both ``csr_wready``), and 0.074 ns (slow) and 0.041 ns
-  (fast) earlier at the median output (run 21 views). A hold check at the SoC
-  on the block's outputs reads the latest arrival and is optimistic by
-  that much.
 - The ``csr_*`` arcs are against core_clk. The two-cycle relation of the
   control port is the SoC's constraint.
 - ``core_rst_n`` and ``lite_rst_n`` have a setup arc only, from the bound
   of one core period that the block keeps on them.
-- The models carry the 5% aging derate, applied by scaling the cell delay
-  tables of the kit's libraries, and no OCV, which the SoC applies.
+- The late models carry the 5% aging derate, applied by scaling the cell
+  delay tables of the kit's libraries. The early models give the
+  clock-to-output of an unaged part (see *Early models*). Neither has OCV,
+  which the SoC applies.
+- The setup arcs are an aged part's. Where the clock path inside the
+  block is longer than the data path, a new part needs more setup at that
+  port, by up to 52 ps at the slow corner and 22 ps at the fast corner
+  (``csr_wdata[22]``, run 21 rebuild timed by ``scripts/views_timing.tcl``
+  with the cell derate at 1.0). The largest setup of each interface
+  in the table above rises by 3 ps at most (``chk_req_ready``, fast
+  corner), so we have left the arcs as they are.
 - The fast model is computed with the SRAM macro's -55 C view beside the
   -40 C cells, the only fast view that the kit has for the macro, and the
   SoC's fast-corner analysis inherits that pairing.
+
+Early models
+~~~~~~~~~~~~
+
+The late models give each output its latest clock-to-output, which a
+setup check needs. A hold check needs the earliest, so each corner has an
+early model as well, and the SoC reads it as that corner's min library:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max iecc_checker_slow.lib
+   read_liberty -corner slow -min iecc_checker_slow_early.lib
+   read_liberty -corner fast -max iecc_checker_fast.lib
+   read_liberty -corner fast -min iecc_checker_fast_early.lib
+
+OpenSTA then takes the clock-to-output and hold arcs of every min path
+from the early model, and the arcs of every max path from the late one. It
+pairs the two cells port by port and arc by arc, so the early model is
+the late model with two kinds of tables changed:
+
+- Each clock-to-output table is moved, with its slope over load kept, to
+  the earliest arrival at the output's own load. Aging is a late derate,
+  so that arrival is an unaged part's, which comes 4.0 to 4.6% (37 to
+  132 ps) before an aged part's earliest.
+- Each hold constraint is the larger of an aged and an unaged part's.
+  The unaged one is larger at 13 ``phy_data`` arcs at the slow corner and
+  one at the fast corner, by 4.8 ps at most (run 21 rebuild).
+
+The table gives the earliest clock-to-output of an unaged part over each
+group of outputs, beside the latest from the late models, at 15 fF and
+against the rising edge at the ``core_clk`` pin (run 21 rebuild, no OCV).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Earliest, slow / fast
+     - Latest, slow / fast
+   * - ``chk_req_*`` outputs
+     - 1.841 / 0.811 ns
+     - 2.163 / 0.935 ns
+   * - ``chk_inv_ready``
+     - 1.935 / 0.851 ns
+     - 2.070 / 0.917 ns
+   * - ``req_ready``, ``req_slot``
+     - 2.385 / 1.015 ns
+     - 3.051 / 1.284 ns
+   * - ``axi_r*`` outputs
+     - 1.925 / 0.833 ns
+     - 2.595 / 1.097 ns
+   * - ``csr_*`` outputs
+     - 2.002 / 0.866 ns
+     - 3.332 / 1.402 ns
+
+A flow that reads one model per corner must time hold with the early
+model. With the late model alone, a hold check on an output is optimistic
+by the spread between the two, up to 0.929 ns at the slow corner and
+0.376 ns at the fast corner (``csr_wready``), and 0.172 ns and 0.081 ns at
+the median output (run 21 rebuild).
+
+The installed OpenROAD (26Q2) cannot write the early model by itself.
+``write_timing_model`` takes only the scene, library and cell names, and
+builds every clock-to-output table from the latest arrival. OpenSTA also
+ignores ``min_delay_flag``, and did not use a second ``rising_edge`` arc in
+one model for min paths when we tried it, so the min arcs cannot share a
+file with the max ones. ``flow/views.tcl`` therefore writes a model of the
+unaged part with the tool, times the earliest arrival at every output in
+the same session, and ``flow/early_liberty.py`` builds the early model from
+the late one with them. The model's ``comment`` says that it is
+generated. ``make views-check`` compares every early arc with the block's
+own timing of an unaged part, and fails on ``make views-check-early-bad``,
+whose copy of the fast early model has the ``axi_rvalid`` arc 5% late.
 
 Scheduler and front end
 -----------------------
@@ -498,15 +575,22 @@ the block. None is committed.
      - Timing model at 1.08 V and 125 C, with the aging derate
    * - ``iecc_checker_fast.lib``
      - Timing model at 1.32 V and -40 C (macros at -55 C), with the aging derate
+   * - ``iecc_checker_slow_early.lib``
+     - Early timing model at 1.08 V and 125 C for hold, generated from the slow model (see *Early models*)
+   * - ``iecc_checker_fast_early.lib``
+     - Early timing model at 1.32 V and -40 C for hold, generated from the fast model
 
 Each model is written in an OpenROAD session with its corner alone, from
 ``constraints/timing_model.sdc``, which leaves the clock port without a
-driving cell and times the AXI4-Lite slave on core_clk. The mode SDCs
-reference internal register pins and suit timing with the netlist and
-SPEF. ``make views-check`` of run 21 views compared 3,895 timing figures,
+driving cell and times the AXI4-Lite slave on core_clk. The early model of
+a corner is built in a session of its own with the kit's libraries. The
+mode SDCs reference internal register pins and suit timing with the
+netlist and SPEF. ``make views-check`` of run 21 views compared 3,895 timing figures,
 besides the LEF's size, supply and pin items, with no failure. The largest
 differences were 8.1 ps (slow) and 3.9 ps (fast) on setup and hold, 0.39%
-on clock-to-output and 0.50% on insertion delay.
+on clock-to-output and 0.50% on insertion delay. With the early models
+it compares 7,789 figures on run 21 rebuild, with no failure, and the
+early clock-to-output differs from the block's by 0.01 ps at most.
 
 Open items
 ----------
@@ -533,8 +617,11 @@ in ``signoff/pending``.
   sign-off), so the SoC budget on ``chk_req_*`` cannot be tightened.
 - The IR-drop check has not yet been fed through the SoC's TopMetal2
   straps (run 21).
-- The models give only the latest clock-to-output of each port, and they
-  cover the functional mode only (see *Port timing*).
+- The models cover the functional mode only, and their setup arcs are an
+  aged part's (see *Port timing*).
+- The early models are generated by ``flow/early_liberty.py``, since
+  ``write_timing_model`` in OpenROAD 26Q2 writes only the latest
+  clock-to-output (see *Early models*).
 - The block is larger than the requirements' estimate of about 32,000
   instances: synthesis gives 41,527 cells at a window depth of 40, the
   smallest accepted depth (run 21). The locked cell count of 64,000 is the

@@ -542,5 +542,7 @@ Our own scripts cover what the sign-off command does not:
 - ``scripts/check_views.py`` (``make views-check``) compares the hand-off
   views with the routed block, which ``scripts/views_timing.tcl`` times at
   each corner: LEF pins and sides, the SPEF corners, and every setup, hold
-  and clock-to-output arc of both Liberty models within 2%. It fails on
-  ``make views-check-bad``.
+  and clock-to-output arc of the late and the early Liberty model at both
+  corners within 2%, the early clock-to-output against the earliest
+  arrival of an unaged part. It fails on ``make views-check-bad`` and
+  ``make views-check-early-bad``.

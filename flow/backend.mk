@@ -9,7 +9,8 @@ FINAL_ODB := $(FLOW_OUT)/final.odb
 FINAL_GDS := $(FLOW_OUT)/final.gds
 FINAL_V := $(FLOW_OUT)/final.v
 VIEW_DIR := $(FLOW_OUT)/views
-VIEWS := $(addprefix $(VIEW_DIR)/$(FLOW_DESIGN),.gds .v .lef _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+VIEWS := $(addprefix $(VIEW_DIR)/$(FLOW_DESIGN),.gds .v .lef _slow.spef _fast.spef _slow.lib _fast.lib _slow_early.lib _fast_early.lib \
+  _func.sdc _shift.sdc)
 SDC_MODEL := constraints/timing_model.sdc
 CLOCK_REPORT_ODB ?= $(FINAL_ODB)
 
@@ -126,7 +127,7 @@ $(FINAL_GDS) $(FINAL_V): $(FINAL_ODB) ;
 views: $(VIEWS)
 
 $(FLOW_STAMPS)/views.stamp: $(FLOW_STAMPS)/finish.stamp flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/finish.stamp; echo AGING_DERATE=$(AGING_DERATE),$(SDC_FUNC) $(SDC_SHIFT) $(SDC_MODEL) flow/views.tcl flow/age_liberty.py flow/scale_spef.py)
+	$(call flow_stamp,cat $(FLOW_STAMPS)/finish.stamp; echo AGING_DERATE=$(AGING_DERATE),$(SDC_FUNC) $(SDC_SHIFT) $(SDC_MODEL) flow/views.tcl flow/age_liberty.py flow/early_liberty.py flow/scale_spef.py)
 
 # AGED LIBRARIES
 # Requirements: an extra 5% late derate on cell delay for aging.
@@ -148,6 +149,8 @@ $(VIEW_DIR)/$(FLOW_DESIGN).v: $(FINAL_ODB) $(FLOW_STAMPS)/views.stamp $(AGED_LIB
 	rm -f $(VIEWS)
 	$(call backend_openroad,flow/views.tcl,7_views_slow,slow,VIEW=slow AGED_LIB_DIR=$(AGED_DIR) SDC_MODEL=$(SDC_MODEL))
 	$(call backend_openroad,flow/views.tcl,7_views_fast,fast,VIEW=fast AGED_LIB_DIR=$(AGED_DIR) SDC_MODEL=$(SDC_MODEL))
+	$(call backend_openroad,flow/views.tcl,7_views_slow_early,slow,VIEW=slow_early SDC_MODEL=$(SDC_MODEL))
+	$(call backend_openroad,flow/views.tcl,7_views_fast_early,fast,VIEW=fast_early SDC_MODEL=$(SDC_MODEL))
 	$(call backend_openroad,flow/views.tcl,7_views_func,slow,VIEW=func)
 	$(call backend_openroad,flow/views.tcl,7_views_shift,slow,VIEW=shift)
 	cp $(FINAL_GDS) $(VIEW_DIR)/$(FLOW_DESIGN).gds

@@ -20,7 +20,8 @@ if {$view eq "slow"} {
       $view_dir/${design}_$corner.spef 1.0 $scale]
   }
 }
-set spef $view_dir/${design}_[expr {$view eq "fast" ? "fast" : "slow"}].spef
+set corner [expr {[string match fast* $view] ? "fast" : "slow"}]
+set spef $view_dir/${design}_$corner.spef
 
 # TIMING MODEL
 # Only the session's own corner is loaded, so the model carries that
@@ -34,6 +35,53 @@ if {$view in {slow fast}} {
   source $::env(SDC_MODEL)
   read_spef $spef
   write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
+}
+
+# EARLY MODEL
+# write_timing_model builds each clock-to-output table from the latest
+# arrival only, which leaves the SoC's hold check on the outputs optimistic.
+# The early model, which the SoC reads with read_liberty -min, is the late
+# model of the corner with every clock-to-output table moved to the
+# earliest arrival at the output's load (flow/early_liberty.py). Aging is a
+# late derate, so the earliest arrival is that of an unaged part, and this
+# session reads the kit's libraries. An unaged part also needs more hold
+# than an aged one at an input whose data path inside the block is longer
+# than its clock path, so the tool's model of the unaged part gives the
+# early model the larger hold of the two.
+if {$view in {slow_early fast_early}} {
+  if {[info exists ::env(AGED_LIB_DIR)]} {
+    error "the $view model is of an unaged part and needs the kit's libraries, not AGED_LIB_DIR"
+  }
+  source $::env(SDC_MODEL)
+  read_spef $spef
+  set unaged_model $out_dir/views_${view}_unaged.lib
+  write_timing_model -library_name ${design}_${view}_unaged -cell_name $design $unaged_model
+
+  # The delay calculation after write_timing_model leaves out the SDC's
+  # output loads until the parasitics are read again.
+  read_spef $spef
+  set_output_delay 0 -clock core_clk [all_outputs]
+  set arrival_file $out_dir/views_${view}_arrivals.txt
+  set channel [open $arrival_file w]
+  foreach port [all_outputs] {
+    set net [get_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]]
+    set load [format %.5f [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]]
+    foreach edge {rise fall} {
+      set arrivals {}
+      foreach delay {max min} {
+        set path_end [lindex [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path_end ne "" && ![$path_end is_unconstrained]} {
+          lappend arrivals [format %.5f [expr {[$path_end data_arrival_time] * 1e9}]]
+        }
+      }
+      if {[llength $arrivals] == 2} {
+        puts $channel "[get_full_name $port] $edge [join $arrivals] $load"
+      }
+    }
+  }
+  close $channel
+  puts [exec python3 $::env(FLOW_DIR)/early_liberty.py $view_dir/${design}_$corner.lib $unaged_model $arrival_file \
+    ${design}_$view $view_dir/${design}_$view.lib]
 }
 
 # ABSTRACT

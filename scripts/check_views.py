@@ -24,11 +24,15 @@ class Report:
         self.compared = 0
         self.path = path
 
-    def figure(self, label, expected, found, note="", scale=0.0, names=("view", "block")):
+    # optimistic is the sign of a difference that makes a check at the SoC
+    # optimistic, which the failure then says.
+    def figure(self, label, expected, found, note="", scale=0.0, names=("view", "block"), optimistic=0):
         self.compared += 1
         limit = TOLERANCE * max(abs(expected), scale)
         ok = abs(found - expected) <= limit
         share = 100 * (found - expected) / abs(expected) if expected else 0.0
+        if not ok and optimistic * (found - expected) > 0:
+            note += f"; {'later' if found > expected else 'lower'} than the block, so optimistic for hold"
         self.write(ok, f"{label}: {names[0]} {found:.5f}, {names[1]} {expected:.5f} ({share:+.2f}%){note}")
 
     def write(self, ok, text):
@@ -113,17 +117,20 @@ def interpolate(index, values, x):
 
 # BLOCK TIMING AND PINS
 def read_block(path, report):
-    block = {"setup": {}, "hold": {}, "output": {}, "untimed": set(), "through": [], "clock_tree": {}, "pins": defaultdict(list)}
+    block = {"setup": {}, "hold": {}, "unaged_hold": {}, "output": {}, "early_output": {}, "untimed": set(), "through": [],
+             "clock_tree": {}, "pins": defaultdict(list)}
     lines = Path(path).read_text().splitlines()
     if not lines or lines[-1] != "end":
         report.fail(f"{path}: incomplete, no closing line")
     for number, line in enumerate(lines, 1):
         words = line.split()
         try:
-            if words[0] in ("setup", "hold") and len(words) == 7:
+            if words[0] in ("setup", "hold", "unaged_hold") and len(words) == 7:
                 block[words[0]][(words[1], words[2])] = (float(words[3]), float(words[4]), float(words[5]), words[6])
             elif words[0] == "output" and len(words) == 6:
                 block["output"][(words[1], words[2])] = tuple(float(word) for word in words[3:])
+            elif words[0] == "early_output" and len(words) == 4:
+                block["early_output"][(words[1], words[2])] = float(words[3])
             elif words[0] == "clock_tree" and len(words) == 5:
                 block["clock_tree"][words[2]] = (float(words[3]), float(words[4]))
             elif words[0] == "untimed" and len(words) == 3:
@@ -274,7 +281,8 @@ def arcs(pin, report, corner):
     return found
 
 
-def check_timing(corner, pins, block, report):
+def check_timing(corner, pins, block, report, model_name=""):
+    corner = f"{corner} {model_name}".strip()
     tree = arcs(pins.get("core_clk", Group("pin", "core_clk")), report, corner)
     for edge in ("rise", "fall"):
         early, late = block["clock_tree"].get(edge, (None, None))
@@ -302,6 +310,10 @@ def check_timing(corner, pins, block, report):
                 for edge in ("rise", "fall"):
                     table = model.get((kind, f"{edge}_constraint"))
                     figure = block[check].get((name, edge))
+                    unaged = block["unaged_hold"].get((name, edge))
+                    part = ""
+                    if check == "hold" and model_name == "early" and figure and unaged and unaged[0] > figure[0]:
+                        figure, part = unaged, ", unaged part"
                     label = f"{corner} {check} {name} {edge}"
                     if table is None and figure is None:
                         continue
@@ -310,7 +322,8 @@ def check_timing(corner, pins, block, report):
                         continue
                     value, data, clock, endpoint = figure
                     report.figure(label, value, numbers(table.attributes["values"])[0],
-                                  f", at {endpoint} (data {data:.5f}, clock {clock:.5f})", max(abs(data), abs(clock)))
+                                  f", at {endpoint} (data {data:.5f}, clock {clock:.5f}{part})", max(abs(data), abs(clock)),
+                                  optimistic=-1 if check == "hold" else 0)
         elif direction == "output":
             capacitance = float(pin.attributes.get("capacitance", "nan"))
             for edge in ("rise", "fall"):
@@ -324,7 +337,13 @@ def check_timing(corner, pins, block, report):
                     continue
                 late, early, load = figure
                 value = interpolate(numbers(table.attributes["index_1"]), numbers(table.attributes["values"]), load)
-                report.figure(label, late, value, f", at {load:.5f} pF; earliest {early:.5f} ns is not in the model")
+                unaged = block["early_output"].get((name, edge))
+                if model_name != "early":
+                    report.figure(label, late, value, f", at {load:.5f} pF; earliest {early:.5f} ns aged")
+                elif unaged is None:
+                    report.fail(f"{label}: no unaged earliest arrival in the block")
+                else:
+                    report.figure(label, unaged, value, f", at {load:.5f} pF", optimistic=1)
                 report.figure(f"{corner} load of {name} {edge} (pin capacitance and {SDC_LOAD_PF} pF)", load, capacitance + SDC_LOAD_PF)
         else:
             report.fail(f"{corner} {name}: direction {direction}")
@@ -335,20 +354,56 @@ def check_timing(corner, pins, block, report):
             report.fail(f"{corner} {name}: not in the model")
 
 
+# The SoC reads the early model with read_liberty -min, and OpenSTA pairs it
+# with the late model port by port and arc by arc. Only the clock-to-output
+# tables may differ, and the hold tables may be higher.
+def check_pairing(corner, late, early, report):
+    compared = 0
+    for name in sorted(set(late) | set(early)):
+        if name not in late or name not in early:
+            report.fail(f"{corner} early model: pin {name} {'only in the early' if name in early else 'not in the early'} model")
+            continue
+        if late[name].attributes.get("direction") != early[name].attributes.get("direction"):
+            report.fail(f"{corner} early model: pin {name} direction differs")
+        tables = [{(timing.attributes.get("timing_type"), timing.attributes.get("related_pin"), table.kind): table
+                   for timing in pin.groups if timing.kind == "timing" for table in timing.groups}
+                  for pin in (late[name], early[name])]
+        if set(tables[0]) != set(tables[1]):
+            report.fail(f"{corner} early model: arcs of {name} differ, {sorted(set(tables[0]) ^ set(tables[1]))[:4]}")
+            continue
+        for key, table in tables[0].items():
+            compared += 1
+            moved = key[0] == "rising_edge" and key[2] in ("cell_rise", "cell_fall")
+            early_table = tables[1][key]
+            if key[0] == "hold_rising":
+                lower = [pair for pair in zip(numbers(table.attributes["values"]), numbers(early_table.attributes["values"]))
+                         if pair[1] < pair[0]]
+                if lower:
+                    report.fail(f"{corner} early model: {name} hold {key[2]} {lower[0][1]:.5f} below the late model's {lower[0][0]:.5f}")
+            elif not moved and table.attributes != early_table.attributes:
+                report.fail(f"{corner} early model: {name} {key[0]} {key[2]} differs from the late model")
+    report.write(compared > 0, f"{corner} early model: {len(late)} pins and {compared} tables paired with the late model")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", type=Path)
     parser.add_argument("design")
     parser.add_argument("block", nargs="+", help="CORNER=FILE, the block's own timing and pins")
-    parser.add_argument("--liberty", action="append", default=[], help="CORNER=FILE in place of the view")
+    parser.add_argument("--liberty", action="append", default=[],
+                        help="MODEL=FILE in place of the view, MODEL one of slow, fast, slow_early and fast_early")
     parser.add_argument("--report", default="views_check.txt")
     args = parser.parse_args()
     report = Report(args.report)
 
-    names = [f"{args.design}{suffix}" for suffix in (".gds", ".v", ".lef", "_slow.spef", "_fast.spef", "_slow.lib",
-                                                     "_fast.lib", "_func.sdc", "_shift.sdc")]
-    liberty = {corner: args.views / f"{args.design}_{corner}.lib" for corner in RC_SCALE}
-    liberty.update((corner, Path(path)) for corner, path in (item.split("=", 1) for item in args.liberty))
+    names = [f"{args.design}{suffix}" for suffix in (".gds", ".v", ".lef", "_slow.spef", "_fast.spef", "_func.sdc",
+                                                     "_shift.sdc")]
+    liberty = {f"{corner}{model}": args.views / f"{args.design}_{corner}{model}.lib"
+               for corner in RC_SCALE for model in ("", "_early")}
+    for model, path in (item.split("=", 1) for item in args.liberty):
+        if model not in liberty:
+            parser.error(f"--liberty {model}: no such model")
+        liberty[model] = Path(path)
     blocks = dict(item.split("=", 1) for item in args.block)
     missing = [str(path) for path in [args.views / name for name in names] + list(liberty.values())
                + [Path(path) for path in blocks.values()] if not path.is_file()]
@@ -368,12 +423,15 @@ def main():
         if timing[corner].get("corner") != corner:
             report.fail(f"{blocks[corner]} was timed at the {timing[corner].get('corner')} corner, not {corner}")
         pins = liberty_pins(read_liberty(liberty[corner], report), args.design)
-        if not pins:
-            report.fail(f"{liberty[corner]}: no cell {args.design}")
+        early_pins = liberty_pins(read_liberty(liberty[f"{corner}_early"], report), args.design)
+        if not pins or not early_pins:
+            report.fail(f"{liberty[corner] if not pins else liberty[corner + '_early']}: no cell {args.design}")
             continue
         if corner == "slow":
             check_ports(args.views, args.design, lef, pins, report)
         check_timing(corner, pins, timing[corner], report)
+        check_pairing(corner, pins, early_pins, report)
+        check_timing(corner, early_pins, timing[corner], report, "early")
     return report.finish()
 
 

@@ -92,7 +92,7 @@ VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
 VIEWS_CHECK = $(PYTHON) scripts/check_views.py $(VIEW_DIR) $(FLOW_DESIGN) \
   slow=$(VIEWS_CHECK_DIR)/block_slow.txt fast=$(VIEWS_CHECK_DIR)/block_fast.txt
 
-.PHONY: views-check views-check-bad
+.PHONY: views-check views-check-bad views-check-early-bad
 
 $(VIEWS_CHECK_DIR)/block_%.txt: $(FINAL_ODB) $(VIEW_DIR)/$(FLOW_DESIGN).v $(SDC_FUNC) scripts/views_timing.tcl
 	@mkdir -p $(@D)
@@ -113,3 +113,13 @@ views-check-bad: $(VIEWS_CHECK_DIR)/block_slow.txt $(VIEWS_CHECK_DIR)/block_fast
 	  > $(VIEWS_CHECK_DIR)/views_check_bad.log; test $$? -eq 1
 	grep '^FAIL slow clock to axi_rvalid rise' $(VIEWS_CHECK_DIR)/views_check_bad.log
 	@echo "views-check-bad: the shifted arc was caught"
+
+# The early clock-to-output arc of axi_rvalid is 5% late in a copy of the
+# fast early model, which would make the SoC's hold check optimistic, and
+# the check must fail on that arc.
+views-check-early-bad: $(VIEWS_CHECK_DIR)/block_slow.txt $(VIEWS_CHECK_DIR)/block_fast.txt
+	$(PYTHON) tests/cases/shift_liberty_arc.py $(VIEW_DIR)/$(FLOW_DESIGN)_fast_early.lib $(VIEWS_CHECK_DIR)/shifted_fast_early.lib axi_rvalid 1.05
+	$(VIEWS_CHECK) --liberty fast_early=$(VIEWS_CHECK_DIR)/shifted_fast_early.lib --report $(VIEWS_CHECK_DIR)/views_check_early_bad.txt \
+	  > $(VIEWS_CHECK_DIR)/views_check_early_bad.log; test $$? -eq 1
+	grep '^FAIL fast early clock to axi_rvalid rise.*optimistic for hold' $(VIEWS_CHECK_DIR)/views_check_early_bad.log
+	@echo "views-check-early-bad: the shifted early arc was caught"

@@ -4,10 +4,11 @@
 Reads the block's own timing that ``make views-check`` wrote
 (build/checks/views/block_slow.txt and block_fast.txt) and the check's
 report (views_check.txt), and prints, for each interface of the
-integration notes, the largest setup and hold and the latest
-clock-to-output at each corner, the spread between the earliest and the
-latest clock-to-output, the clock tree path of the block and of the
-models, and the largest difference between the models and the block.
+integration notes, the largest setup and hold, the latest clock-to-output
+and the earliest of an unaged part at each corner, the spread between the
+earliest and the latest clock-to-output, the clock tree path of the block
+and of the models, and the largest difference between the models and the
+block.
 With a second argument, the views folder (build/iecc_checker/views), it
 also prints the views' own figures that doc/release_notes.rst quotes: SPEF
 net counts and total capacitance, the SDC's port delays, and the Liberty
@@ -42,7 +43,7 @@ def base(port):
 
 
 def read_block(path):
-    figures = {"setup": {}, "hold": {}, "output": {}, "tree": []}
+    figures = {"setup": {}, "hold": {}, "output": {}, "early": {}, "tree": []}
     ended = False
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
@@ -56,11 +57,14 @@ def read_block(path):
             port, late, early = words[1], float(words[3]), float(words[4])
             old = figures["output"].get(port, (late, early))
             figures["output"][port] = (max(late, old[0]), min(early, old[1]))
+        elif kind == "early_output" and len(words) == 4:
+            port, early = words[1], float(words[3])
+            figures["early"][port] = min(early, figures["early"].get(port, early))
         elif kind == "clock_tree" and len(words) == 5:
             figures["tree"] += [float(words[3]), float(words[4])]
         elif kind == "end":
             ended = True
-        elif kind in ("corner", "through", "untimed", "die", "pin"):
+        elif kind in ("corner", "through", "untimed", "die", "pin", "unaged_hold"):
             continue
         else:
             sys.exit(f"{path}:{number}: unparsed line: {line}")
@@ -94,11 +98,25 @@ def main():
         if None in values:
             missing = True
         print(f"  {label:32s} clock to output " + " / ".join("missing" if v is None else f"{v:.3f}" for v in values))
+    for label, test in OUTPUT_GROUPS:
+        values = [group_max(blocks[c]["early"], test, lambda v: -v) for c in ("slow", "fast")]
+        if None in values:
+            missing = True
+        print(f"  {label:32s} earliest clock to output, unaged "
+              + " / ".join("missing" if v is None else f"{-v:.3f}" for v in values))
     for corner in ("slow", "fast"):
         spread = {p: v[0] - v[1] for p, v in blocks[corner]["output"].items()}
         worst = max(spread, key=spread.get)
         print(f"{corner}: earliest clock-to-output up to {spread[worst]:.3f} ns before the latest ({worst}), "
               f"median over outputs {statistics.median(spread.values()):.3f} ns")
+        unaged = {p: v[0] - blocks[corner]["early"][p] for p, v in blocks[corner]["output"].items() if p in blocks[corner]["early"]}
+        if len(unaged) != len(spread):
+            missing = True
+            print(f"{corner}: {len(spread) - len(unaged)} outputs without an unaged earliest clock-to-output")
+        if unaged:
+            worst = max(unaged, key=unaged.get)
+            print(f"{corner}: unaged earliest clock-to-output up to {unaged[worst]:.3f} ns before the latest ({worst}), "
+                  f"median over outputs {statistics.median(unaged.values()):.3f} ns")
         tree = blocks[corner]["tree"]
         if not tree:
             missing = True
@@ -106,7 +124,7 @@ def main():
         else:
             print(f"{corner}: block clock tree path {min(tree):.3f} to {max(tree):.3f} ns")
     report = (checks / "views_check.txt").read_text().splitlines()
-    worst = {"constraint": {}, "output": {}, "tree": {}}
+    worst = {"constraint": {}, "output": {}, "early": {}, "tree": {}}
     pattern = re.compile(r"^(pass|FAIL) (slow|fast) (.*?): view ([-0-9.]+), block ([-0-9.]+) \(([-+0-9.]+)%\)")
     for line in report:
         match = pattern.match(line)
@@ -118,6 +136,8 @@ def main():
             key, value = "constraint", abs(view - block) * 1000
         elif label.startswith("clock to "):
             key, value = "output", abs(share)
+        elif label.startswith("early clock to "):
+            key, value = "early", abs(share)
         elif label.startswith("insertion delay"):
             key, value = "tree", abs(share)
             tree = worst.setdefault("model_tree", {}).setdefault(corner, [])
@@ -128,7 +148,8 @@ def main():
     for corner in ("slow", "fast"):
         try:
             print(f"{corner}: models against the block: setup and hold up to {worst['constraint'][corner]:.1f} ps, "
-                  f"clock to output up to {worst['output'][corner]:.2f}%, insertion delay up to {worst['tree'][corner]:.2f}%; "
+                  f"clock to output up to {worst['output'][corner]:.2f}%, early clock to output up to "
+                  f"{worst['early'][corner]:.2f}%, insertion delay up to {worst['tree'][corner]:.2f}%; "
                   f"model clock tree path {min(worst['model_tree'][corner]):.3f} to {max(worst['model_tree'][corner]):.3f} ns")
         except KeyError as error:
             missing = True
@@ -161,7 +182,7 @@ def views_figures(views):
     inputs = len(re.findall(r"^\s*set_input_delay", sdc, re.M))
     outputs = len(re.findall(r"^\s*set_output_delay", sdc, re.M))
     print(f"func SDC: {inputs} set_input_delay and {outputs} set_output_delay commands")
-    for corner in ("slow", "fast"):
+    for corner in ("slow", "fast", "slow_early", "fast_early"):
         lib = (views / f"{design}_{corner}.lib").read_text()
         arcs = {kind: len(re.findall(rf"timing_type\s*:\s*\"?{kind}\"?\s*;", lib))
                 for kind in ("setup_rising", "hold_rising", "rising_edge", "min_clock_tree_path", "max_clock_tree_path")}

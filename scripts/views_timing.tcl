@@ -89,28 +89,38 @@ foreach line [split $latency_report \n] {
 # SETUP AND HOLD AT THE INPUTS
 # A figure is the largest over the endpoints that the port reaches: data
 # arrival less clock arrival plus setup, or clock arrival less data
-# arrival plus hold. Both arrivals are written beside it.
+# arrival plus hold. Both arrivals are written beside it, and the outputs
+# that the port reaches through the block are returned as well.
+proc input_check {port edge check} {
+  set worst ""
+  set worst_end ""
+  set through {}
+  foreach path_end [find_timing_paths -${edge}_from $port -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
+                      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[$path_end is_unconstrained] || [$path_end target_clk] eq "NULL"} continue
+    if {[$path_end is_output_delay]} {
+      lappend through [get_full_name [$path_end pin]]
+      continue
+    }
+    set arrival [$path_end data_arrival_time]
+    set clock [$path_end target_clk_delay]
+    set figure [expr {$check eq "setup" ? $arrival - $clock + [$path_end margin] : $clock - $arrival + [$path_end margin]}]
+    if {$worst eq "" || $figure > $worst} {
+      set worst $figure
+      set worst_end "[ns $arrival] [ns $clock] [get_full_name [$path_end pin]]"
+    }
+  }
+  return [list $worst $worst_end $through]
+}
+
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
   set found 0
   foreach edge {rise fall} {
-    foreach {check delay} {setup max hold min} {
-      set worst ""
-      set worst_end ""
-      foreach path_end [find_timing_paths -${edge}_from $port -path_delay $delay \
-                          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        if {[$path_end is_unconstrained] || [$path_end target_clk] eq "NULL"} continue
-        if {[$path_end is_output_delay]} {
-          puts $dump "through $name [get_full_name [$path_end pin]]"
-          continue
-        }
-        set arrival [$path_end data_arrival_time]
-        set clock [$path_end target_clk_delay]
-        set figure [expr {$check eq "setup" ? $arrival - $clock + [$path_end margin] : $clock - $arrival + [$path_end margin]}]
-        if {$worst eq "" || $figure > $worst} {
-          set worst $figure
-          set worst_end "[ns $arrival] [ns $clock] [get_full_name [$path_end pin]]"
-        }
+    foreach check {setup hold} {
+      lassign [input_check $port $edge $check] worst worst_end through
+      foreach target $through {
+        puts $dump "through $name $target"
       }
       if {$worst ne ""} {
         puts $dump "$check $name $edge [ns $worst] $worst_end"
@@ -147,6 +157,33 @@ foreach port [all_outputs] {
   }
   if {!$found} {
     puts $dump "untimed $name output"
+  }
+}
+
+# EARLIEST CLOCK TO OUTPUT, UNAGED
+# Aging is a late derate, so the early model gives the earliest arrival of
+# an unaged part, and the block is timed here the same way.
+set_timing_derate -early -cell_delay 1.0
+foreach port [all_outputs] {
+  foreach edge {rise fall} {
+    set path_end [lindex [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path_end ne "" && ![$path_end is_unconstrained]} {
+      puts $dump "early_output [get_full_name $port] $edge [ns [$path_end data_arrival_time]]"
+    }
+  }
+}
+
+# HOLD AT THE INPUTS, UNAGED
+# Where the data path inside the block is longer than the clock path, an
+# unaged part needs more hold than an aged one, and the early model takes
+# the larger of the two.
+set_timing_derate -late -cell_delay 1.0
+foreach port [all_inputs -no_clocks] {
+  foreach edge {rise fall} {
+    lassign [input_check $port $edge hold] worst worst_end
+    if {$worst ne ""} {
+      puts $dump "unaged_hold [get_full_name $port] $edge [ns $worst] $worst_end"
+    }
   }
 }
 

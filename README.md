@@ -95,7 +95,8 @@ reference model and the self-checking bench (15 runs), coverage and
 mutants; the constraints of both modes; the flow from synthesis through
 scan, the scripted clock tree, routing, the ECO stage, fill and GDS to the
 hand-off views (GDS, netlist, LEF, SPEF and Liberty at both corners, the
-Liberty written from libraries aged by 5%, SDC of both modes), which
+late Liberty written from libraries aged by 5% and an early Liberty for
+hold, SDC of both modes), which
 `make views-check` compares with the routed block; `make signoff` to
 SIGNOFF PASS (runs 16, 20 and 21, run 21 from a fresh clone of main);
 design-review row 23 (a read accepted just before a core reset ends with
@@ -125,9 +126,10 @@ Open, in `signoff/pending` with its figure and cause:
 
 Open outside `signoff/pending`, as doc/integration.rst lists them: the
 IR-drop check has not been fed through the SoC's TopMetal2 straps; the
-models give each output only its latest clock-to-output and cover the
-functional mode only; the block is larger than the estimate of about
-32,000 instances.
+models cover the functional mode only; the early models for hold are
+generated from the late ones by `flow/early_liberty.py`, because
+`write_timing_model` writes only the latest clock-to-output; the block is
+larger than the estimate of about 32,000 instances.
 
 How design-review row 23 was closed: run 17 took the SLVERR change
 (260073d) through the flow and failed (setup -0.176 ns at `axi_rdata[50]`,
@@ -212,11 +214,15 @@ the kit's tables by 1.05 before the model is written, because
 port's setup or hold figure to 2% of the larger of the figure and its data
 or clock arrival, not of the figure alone, because a setup figure of a few
 tens of picoseconds differs by 1 to 8 ps between the model and the block;
-clock-to-output and insertion delay are held to 2% of the figure. The
-hand-off Liberty also gives each
-output only its latest clock-to-output, so a hold check at the SoC on the
-block's outputs is optimistic by up to 0.816 ns at the slow corner (run 21
-views, `csr_wready`; `doc/integration.rst`).
+clock-to-output and insertion delay are held to 2% of the figure.
+`write_timing_model` gives each output only its latest clock-to-output, so
+each corner also has an early model for the SoC's hold check, read with
+`read_liberty -min`. It is the late model with every clock-to-output table
+moved to the earliest arrival of an unaged part and every hold constraint
+raised to the unaged part's where that is larger, and the views check holds
+it to the block in the same way. Without it a hold check at the SoC on
+the block's outputs would be optimistic by up to 0.929 ns at the slow
+corner (`csr_wready`; `doc/integration.rst`).
 
 
 ## Use
@@ -235,9 +241,9 @@ signs the block off.
 | `make signoff` | All of the above, the own checks on the routed database, the whole `signoff run`, `runs/signoff_record.rst` and `runs/signoff.csv` (outside CI; about 3 h 11 min in run 21, most of it in routing and the sign-off's DRC; it ends with an error while the clock report fails its trunk rule, after writing the record) |
 | `make model` | The Murphi models (outside CI, about six minutes) |
 | `make scan-sim`, `make xcheck`, `make utilization`, `make clock-report` | Own checks: scan shift through every chain, four-state check after reset, utilization, clock insertion, skew and trunk wiring |
-| `make views-check` | The hand-off views against the routed block: LEF pins and sides, SPEF corners, and every Liberty arc against the block's own timing at both corners |
+| `make views-check` | The hand-off views against the routed block: LEF pins and sides, SPEF corners, and every arc of the late and early Liberty models against the block's own timing at both corners |
 | `scripts/integration_figures.py build/checks/views build/iecc_checker/views`, `scripts/clock_report_excerpt.sh` | Print the port, clock and view figures that doc/integration.rst and doc/release_notes.rst quote; write the runs/ excerpt of the clock report. Each fails on a missing or unreadable input |
-| `make reset-domain-bad`, `make reset-domain-sync-bad`, `make constrained-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven`, `make views-check-bad`, `make open-net-bad`, `make eco-verdict-bad`, `make clock-report-bad` | Each own check on a bad input, which it must fail |
+| `make reset-domain-bad`, `make reset-domain-sync-bad`, `make constrained-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven`, `make views-check-bad`, `make views-check-early-bad`, `make open-net-bad`, `make eco-verdict-bad`, `make clock-report-bad` | Each own check on a bad input, which it must fail |
 
 The test command is `make test THREADS=8`. It gives the function checks
 the seven cores of the CI machine's 15 that the flow's eight threads leave
