@@ -1,6 +1,7 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/wire_splice.tcl
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram.lef
@@ -98,12 +99,6 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# A patch is stored as four offsets from the last point, starting at its
-# own op, which the decoder cannot hand to Tcl.
-proc rect_deltas {wire decoder} {
-  set start [$decoder getJunctionId]
-  return [lmap index [list $start [incr start] [incr start] [incr start]] {$wire getData $index}]
-}
 
 set held 0
 set released 0
@@ -222,77 +217,7 @@ set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROU
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_end_iter $iterations
 
 # WIRES
-# Each routed net's wire goes out op for op, in the order of the encoder
-# that wrote it, so that the stage can write the same wire into its own
-# database. Rules and the first point of a branch belong to the path that
-# they open.
-proc rule_name {decoder} {
-  set rule [$decoder getRule]
-  return [list [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
-}
-
-proc path_rule {decoder} {
-  if {[$decoder peek] == 11} {
-    $decoder next
-    return [rule_name $decoder]
-  }
-  return {}
-}
-
-set channel [open $::env(ECO_WIRES) w]
-set unrouted {}
-dict for {name net} $routed {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    lappend unrouted $name
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set ops {}
-  while {[set op [$decoder next]] != 12} {
-    switch $op {
-      0 {
-        set layer [[$decoder getLayer] getName]
-        set type [$decoder getWireType]
-        lappend ops [list path $layer $type [path_rule $decoder]]
-      }
-      1 {
-        set junction [$decoder getJunctionValue]
-        set type [$decoder getWireType]
-        set rule [path_rule $decoder]
-        set next [$decoder next]
-        if {$next == 4} {
-          lappend ops [list branch $junction $type $rule]
-        } elseif {$next == 5} {
-          lappend ops [list branch $junction $type $rule [lindex [$decoder getPoint_ext] 2]]
-        } else {
-          error "net $name: branch without a point"
-        }
-      }
-      2 - 3 {
-        set kind [expr {$op == 2 ? "short" : "virtual"}]
-        set junction [$decoder getJunctionValue]
-        set layer [[$decoder getLayer] getName]
-        set type [$decoder getWireType]
-        lappend ops [list $kind $junction $layer $type [path_rule $decoder]]
-      }
-      4 { lappend ops [list point {*}[$decoder getPoint]] }
-      5 { lappend ops [list point {*}[$decoder getPoint_ext]] }
-      6 { lappend ops [list via [[$decoder getVia] getName]] }
-      7 { lappend ops [list tech_via [[$decoder getTechVia] getName]] }
-      8 { lappend ops [list rect {*}[rect_deltas $wire $decoder]] }
-      9 {
-        set iterm [$decoder getITerm]
-        lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      }
-      10 { lappend ops [list bterm [[$decoder getBTerm] getName]] }
-      default { error "net $name: unexpected wire op $op" }
-    }
-  }
-  puts $channel [list $name [$wire length] $ops]
-}
-close $channel
+set unrouted [write_wires $routed $::env(ECO_WIRES)]
 if {[llength $unrouted]} {
   error "ECO route left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
 }

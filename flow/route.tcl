@@ -67,14 +67,35 @@ proc trunk_signatures {block} {
   return $signatures
 }
 
-proc changed_trunk_nets {block signatures} {
+proc changed_trunk_nets {block signatures label} {
+  global report_dir
   set now [trunk_signatures $block]
   set changed {}
+  set channel [open $report_dir/trunk_changes.rpt a]
   dict for {name signature} $signatures {
-    if {![dict exists $now $name] || [dict get $now $name] ne $signature} {
+    if {![dict exists $now $name]} {
       lappend changed $name
+      puts $channel "$label: $name: no longer a trunk net"
+    } elseif {[dict get $now $name] ne $signature} {
+      lappend changed $name
+      lassign $signature pins ops
+      lassign [dict get $now $name] pins_now ops_now
+      foreach pin $pins_now {
+        if {$pin ni $pins} {
+          puts $channel "$label: $name: pin now $pin"
+        }
+      }
+      foreach pin $pins {
+        if {$pin ni $pins_now} {
+          puts $channel "$label: $name: pin was $pin"
+        }
+      }
+      if {$ops ne $ops_now} {
+        puts $channel "$label: $name: wire of [llength $ops] ops now [llength $ops_now]"
+      }
     }
   }
+  close $channel
   return $changed
 }
 
@@ -192,8 +213,18 @@ if {$step eq "global"} {
     }
   }
   puts "Clock trunk: [llength $trunk_nets] nets, [llength $trunk_insts] cells held in place"
+  # The incremental route after each repair step destroys the wires of the
+  # nets on every cell that the step touched, the trunk nets of 593 clock
+  # gates among them, though no trunk cell moves. The trunk's wires are
+  # therefore written out here and written back after the last step.
   if {$trunk_first} {
+    source $::env(FLOW_DIR)/wire_splice.tcl
     set trunk_before [trunk_signatures $block]
+    set trunk_wires {}
+    foreach net $trunk_nets {
+      dict set trunk_wires [$net getName] $net
+    }
+    write_wires $trunk_wires $out_dir/5_1_grt_trunk.wires
   }
 
   # TIMING AT GLOBAL ROUTE
@@ -271,9 +302,11 @@ if {$step eq "global"} {
         incr trunk_diodes
       }
     }
-    set moved_trunk [changed_trunk_nets $block $trunk_before]
-    puts "Trunk held: $trunk_diodes new diodes on trunk nets taken out, [llength $moved_trunk] trunk nets changed\
-      [lrange $moved_trunk 0 9]"
+    set rewired [llength [changed_trunk_nets $block $trunk_before "global route, after the repair"]]
+    splice_wires $block $out_dir/5_1_grt_trunk.wires
+    set moved_trunk [changed_trunk_nets $block $trunk_before "global route, written back"]
+    puts "Trunk held: $trunk_diodes new diodes on trunk nets taken out, $rewired trunk wires written back,\
+      [llength $moved_trunk] trunk nets changed [lrange $moved_trunk 0 9]"
     if {[llength $moved_trunk]} {
       error "the global-route stage changed [llength $moved_trunk] trunk nets: [lrange $moved_trunk 0 9]"
     }
@@ -413,6 +446,11 @@ if {$step eq "detailed"} {
   source $::env(FLOW_DIR)/wire_splice.tcl
   set block [ord::get_db_block]
   set trunk_before [trunk_signatures $block]
+  set trunk_wires {}
+  foreach name [dict keys $trunk_before] {
+    dict set trunk_wires $name [$block findNet $name]
+  }
+  write_wires $trunk_wires $out_dir/5_2_route_trunk.wires
   proc held_route {nets cells label guides} {
     global out_dir report_dir
     set block [ord::get_db_block]
@@ -468,7 +506,8 @@ if {$step eq "detailed"} {
 
   # Each antenna round places diodes with every other cell locked and
   # routes only the nets that take one. A diode on a trunk net could not
-  # be wired, so it is taken out; the trunk stage met the rule on those.
+  # be wired, so it is taken out; the trunk stage's antenna check covers
+  # those nets.
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     set before {}
     set locked {}
@@ -504,8 +543,13 @@ if {$step eq "detailed"} {
   }
   check_antennas -report_file $report_dir/5_route_antennas.rpt
 
-  set moved_trunk [changed_trunk_nets $block $trunk_before]
-  puts "Held-trunk route: $markers DRC violations, [llength $moved_trunk] trunk nets changed [lrange $moved_trunk 0 9]"
+  # The antenna repair's incremental route destroys wires as the global
+  # route's repair does, so the trunk's are written back here as well.
+  set rewired [llength [changed_trunk_nets $block $trunk_before "detailed route, after the antenna repair"]]
+  splice_wires $block $out_dir/5_2_route_trunk.wires
+  set moved_trunk [changed_trunk_nets $block $trunk_before "detailed route, written back"]
+  puts "Held-trunk route: $markers DRC violations, $rewired trunk wires written back,\
+    [llength $moved_trunk] trunk nets changed [lrange $moved_trunk 0 9]"
   if {[llength $moved_trunk]} {
     error "the detailed route changed [llength $moved_trunk] trunk nets: [lrange $moved_trunk 0 9]"
   }
