@@ -8,7 +8,9 @@ and each row gives a fault that they showed, with the fix now in the plan.
 The last column names the run that covers each row. Rows 1 to 19 come
 from that review; rows 20 to 22 come from a second reading of the plan
 and the requirements, in which nothing was run. Rows 23 to 26 come from
-the reading of the plan as corrected after runs 08 and 09. At commit de7fb70 all
+the reading of the plan as corrected after runs 08 and 09. Rows 27 to 31
+come from the review of the trunk-first route (``TRUNK_ROUTE=1``), the
+fifth attempt on the clock-trunk layer rule, and are judged by run 22. At commit de7fb70 all
 twelve bench runs pass, ``make model`` finds no error in either model,
 ``scripts/reset_domain_check.py`` passes on the synthesized netlist and
 fails on both bad cases in ``tests/cases``, and a trial global route of the
@@ -276,3 +278,67 @@ misses stand in ``signoff/pending``.
        utilization that results, at WINDOW_DEPTH 40 only.
      - ``make floorplan-check``, ``make utilization`` (52.06% on the frozen
        RTL; 52.50% in run 16)
+   * - 27
+     - Pin windows as wide as the clock report's 10 um reach keep the
+       11 um joins from a gate's output to the buffer against its right
+       side open on Metal3.
+     - Serious
+     - The trunk stage mirrors each trunk cell whose input then lies within
+       3 um of its driver (122 cells, 85 of them gate buffers, from 11.58
+       to 1.88 um), and opens Metal2 and Metal3 only over the pins of the
+       nets being routed, two Metal4 pitches either side (one left 757
+       spacing markers at the window edges). Nets that still leave Metal4
+       and Metal5 beyond pin access are routed again with windows at their
+       own pins only.
+     - ``make clock-report-trunk`` on run 22's trunk stage, and the full
+       report after its detailed route: 0 segments off Metal4 and Metal5
+       beyond pin access at both corners (run 21: 222)
+   * - 28
+     - The clock report stops on a database with only the trunk routed,
+       because the leaf nets have no wires, so it counts no segment there.
+     - Lesser
+     - ``CLOCK_REPORT_SCOPE=trunk`` checks connectivity, layers and widths
+       of the trunk nets only and times the tree with the trunk extracted
+       and the leaf nets on placement estimates. The full report is
+       unchanged.
+     - ``make clock-report-trunk`` on run 22's trunk stage (PASS at both
+       corners); the full report on a rebuild of run 21's final database
+       still fails with 222 segments
+   * - 29
+     - Skew padding after the trunk is held leaves a held wire on a pin
+       that the pad's output net now owns: a short, an open pad input and
+       a pad among fixed cells.
+     - Serious
+     - Padding runs inside the trunk stage on the extracted trunk, before
+       anything is held: 228 pads, legalized, and the 341 trunk nets they
+       split are routed again with the rest of the trunk held.
+     - The trunk stage's own count in run 22: the 341 split nets routed
+       with the rest held, 0 markers after a second session, and no open
+       tree net in the clock report. DRC and LVS of a sign-off run are not
+       yet run on it (runs/22)
+   * - 30
+     - Neither end of the skew can move freely: the east output registers
+       (1.518 ns in run 21) have 0.047 ns of setup slack at their outputs,
+       and the latest gated flops (2.094 ns) set the other end.
+     - Serious
+     - A late shift is answered at the late tail, not by moving the east
+       branch. The trunk stage's own figures decide it before the rest is
+       routed, and the full report times the tree again after the signal
+       route.
+     - Clock report at both corners on run 22's trunk stage (skew 0.499
+       and 0.204 ns, latest 1.951 ns) and after its detailed route (0.571
+       and 0.251 ns, east registers 1.515 to 1.539 ns); setup after routing
+       is not yet measured
+   * - 31
+     - A held trunk cannot take a diode later, since the diode could not be
+       wired, and a 0.40 um Metal4 run into a small buffer's input reaches
+       the antenna ratio at about 107 um.
+     - Serious
+     - The trunk stage checks the antenna rule on the routed trunk and
+       places diodes at the inputs in breach before any other net is
+       routed. Later stages take out any diode that they would place on a
+       trunk net.
+     - The trunk stage's verdict in run 22: not met. Two trunk nets keep
+       a Metal4 ratio over 200 at a clock gate's CLK pin through three
+       diodes each, which the router joined over Metal5 (runs/22). Open
+

@@ -7,7 +7,28 @@ macros. This release hands over its layout and views for integration.
 How to connect and time the block is in *Integration notes for
 iecc_checker*.
 
-Release 1.1 is tagged ``v1.1``. Its figures come from run 21 (runs/21),
+Each release is the commit below, which carries its records and
+documents, and its figures come from a full run of an earlier commit. A
+copy of the repository may lack the tags, so the commit names the
+release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Tag
+     - Figures from
+   * - 1.0
+     - 7e55184
+     - ``v1.0``
+     - run 16, a fresh clone of 80a1712
+   * - 1.1
+     - 84e6623
+     - ``v1.1``
+     - run 21, a fresh clone of 61de084
+
+Release 1.1 is commit 84e6623 (tag ``v1.1``). Its figures come from run 21 (runs/21),
 a full ``make signoff`` from a fresh clone of commit 61de084, with its
 sign-off, and from the views that ``make views`` wrote from run 21's
 routed database ("run 21 views"). Later commits up to the tag change
@@ -164,15 +185,22 @@ detailed router's. The first item stands in ``signoff/pending``.
 - 222 clock-trunk segments lie off Metal4 and Metal5, or below 0.40 um
   wide, beyond pin access (201 on Metal3, 21 on Metal2; run 21 clock
   report; run 16: 322). The recorded attempts (runs/08 to runs/15) have
-  not removed them.
+  not removed them. A fifth, which routes the trunk before the rest
+  (``TRUNK_ROUTE=1``, run 22), left no such segment after the detailed
+  route but is not finished and is not part of this release.
 - The worst setup path is an east output with +0.047 ns at the slow
   corner; the SoC's budget on ``chk_req_*`` is the 4.9 ns that the
   interface gives, and nothing beyond it.
 - The IR drop of 0.105% on VDD and 0.086% on VSS (run 21 sign-off) was measured with every
   TopMetal1 pin held at the supply, not through the SoC's TopMetal2
   straps. The block keeps 0.5% of the 2% and the SoC 1.5%.
-- Each model gives only the latest clock-to-output of a port, up to
-  0.816 ns later than the earliest at the slow corner (run 21 views).
+- Each model of release 1.1 gives only the latest clock-to-output of a
+  port, up to 0.816 ns later than the earliest at the slow corner (run 21
+  views). From ef2d16f, ``make views`` also writes an early model for each
+  corner for the SoC's hold check, which ``make views-check`` compared
+  with a rebuild of run 21's routed database (*Integration notes for
+  iecc_checker*, Early models). Until a release carries them, the SoC
+  must allow for the spread given there.
 - The models are of the functional mode only.
 - The block is larger than the requirements' estimate of about 32,000
   instances (41,527 cells at synthesis at the smallest accepted window

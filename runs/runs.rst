@@ -229,3 +229,13 @@ area at that stage (um2, without macros).
      - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
      - 1,198,800 (sign-off cell area)
      - 21_fresh_clone_of_main.rst
+   * - 22
+     - a1661d2 (fresh clone, to global route), then 0033f24 (work folder)
+     - trunk-first route (``TRUNK_ROUTE=1``): trunk stage, global route, detailed route; stopped in the route stage's antenna repair (crash); 0 trunk segments off Metal4/Metal5
+     - -0.158 (global route)
+     - -1.2 (global route)
+     - -0.051 (global route)
+     - 0
+     - 5 router markers
+     - not measured
+     - 22_trunk_first.rst

@@ -31,9 +31,13 @@ except the clock report's trunk rule. Run 21 gave every stage line of
 run 20 (runs/20), which built the same RTL and flow in two steps.
 `signoff run signoff/iecc_checker.toml --release -j 15` on run 21's build,
 from the project's working folder where the locked limits are compared,
-gave `SIGNOFF PASS iecc_checker: 30 passed` (runs/21). Release 1.1 (tag
-`v1.1`, doc/release_notes.rst) hands this database over, and
-doc/integration.rst gives its figures.
+gave `SIGNOFF PASS iecc_checker: 30 passed` (runs/21). Release 1.1 is
+commit 84e6623 (tag `v1.1`), with its figures from run 21 at 61de084, and
+hands this database over (doc/release_notes.rst, which also names release
+1.0's commits); doc/integration.rst gives its figures. The early timing
+models for the SoC's hold check came later (ef2d16f): `make views-check`
+passed on them, written from a rebuild of run 21's routed database (7,789
+figures), and they are not part of release 1.1's hand-off.
 
 One item stays open in `signoff/pending`, as the project's own row, which
 the sign-off does not judge: 222 clock-trunk segments lie on Metal2 and
@@ -50,7 +54,7 @@ Figures below come from run 21 (commit 61de084) unless a row says otherwise.
 | Retire latency | 6 cycles | 5 (largest over all runs) | bench, all runs |
 | Insertion delay | 2.7 ns | latest 2.094 ns, mean 1.830 ns (slow, extracted); latest 0.937 ns (fast) | runs/21, `make clock-report` |
 | Skew over all sinks | 0.6 ns | 0.577 ns (slow), 0.248 ns (fast), 9,847 flops and 16 macro clock pins; east output registers at 1.518 to 1.541 ns (slow) | runs/21, `make clock-report` |
-| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 222 segments off Metal4/Metal5 beyond pin access (201 on Metal3, 21 on Metal2) | runs/21, `make clock-report` |
+| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 222 segments off Metal4/Metal5 beyond pin access (201 on Metal3, 21 on Metal2); 0 with `TRUNK_ROUTE=1` after the detailed route, on an unfinished run | runs/21, `make clock-report`; runs/22 |
 | Max transition, capacitance and fanout | 0.6 ns, Liberty's limits, 8 | no pin over (worst slew 0.543 ns); every port buffered | runs/21, sign-off |
 | Antenna | no violation | none | runs/21, sign-off |
 | DRC and LVS | clean | 0 DRC markers; LVS clean | runs/21, sign-off |
@@ -122,7 +126,15 @@ Open, in `signoff/pending` with its figure and cause:
   routing, with every other net held, brought run 13's 275 segments down
   to 41, but left 21 DRC markers and raised the skew to 0.655 ns, so it
   was not merged; its script is not in this repository, and runs/15
-  records its settings and figures.
+  records its settings and figures. A fifth attempt, behind
+  `TRUNK_ROUTE=1` and off by default, routes the trunk before anything
+  else and holds it (run 22, commits a1661d2 and 0033f24). It left 0
+  segments off Metal4 and Metal5 both at its trunk stage and after the
+  detailed route of every other net, with the skew at 0.571 ns (slow)
+  and 0.251 ns (fast). It is not finished: the route stage's antenna
+  repair crashed, 5 router markers stand where data nets pass trunk via
+  stacks, 2 trunk nets keep an antenna breach through three diodes, and
+  the ECO and the sign-off have not been run on it (runs/22).
 
 Open outside `signoff/pending`, as doc/integration.rst lists them: the
 IR-drop check has not been fed through the SoC's TopMetal2 straps; the
@@ -241,6 +253,7 @@ signs the block off.
 | `make signoff` | All of the above, the own checks on the routed database, the whole `signoff run`, `runs/signoff_record.rst` and `runs/signoff.csv` (outside CI; about 3 h 11 min in run 21, most of it in routing and the sign-off's DRC; it ends with an error while the clock report fails its trunk rule, after writing the record) |
 | `make model` | The Murphi models (outside CI, about six minutes) |
 | `make scan-sim`, `make xcheck`, `make utilization`, `make clock-report` | Own checks: scan shift through every chain, four-state check after reset, utilization, clock insertion, skew and trunk wiring |
+| `make signoff TRUNK_ROUTE=1`, `make trunk TRUNK_ROUTE=1`, `make clock-report-trunk` | The trunk-first route of run 22 (not finished, see above): the trunk stage `4_4_trunk` after the tree, the held trunk in the later stages, and the clock report's trunk scope on the trunk stage's database |
 | `make views-check` | The hand-off views against the routed block: LEF pins and sides, SPEF corners, and every arc of the late and early Liberty models against the block's own timing at both corners |
 | `scripts/integration_figures.py build/checks/views build/iecc_checker/views`, `scripts/clock_report_excerpt.sh` | Print the port, clock and view figures that doc/integration.rst and doc/release_notes.rst quote; write the runs/ excerpt of the clock report. Each fails on a missing or unreadable input |
 | `make reset-domain-bad`, `make reset-domain-sync-bad`, `make constrained-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven`, `make views-check-bad`, `make views-check-early-bad`, `make open-net-bad`, `make eco-verdict-bad`, `make clock-report-bad` | Each own check on a bad input, which it must fail |
