@@ -204,3 +204,10 @@ Not run
 The ECO, fill, views and the sign-off were not run on this attempt, so
 the sign-off's timing, DRC, LVS, antennas and power are not measured. The release stays 1.1. ``TRUNK_ROUTE`` stays off by default, so
 ``make signoff`` builds release 1.1's block.
+
+The attempt is recorded as a miss. It met the layer rule on the routed
+trunk but did not reach a routed database that the ECO and the sign-off
+could judge. The next run needs the route stage's markers routed again
+in a session of their own, an antenna repair that does not crash on the
+spliced wires, and diodes that join the two gates' Metal4, for instance
+by a Metal4-only window at the gate pin for those nets.
