@@ -12,7 +12,7 @@ include flow/backend.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help test test-checks function early floorplan-check reset-domain-check reset-domain-bad reset-domain-sync-bad floorplan-check-bad constrained-bad open-net-bad eco-verdict-bad signoff picture clean
+.PHONY: help test test-checks function early floorplan-check reset-domain-check reset-domain-bad reset-domain-sync-bad floorplan-check-bad constrained-bad open-net-bad eco-verdict-bad trunk-check-bad signoff picture clean
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, coverage, mutants, flow to placement, early sign-off, floorplan"
@@ -91,6 +91,17 @@ open-net-bad:
 # before) and refuse a router report that it can't read.
 eco-verdict-bad:
 	tclsh tests/cases/eco_verdict_bad.tcl
+
+# The trunk stage's wiring check must count a marker where a copy of the
+# trunk stage's database has a trunk wire 0.1 um beside another trunk net.
+trunk-check-bad: $(TRUNK_ODB)
+	@mkdir -p build/checks
+	CHECK_INPUT_ODB=$(TRUNK_ODB) CHECK_BAD_ODB=build/checks/trunk_check_bad.odb \
+	  openroad -no_init -no_splash -exit tests/cases/trunk_check_bad.tcl
+	TRUNK_CHECK_ODB=build/checks/trunk_check_bad.odb TRUNK_CHECK_REPORT=build/checks/trunk_check_bad.rpt THREADS=$(THREADS) \
+	  openroad -no_init -no_splash -exit flow/trunk_check.tcl
+	@tail -1 build/checks/trunk_check_bad.rpt
+	@! grep -qx 'markers: 0' build/checks/trunk_check_bad.rpt
 
 # README PICTURE
 PICTURE_ODB ?= $(PLACED_ODB)

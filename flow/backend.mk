@@ -65,7 +65,7 @@ GRT_INPUT_ODB := $(if $(filter 1,$(TRUNK_ROUTE)),$(TRUNK_ODB),$(CTS_ODB))
 trunk: $(TRUNK_ODB)
 
 $(FLOW_STAMPS)/trunk.stamp: $(FLOW_STAMPS)/cts.stamp flow-force
-	$(call flow_stamp,cat $(FLOW_STAMPS)/cts.stamp,flow/trunk.tcl flow/eco_route.tcl flow/wire_splice.tcl flow/eco_verdict.tcl)
+	$(call flow_stamp,cat $(FLOW_STAMPS)/cts.stamp,flow/trunk.tcl flow/trunk_check.tcl flow/eco_route.tcl flow/wire_splice.tcl flow/eco_verdict.tcl)
 
 $(TRUNK_ODB): $(CTS_ODB) $(FLOW_STAMPS)/trunk.stamp
 	$(call backend_openroad,flow/trunk.tcl,4_4_trunk,slow fast,,$(ROUTE_THREADS))

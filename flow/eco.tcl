@@ -156,11 +156,18 @@ proc wire_signature {net} {
   return [lsort -unique $pieces]
 }
 set clock_wiring {}
+set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     dict set clock_wiring [$net getName] [wire_signature $net]
+    dict set clock_nets [$net getName] $net
   }
 }
+# The incremental global route destroys the wires of nets on cells that it
+# counts as changed, and on the trunk-first database of run 22 it took those
+# of 593 trunk nets whose cells no step had moved (route.tcl). The clock
+# nets' wires are written out here and put back after it.
+write_wires $clock_nets $out_dir/${eco}_clock.wires
 
 proc placement {block} {
   set places {}
@@ -344,6 +351,29 @@ if {[catch {global_route -end_incremental -allow_congestion} message]} {
   puts "Incremental route stopped by $message: routing globally again"
   global_route -allow_congestion
 }
+set lost_clocks 0
+dict for {name signature} $clock_wiring {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $changed_nets $name] && [wire_signature $net] ne $signature} {
+    incr lost_clocks
+  }
+}
+# Only nets that the ECO did not change take their old wires back.
+proc restore_clock_wires {block path skip} {
+  set channel [open $path]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set kept [open $path.kept w]
+  foreach line $lines {
+    if {![dict exists $skip [lindex $line 0]]} {
+      puts $kept $line
+    }
+  }
+  close $kept
+  return [splice_wires $block $path.kept]
+}
+set restored [restore_clock_wires $block $out_dir/${eco}_clock.wires $changed_nets]
+puts "ECO: $lost_clocks clock nets whose wires the incremental route changed, $restored clock wires written back"
 
 # DETAILED ROUTE
 # The router also moves the wires of nets that no change touches, clock
@@ -435,8 +465,9 @@ if {[check_antennas]} {
       }
     }
   }
-  puts "ECO: $clock_diodes diodes on clock nets taken out"
+  puts "ECO: $clock_diodes diodes on clock nets taken out, [renumber_diodes $block] diodes renumbered"
   lassign [changed_nets $block $before] diode_cells diode_nets
+  restore_clock_wires $block $out_dir/${eco}_clock.wires $diode_nets
   destroy_wires $diode_nets
   puts "ECO: [llength $diode_cells] diodes, [dict size $diode_nets] nets routed again"
   # The session sees markers only where it routes, so the first route's

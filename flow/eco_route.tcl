@@ -130,9 +130,19 @@ foreach net [$block getNets] {
     if {$kind eq "via"} {
       odb::dbSBox_create $swire $object {*}$origin NONE
     } else {
+      # The router reads a special wire as a path and extends it by half
+      # its width at both ends, so the box is stored that much shorter: held
+      # as the full box, every trunk segment stood 0.1 um long at each end,
+      # and the route stage kept 5 markers against pin-access stubs that
+      # check_drc finds clean in the database (run 22).
       lassign $corners x1 y1 x2 y2
-      set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
-      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE $direction
+      if {$x2 - $x1 >= $y2 - $y1} {
+        set half [expr {($y2 - $y1) / 2}]
+        odb::dbSBox_create $swire $layer [expr {$x1 + $half}] $y1 [expr {$x2 - $half}] $y2 NONE $odb::dbSBox_HORIZONTAL
+      } else {
+        set half [expr {($x2 - $x1) / 2}]
+        odb::dbSBox_create $swire $layer $x1 [expr {$y1 + $half}] $x2 [expr {$y2 - $half}] NONE $odb::dbSBox_VERTICAL
+      }
     }
   }
   odb::dbWire_destroy $wire

@@ -302,6 +302,7 @@ if {$step eq "global"} {
         incr trunk_diodes
       }
     }
+    puts "Diodes renumbered after the trunk diodes were taken out: [renumber_diodes $block]"
     set rewired [llength [changed_trunk_nets $block $trunk_before "global route, after the repair"]]
     splice_wires $block $out_dir/5_1_grt_trunk.wires
     set moved_trunk [changed_trunk_nets $block $trunk_before "global route, written back"]
@@ -508,6 +509,7 @@ if {$step eq "detailed"} {
   # routes only the nets that take one. A diode on a trunk net could not
   # be wired, so it is taken out; the trunk stage's antenna check covers
   # those nets.
+  puts "Diodes renumbered before the antenna repair: [renumber_diodes $block]"
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     set before {}
     set locked {}
@@ -537,6 +539,7 @@ if {$step eq "detailed"} {
         lappend diode_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
+    renumber_diodes $block
     puts "Antenna round $round: [dict size $diode_nets] nets take diodes, $trunk_diodes diodes on trunk nets taken out"
     if {![dict size $diode_nets]} break
     incr markers [held_route $diode_nets $diode_cells antenna_$round 0]

@@ -71,6 +71,33 @@ proc save_stage {stage} {
   write_db $out_dir/$stage.odb
 }
 
+# DIODE NAMES
+# repair_antennas names its diodes ANTENNA_<n>, counting up from the
+# lowest free number, and crashes (signal 11 in setDiodeLoc, on the null
+# instance that it gets back) when it reaches a number already taken. A
+# diode taken out leaves such a gap: the global-route stage took out three
+# diodes on held trunk nets, and the route stage's repair crashed (run 22).
+# The ANTENNA_<n> cells are numbered again from 1 without a gap after any
+# diode is taken out. Returns the number of diodes renamed.
+proc renumber_diodes {block} {
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+      lappend numbers $number
+    }
+  }
+  set index 0
+  set renamed 0
+  foreach number [lsort -integer $numbers] {
+    incr index
+    if {$number != $index} {
+      [$block findInst ANTENNA_$number] rename ANTENNA_$index
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
 proc is_buffer_or_tie {master} {
   return [regexp {^sg13g2_(buf_\d+|tiehi|tielo)$} [$master getName]]
 }

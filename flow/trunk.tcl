@@ -377,69 +377,435 @@ if {[llength $pads]} {
 
 # ANTENNAS
 # Later stages hold the trunk, where a diode could no longer be wired, so
-# the trunk's antenna rule is met here. repair_antennas crashes on a block
-# without global routes, so each gate input that the check reports gets a
-# diode of its own, placed with every other cell locked, and only the nets
-# that take one are routed again.
-proc antenna_pins {path} {
+# the trunk's antenna rule is met here, with the 10% margin that the flow's
+# repair_antennas keeps (-ratio_margin 10) on every trunk pin. A diode
+# protects a gate only through metal that joins them while the layer over
+# the limit is etched. In run 22 each diode was placed beside its gate and
+# the net was routed again: the router joined the diodes to the net over
+# Metal5, while the gate sat at the end of a 342 um Metal4 run, and three
+# rounds left two nets at Metal4 ratios of 345 and 769. Here each gate pin
+# over the margin gets a diode under a Metal4 wire of its own island, the
+# metal on Metal1 to Metal4 that is joined to the pin, and a via stack
+# written here joins the diode to that wire. No net is routed again.
+set antenna_margin 0.9
+set tech [[ord::get_db] getTech]
+set metal4_level [[$tech findLayer Metal4] getRoutingLevel]
+
+# Pins whose ratio on some layer exceeds margin times the required ratio, as
+# {net inst pin} keys with the worst fraction of the limit, from a verbose
+# report of check_antennas. A line that the parser can't place stops the
+# stage.
+proc near_limit_pins {path margin} {
   set pins {}
+  set ratio ""
+  set net ""
   set channel [open $path]
   while {[gets $channel line] >= 0} {
     if {[regexp {^Net: (\S+)} $line -> net]} continue
     if {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst pin]} continue
-    if {[string match "*(VIOLATED)*" $line] && [lsearch -exact $pins [list $net $inst $pin]] < 0} {
-      lappend pins [list $net $inst $pin]
+    if {[regexp {^\s+Layer: } $line]} continue
+    if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+    if {[regexp {Required ratio:\s+([0-9.]+)} $line -> required]} {
+      if {$ratio eq "" || $net eq ""} {
+        error "antenna report $path: a required ratio without its ratio: $line"
+      }
+      if {$required > 0} {
+        set key [list $net $inst $pin]
+        set fraction [expr {$ratio / $required}]
+        if {$fraction > $margin && (![dict exists $pins $key] || [dict get $pins $key] < $fraction)} {
+          dict set pins $key $fraction
+        }
+      }
+      set ratio ""
+      continue
+    }
+    if {[string trim $line] ne "" && ![string match {*Found*} $line]} {
+      error "antenna report $path: a line that the stage can't read: $line"
     }
   }
   close $channel
   return $pins
 }
 
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set antenna_nets [check_antennas -report_file $report_dir/${stage}_antennas_0.rpt]
-for {set round 1} {$round <= 3 && $antenna_nets} {incr round} {
-  set pins [antenna_pins $report_dir/${stage}_antennas_[expr {$round - 1}].rpt]
-  if {![llength $pins]} {
-    error "check_antennas found $antenna_nets nets but its report names no pin"
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# A net's wire shapes and vias up to Metal4, as {low high xMin yMin xMax
+# yMax} by routing level (a via spans its two metals).
+proc island_items {net} {
+  global metal4_level
+  set items {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set low [[$via getBottomLayer] getRoutingLevel]
+        set high [[$via getTopLayer] getRoutingLevel]
+      } else {
+        set low [[$shape getTechLayer] getRoutingLevel]
+        set high $low
+      }
+      if {$high <= $metal4_level} {
+        lappend items [list $low $high [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
-  set diodes {}
-  set diode_nets {}
-  foreach item $pins {
-    lassign $item net_name inst_name pin
+  return $items
+}
+
+proc boxes_touch {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
+# The Metal4 wires of the gate pin's island: the items joined to the pin
+# through shapes on Metal1 to Metal4, each joined to the next where their
+# levels meet and their boxes touch.
+proc island_metal4 {net iterm} {
+  global metal4_level
+  set items [island_items $net]
+  set pin [$iterm getBBox]
+  set pin_box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+  set reached {}
+  set queue {}
+  for {set i 0} {$i < [llength $items]} {incr i} {
+    set item [lindex $items $i]
+    if {[lindex $item 0] == 1 && [boxes_touch [lrange $item 2 5] $pin_box]} {
+      dict set reached $i 1
+      lappend queue $i
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue i]
+    lassign [lindex $items $i] low high
+    set box [lrange [lindex $items $i] 2 5]
+    for {set j 0} {$j < [llength $items]} {incr j} {
+      if {[dict exists $reached $j]} continue
+      lassign [lindex $items $j] other_low other_high
+      if {$other_low > $high || $other_high < $low} continue
+      if {[boxes_touch $box [lrange [lindex $items $j] 2 5]]} {
+        dict set reached $j 1
+        lappend queue $j
+      }
+    }
+  }
+  set wires {}
+  foreach i [dict keys $reached] {
+    lassign [lindex $items $i] low high
+    if {$low == $metal4_level && $high == $metal4_level} {
+      lappend wires [lrange [lindex $items $i] 2 5]
+    }
+  }
+  return $wires
+}
+
+# Placement rows, and the x ranges that cells take in each, by row bottom.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+# Macros and placement blockages are kept in a list of boxes of their own,
+# since they span many rows.
+proc occupied_rows {block} {
+  global keep_out
+  set taken {}
+  set keep_out {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      set movable [expr {[$inst getPlacementStatus] eq "PLACED"}]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] $movable]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $taken
+}
+
+# The diode's pin is reached by Via1 at (0.68, 2.38) um in the cell's own
+# frame, inside the upper rectangle of pin A; in a mirrored row that point
+# is 1.40 um above the row. The stack then runs 0.60 um on Metal2 towards
+# the cell's middle, up Via2, along Metal3 to the Metal4 wire and up Via3
+# onto it. The Metal2 and Metal3 runs give each its minimum area
+# (0.144 um2) without patches. The Metal4 wire is crossed at least 0.52 um
+# from the via on Metal2, so the Via3 lands 0.52 to 0.96 um beyond either
+# side of the Via1.
+proc diode_stack {x0 y0 orient xr} {
+  set xp [expr {$x0 + 680}]
+  if {$orient eq "R0"} {
+    set yp [expr {$y0 + 2380}]
+    set yq [expr {$y0 + 1780}]
+  } else {
+    set yp [expr {$y0 + 1400}]
+    set yq [expr {$y0 + 2000}]
+  }
+  return [list $xp $yp $yq]
+}
+
+# Metal2 and Metal3 of the trunk, by net, in bins of 5 um, so that a
+# diode's stack keeps clear of every other net's wiring on those layers
+# (0.25 um, over the 0.21 um minimum spacing of both).
+proc trunk_metal_index {nets} {
+  set index {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  dict for {name net} $nets {
+    if {[$net getWire] eq "NULL"} continue
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set box [$shape getBox]
+        if {![$shape isVia]} {
+          set layer [[$shape getTechLayer] getName]
+          if {$layer in {Metal2 Metal3}} {
+            index_add index $layer $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set via_boxes [$via getBoxes]
+        set dx [expr {[$box xMin] - [tcl::mathfunc::min {*}[lmap via_box $via_boxes {$via_box xMin}]]}]
+        set dy [expr {[$box yMin] - [tcl::mathfunc::min {*}[lmap via_box $via_boxes {$via_box yMin}]]}]
+        foreach via_box $via_boxes {
+          set layer [[$via_box getTechLayer] getName]
+          if {$layer in {Metal2 Metal3}} {
+            index_add index $layer $name [list [expr {[$via_box xMin] + $dx}] [expr {[$via_box yMin] + $dy}] \
+              [expr {[$via_box xMax] + $dx}] [expr {[$via_box yMax] + $dy}]]
+          }
+        }
+      }
+    }
+  }
+  return $index
+}
+
+proc index_add {index_name layer name box} {
+  upvar $index_name index
+  lassign $box x1 y1 x2 y2
+  for {set bx [expr {$x1 / 5000}]} {$bx <= $x2 / 5000} {incr bx} {
+    for {set by [expr {$y1 / 5000}]} {$by <= $y2 / 5000} {incr by} {
+      dict lappend index $layer,$bx,$by [list $name {*}$box]
+    }
+  }
+}
+
+# Whether a box on a layer comes within 0.25 um of another net's metal.
+proc metal_conflict {index layer name box} {
+  lassign $box x1 y1 x2 y2
+  set x1 [expr {$x1 - 250}]
+  set y1 [expr {$y1 - 250}]
+  set x2 [expr {$x2 + 250}]
+  set y2 [expr {$y2 + 250}]
+  for {set bx [expr {$x1 / 5000}]} {$bx <= $x2 / 5000} {incr bx} {
+    for {set by [expr {$y1 / 5000}]} {$by <= $y2 / 5000} {incr by} {
+      if {![dict exists $index $layer,$bx,$by]} continue
+      foreach item [dict get $index $layer,$bx,$by] {
+        lassign $item other ox1 oy1 ox2 oy2
+        if {$other ne $name && $ox1 < $x2 && $x1 < $ox2 && $oy1 < $y2 && $y1 < $oy2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The Metal2 and Metal3 boxes of a diode's stack, as {layer box}.
+proc stack_boxes {xp yp yq xr} {
+  set boxes {}
+  lappend boxes [list Metal2 [list [expr {$xp - 105}] [expr {min($yp, $yq) - 145}] [expr {$xp + 105}] [expr {max($yp, $yq) + 145}]]]
+  lappend boxes [list Metal3 [list [expr {min($xp, $xr) - 145}] [expr {$yq - 105}] [expr {max($xp, $xr) + 145}] [expr {$yq + 105}]]]
+  return $boxes
+}
+
+proc place_island_diode {block net iterm name round reach displace} {
+  global rows taken keep_out diode_master diode_width metal_index
+  set pin [$iterm getBBox]
+  set gate_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set gate_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best {}
+  foreach wire [island_metal4 $net $iterm] {
+    lassign $wire x1 y1 x2 y2
+    if {$y2 - $y1 < $x2 - $x1} continue
+    set xr [expr {($x1 + $x2) / 2}]
+    foreach row $rows {
+      lassign $row row_y row_x1 row_x2 orient site
+      if {$orient ni {R0 MX}} continue
+      if {$row_y + 3780 < $y1 || $row_y > $y2} continue
+      set start [expr {$xr - $reach - 680}]
+      set first [expr {$row_x1 + max(0, ($start - $row_x1 + $site - 1) / $site) * $site}]
+      for {set x0 $first} {$x0 <= $xr + $reach - 680} {incr x0 $site} {
+        if {$x0 + $diode_width > $row_x2} break
+        lassign [diode_stack $x0 $row_y $orient $xr] xp yp yq
+        set span [expr {abs($xr - $xp)}]
+        if {$span < 520 || $span > $reach} continue
+        if {$yq - 145 < $y1 || $yq + 145 > $y2} continue
+        set free 1
+        if {[dict exists $taken $row_y]} {
+          foreach range [dict get $taken $row_y] {
+            lassign $range cx1 cx2 movable
+            if {$cx1 < $x0 + $diode_width && $x0 < $cx2 && !($displace && $movable)} {
+              set free 0
+              break
+            }
+          }
+        }
+        foreach box $keep_out {
+          if {[boxes_touch $box [list [expr {$x0 + 1}] [expr {$row_y + 1}] [expr {$x0 + $diode_width - 1}] [expr {$row_y + 3779}]]]} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        foreach item [stack_boxes $xp $yp $yq $xr] {
+          if {[metal_conflict $metal_index {*}[lindex $item 0] [$net getName] [lindex $item 1]]} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set cost [expr {abs($xr - $gate_x) + abs($yq - $gate_y) + $span}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $x0 $row_y $orient $xr $xp $yp $yq]
+        }
+      }
+    }
+  }
+  if {![llength $best]} {
+    return ""
+  }
+  lassign $best cost x0 y0 orient xr xp yp yq
+  set diode [odb::dbInst_create $block $diode_master ${name}_diode_$round]
+  if {$diode eq "NULL"} {
+    error "a cell named ${name}_diode_$round is already in the block"
+  }
+  $diode setOrient $orient
+  $diode setLocation $x0 $y0
+  $diode setPlacementStatus FIRM
+  [$diode findITerm A] connect $net
+  dict lappend taken $y0 [list $x0 [expr {$x0 + $diode_width}] 0]
+  foreach item [stack_boxes $xp $yp $yq $xr] {
+    index_add metal_index [lindex $item 0] [$net getName] [lindex $item 1]
+  }
+  set tech [[ord::get_db] getTech]
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath [$tech findLayer Metal1] ROUTED
+  $encoder addPoint $xp $yp
+  $encoder addTechVia [$tech findVia Via1_XY]
+  $encoder addPoint $xp $yq
+  $encoder addTechVia [$tech findVia Via2_YX]
+  $encoder addPoint $xr $yq
+  $encoder addTechVia [$tech findVia Via3_XY]
+  $encoder end
+  return [list $diode [expr {double($cost) / 1000}]]
+}
+
+set antenna_nets [check_antennas -verbose -report_file $report_dir/${stage}_antennas_0.rpt]
+set last_report $report_dir/${stage}_antennas_0.rpt
+set diodes_placed 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [near_limit_pins $report_dir/${stage}_antennas_[expr {$round - 1}].rpt $antenna_margin]
+  puts "Antenna round $round: $antenna_nets nets over the ratio, [dict size $pins] trunk pins over [expr {round(100 * $antenna_margin)}]% of it"
+  if {![dict size $pins]} break
+  set taken [occupied_rows $block]
+  set metal_index [trunk_metal_index $trunk]
+  set placed_now 0
+  set displacing 0
+  set round_diodes {}
+  set channel [open $report_dir/${stage}_antenna_diodes_$round.rpt w]
+  dict for {key fraction} $pins {
+    lassign $key net_name inst_name pin
     set net [$block findNet $net_name]
     set sink [$block findInst $inst_name]
     if {$net eq "NULL" || $sink eq "NULL" || ![dict exists $trunk $net_name]} {
       error "the antenna report names $inst_name/$pin on $net_name, which is not a trunk pin"
     }
-    set diode [odb::dbInst_create $block $diode_master ${inst_name}_antenna_$round]
-    [$diode findITerm A] connect $net
-    $diode setLocation {*}[$sink getLocation]
-    $diode setPlacementStatus PLACED
-    lappend diodes $diode
-    dict set diode_nets $net_name $net
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach diode $diodes {
-    $diode setPlacementStatus FIRM
+    # A stack that crosses at most 0.96 um of Metal3 keeps within about
+    # one cell of the diode. Where no site is free there, the diode may
+    # take the place of cells that are not yet fixed, which the detailed
+    # placer then moves aside: nothing but the trunk is routed yet. Run 23
+    # found one trunk pin with no free site within 6 um of its island.
+    set placed [place_island_diode $block $net [$sink findITerm $pin] $inst_name $round 960 0]
+    if {$placed eq ""} {
+      set placed [place_island_diode $block $net [$sink findITerm $pin] $inst_name $round 960 1]
+      if {$placed ne ""} {
+        incr displacing
+      }
+    }
+    if {$placed eq ""} {
+      puts $channel [format "%-64s %-40s %5.2f  no site under its Metal4 island" $inst_name/$pin $net_name $fraction]
+      continue
+    }
+    lassign $placed diode distance
+    lappend round_diodes $diode
     dict set trunk_insts [$diode getName] $diode
+    incr diodes_placed
+    incr placed_now
+    puts $channel [format "%-64s %-40s %5.2f  %s at %.2f um" $inst_name/$pin $net_name $fraction [$diode getName] $distance]
+  }
+  close $channel
+  if {$displacing} {
+    # Only cells within 15 um of a new diode may move: every other placed
+    # cell is locked for the legalization. With only the cells under the
+    # diode free, one moved 87.7 um in the trial on run 23's database.
+    set locked {}
+    set moving 0
+    set near [expr {round(15.0 * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      set box [$inst getBBox]
+      set under 0
+      foreach diode $round_diodes {
+        set diode_box [$diode getBBox]
+        if {[$box xMin] < [$diode_box xMax] + $near && [$diode_box xMin] - $near < [$box xMax]
+            && [$box yMin] < [$diode_box yMax] + $near && [$diode_box yMin] - $near < [$box yMax]} {
+          set under 1
+          break
+        }
+      }
+      if {$under} {
+        incr moving
+      } else {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    puts "Antenna round $round: $displacing diodes over cells that the detailed placer moves aside, $moving cells free to move"
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
   }
   global_connect
-  puts "Antenna round $round: $antenna_nets nets over the ratio, [llength $diodes] diodes on [dict size $diode_nets] trunk nets"
-  route_trunk $diode_nets antenna_$round 10
-  set antenna_nets [check_antennas -report_file $report_dir/${stage}_antennas_$round.rpt]
+  set antenna_nets [check_antennas -verbose -report_file $report_dir/${stage}_antennas_$round.rpt]
+  set last_report $report_dir/${stage}_antennas_$round.rpt
+  if {!$placed_now} break
 }
+set margin_pins [dict size [near_limit_pins $last_report $antenna_margin]]
+puts "Trunk antennas: $diodes_placed diodes on Metal4 islands, $antenna_nets nets over the ratio,\
+  $margin_pins pins over [expr {round(100 * $antenna_margin)}]% of it"
 route_off_layer final
-set markers [dict size $open_markers]
+set session_markers [dict size $open_markers]
 set channel [open $report_dir/${stage}_drc.rpt w]
 puts $channel [join [dict keys $open_markers] \n]
 close $channel
@@ -447,11 +813,37 @@ set off_layer [dict size [off_layer_nets $trunk]]
 set antenna_nets [check_antennas -report_file $report_dir/${stage}_antennas.rpt]
 check_placement -verbose
 global_connect
+save_stage ${stage}_unjudged
+
+# VERDICT
+# The route sessions' markers include the window obstructions, which exist
+# only inside those sessions, and each session checks only around the nets
+# that it routes. The wiring is therefore judged again as it stands in the
+# saved database, without obstructions (flow/trunk_check.tcl). The
+# database is handed on only when the stage passes.
+set ::env(TRUNK_CHECK_ODB) $out_dir/${stage}_unjudged.odb
+set ::env(TRUNK_CHECK_REPORT) $report_dir/${stage}_wiring.rpt
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+      $::env(FLOW_DIR)/trunk_check.tcl >& $out_dir/logs/${stage}_check.log}]} {
+  error "trunk wiring check failed to run, see $out_dir/logs/${stage}_check.log"
+}
+set channel [open $::env(TRUNK_CHECK_REPORT)]
+set lines [split [string trim [read $channel]] \n]
+close $channel
+if {![regexp {^markers: (\d+)$} [lindex $lines end] -> markers]} {
+  error "$::env(TRUNK_CHECK_REPORT) does not end with its marker count"
+}
 
 set summary "Trunk stage: [dict size $trunk] nets, [dict size $mirrored] cells mirrored, [llength $pads] pads,\
-  $markers DRC violations, $antenna_nets antenna nets, $off_layer nets off Metal4 and Metal5 beyond pin access"
+  $diodes_placed island diodes, $markers DRC violations in the wiring check ($session_markers open in the route sessions),\
+  $antenna_nets antenna nets, $margin_pins pins over [expr {round(100 * $antenna_margin)}]% of the antenna ratio,\
+  $off_layer nets off Metal4 and Metal5 beyond pin access"
 puts $summary
+set passed [expr {$markers == 0 && $antenna_nets == 0 && $off_layer == 0}]
 set channel [open $report_dir/${stage}_verdict.txt w]
-puts $channel [expr {$markers == 0 && $antenna_nets == 0 && $off_layer == 0 ? "pass: $summary" : "fail: $summary"}]
+puts $channel [expr {$passed ? "pass: $summary" : "fail: $summary"}]
 close $channel
-save_stage $stage
+if {!$passed} {
+  error "the trunk stage failed: $summary"
+}
+file rename -force $out_dir/${stage}_unjudged.odb $out_dir/$stage.odb
