@@ -383,7 +383,7 @@ puts "ECO: $lost_clocks clock nets whose wires the incremental route changed, $r
 # and their new wires are written back here. That session starts from the
 # DEF because the router crashes on nets made special in a database read
 # from .odb.
-proc route_changed {cells nets label} {
+proc route_changed {cells nets label {kept {}}} {
   global out_dir report_dir eco
   set block [ord::get_db_block]
   file mkdir $out_dir/logs
@@ -400,7 +400,11 @@ proc route_changed {cells nets label} {
   # for at most three sessions. Clock nets stay held.
   for {set session 1} {$session <= 3} {incr session} {
     set start [clock seconds]
-    destroy_wires $nets
+    dict for {name net} $nets {
+      if {![dict exists $kept $name] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     write_def $::env(ECO_DEF)
     set channel [open $::env(ECO_NETS) w]
     puts $channel [dict keys $nets]
@@ -468,11 +472,12 @@ if {[check_antennas]} {
   puts "ECO: $clock_diodes diodes on clock nets taken out, [renumber_diodes $block] diodes renumbered"
   lassign [changed_nets $block $before] diode_cells diode_nets
   restore_clock_wires $block $out_dir/${eco}_clock.wires $diode_nets
-  destroy_wires $diode_nets
-  puts "ECO: [llength $diode_cells] diodes, [dict size $diode_nets] nets routed again"
+  puts "ECO: [llength $diode_cells] diodes, [dict size $diode_nets] nets routed again with their wires kept"
   # The session sees markers only where it routes, so the first route's
-  # markers are kept in the count.
-  incr drc_violations [route_changed $diode_cells $diode_nets antenna]
+  # markers are kept in the count. The nets keep their wires and the
+  # router only joins the new diodes: routed afresh, two port nets took a
+  # new path past their diodes and stayed over the ratio (run 23).
+  incr drc_violations [route_changed $diode_cells $diode_nets antenna $diode_nets]
 }
 check_antennas -report_file $report_dir/${eco}_antennas.rpt
 global_connect

@@ -452,11 +452,14 @@ if {$step eq "detailed"} {
     dict set trunk_wires $name [$block findNet $name]
   }
   write_wires $trunk_wires $out_dir/5_2_route_trunk.wires
-  proc held_route {nets cells label guides} {
+  proc held_route {nets cells label guides {keep 0} {obstructions ""}} {
     global out_dir report_dir
     set block [ord::get_db_block]
     foreach name {ECO_GUIDES ECO_KEEP_CELLS ECO_ROUTE_ITERATIONS ECO_OBSTRUCTIONS} {
       unset -nocomplain ::env($name)
+    }
+    if {$obstructions ne ""} {
+      set ::env(ECO_OBSTRUCTIONS) $obstructions
     }
     if {$guides} {
       set ::env(ECO_GUIDES) $out_dir/5_2_route_$label.guides
@@ -470,7 +473,9 @@ if {$step eq "detailed"} {
     set ::env(ECO_DRC) $report_dir/5_route_${label}_drc.rpt
     set ::env(ECO_DEF) $out_dir/5_2_route_$label.def
     set start [clock seconds]
-    destroy_wires $nets
+    if {!$keep} {
+      destroy_wires $nets
+    }
     set channel [open $::env(ECO_CELLS) w]
     puts $channel [join $cells \n]
     close $channel
@@ -542,7 +547,81 @@ if {$step eq "detailed"} {
     renumber_diodes $block
     puts "Antenna round $round: [dict size $diode_nets] nets take diodes, $trunk_diodes diodes on trunk nets taken out"
     if {![dict size $diode_nets]} break
-    incr markers [held_route $diode_nets $diode_cells antenna_$round 0]
+    # The nets keep their wires and the router only joins the new diodes,
+    # as the detailed route does in the default flow. Routed afresh, two
+    # port nets took a new path past their diodes in each of three rounds
+    # and stayed over the ratio (run 23's first route stage).
+    incr markers [held_route $diode_nets $diode_cells antenna_$round 0 1]
+  }
+  # ISLAND DIODES
+  # A pin still over the ratio on Metal2 or Metal3 gets a diode under a
+  # wire of its own island, joined by a via stack (flow/island_diode.tcl).
+  source $::env(FLOW_DIR)/island_diode.tcl
+  if {[check_antennas -report_file $report_dir/5_route_antennas_rounds.rpt]} {
+    set channel [open $report_dir/5_route_island_diodes.rpt w]
+    dict for {key layer} [island_violations $report_dir/5_route_antennas_rounds.rpt] {
+      lassign $key net_name inst_name pin
+      set net [$block findNet $net_name]
+      set sink [$block findInst $inst_name]
+      if {$net eq "NULL" || $sink eq "NULL"} {
+        error "the antenna report names $inst_name/$pin on $net_name, which the block lacks"
+      }
+      if {[dict exists $trunk_before $net_name] || $layer ni {Metal2 Metal3}} {
+        puts $channel "$inst_name/$pin $net_name $layer: left, a trunk net or another layer"
+        continue
+      }
+      # Within one row of the wire first; where the rows there are full,
+      # a Metal2 run of up to 12 um reaches rows further off.
+      set placed [island_diode $block $net [$sink findITerm $pin] $inst_name $layer 3000]
+      if {$placed eq ""} {
+        set placed [island_diode $block $net [$sink findITerm $pin] $inst_name $layer 12000]
+      }
+      if {$placed eq ""} {
+        puts $channel "$inst_name/$pin $net_name $layer: no free site under its island"
+      } else {
+        puts $channel [format "%s/%s %s %s: %s at %.2f um" $inst_name $pin $net_name $layer [[lindex $placed 0] getName] [lindex $placed 1]]
+      }
+    }
+    close $channel
+    global_connect
+    puts "Island diodes: [exec cat $report_dir/5_route_island_diodes.rpt]"
+  }
+
+  # UPPER-LAYER REROUTE
+  # Where no site is free near a net's island (run 23: two input nets
+  # whose 110 um of Metal3 from the port runs through rows full of scan
+  # flops), the net is routed again with Metal2 and Metal3 closed between
+  # its pins, outside windows of 2 um around each, so that it crosses on
+  # Metal4 and Metal5. Its gate then keeps only short islands below
+  # Metal5, and at Metal5 the diodes that it already has join it.
+  if {[check_antennas -report_file $report_dir/5_route_antennas_island.rpt]} {
+    set lifted {}
+    set gates {}
+    dict for {key layer} [island_violations $report_dir/5_route_antennas_island.rpt] {
+      lassign $key name inst pin
+      if {![dict exists $trunk_before $name]} {
+        dict set lifted $name [$block findNet $name]
+        dict lappend gates $name [[[$block findInst $inst] findITerm $pin] getName]
+      }
+    }
+    set path $out_dir/5_2_route_lifted.obstructions
+    set channel [open $path w]
+    set count 0
+    set spans {}
+    dict for {name net} $lifted {
+      dict set spans $name [list $net [dict get $gates $name]]
+    }
+    foreach box [lift_obstructions $spans] {
+      foreach layer {Metal2 Metal3} {
+        puts $channel [list $layer {*}$box]
+        incr count
+      }
+    }
+    close $channel
+    puts "Upper-layer reroute: [dict size $lifted] nets, $count obstructions: [dict keys $lifted]"
+    if {[dict size $lifted]} {
+      incr markers [held_route $lifted {} lifted 0 0 $path]
+    }
   }
   check_antennas -report_file $report_dir/5_route_antennas.rpt
 
