@@ -10,7 +10,9 @@ from that review; rows 20 to 22 come from a second reading of the plan
 and the requirements, in which nothing was run. Rows 23 to 26 come from
 the reading of the plan as corrected after runs 08 and 09. Rows 27 to 31
 come from the review of the trunk-first route (``TRUNK_ROUTE=1``), the
-fifth attempt on the clock-trunk layer rule, and are judged by run 22. At commit de7fb70 all
+fifth attempt on the clock-trunk layer rule, and are judged by run 22.
+Rows 32 to 37 come from run 22's failures that were faults of the flow
+and from one that run 23 met on its way, and are judged by run 23. At commit de7fb70 all
 twelve bench runs pass, ``make model`` finds no error in either model,
 ``scripts/reset_domain_check.py`` passes on the synthesized netlist and
 fails on both bad cases in ``tests/cases``, and a trial global route of the
@@ -340,5 +342,88 @@ misses stand in ``signoff/pending``.
        trunk net.
      - The trunk stage's verdict in run 22: not met. Two trunk nets keep
        a Metal4 ratio over 200 at a clock gate's CLK pin through three
-       diodes each, which the router joined over Metal5 (runs/22). Open
-
+       diodes each, which the router joined over Metal5 (runs/22). Met
+       in run 23 by the fix of row 32
+   * - 32
+     - A diode placed beside a gate and joined by the router protects the
+       gate only if the metal that joins them exists when the layer over
+       the limit is etched. In run 22 the router joined the diodes over
+       Metal5, while the gate sat at the end of a 342 um Metal4 run, so
+       three rounds could not help.
+     - Serious
+     - Each trunk pin over 90% of its antenna ratio gets a diode under a
+       Metal4 wire of its own island (the metal on Metal1 to Metal4 joined
+       to the pin), joined to that wire by a via stack that the trunk
+       stage writes itself; no net is routed again. Where no site is free
+       within 0.96 um of the island, the diode takes the place of unfixed
+       cells, which the detailed placer moves aside.
+     - The trunk stage of run 23: 24 diodes, 0 antenna nets and 0 trunk
+       pins over 90% of the ratio; check_drc on its database counts no
+       marker (row 35)
+   * - 33
+     - ``repair_antennas`` names its diodes ``ANTENNA_<n>`` from the lowest
+       free number and crashes (signal 11 in ``setDiodeLoc``) when the next
+       number is taken. The global-route stage took out three diodes that
+       it had put on held trunk nets and left such gaps.
+     - Serious
+     - The trunk-first stages number the ``ANTENNA_<n>`` diodes again from
+       1 without a gap after any diode is taken out
+       (``renumber_diodes`` in ``flow/setup.tcl``); so does the ECO.
+     - Run 22's route database before its antenna repair: the repair
+       crashes as saved and inserts 85 diodes once the diodes are
+       renumbered; run 23's route stage: three antenna rounds without a
+       fault
+   * - 34
+     - The router reads a held net's special wires as paths and extends
+       each by half its width at both ends, so every held segment stood
+       0.1 um long at each end. Five data nets kept Metal2 markers
+       against trunk pin-access stubs for 58 passes (run 22), where
+       check_drc finds the database clean.
+     - Serious
+     - ``flow/eco_route.tcl`` stores each held segment half a width short
+       at both ends, so that the router's extension restores it. The
+       route stage and the ECO use the same sessions.
+     - check_drc on run 22's route database with the trunk held: 5
+       markers as before, 0 with the shortened segments; run 23's route
+       stage: 0 markers from the 8th pass (1,048 s, against 64 passes
+       and 4,167 s in run 22)
+   * - 35
+     - The trunk stage's verdict counted markers from its route sessions,
+       where the window obstructions exist, and one marker against an
+       obstruction failed it (run 22); a session also checks only around
+       the nets it routes.
+     - Lesser
+     - The stage is judged by check_drc on its saved database, with no
+       obstruction (``flow/trunk_check.tcl``), and hands its database on
+       only when that and the antenna and layer checks pass. A marker of
+       one net whose box lies wholly in that net's own metal is listed
+       apart and not counted; check_drc reports such markers where a wide
+       trunk wire meets its own jogs (3 on run 21's routed block, which
+       passed the sign-off's DRC).
+     - Run 23's trunk stage: 0 markers counted, 10 listed apart;
+       ``make trunk-check-bad`` counts the marker of a trunk wire placed
+       0.1 um beside another trunk net
+   * - 36
+     - The ECO's incremental global route can destroy clock wires, as the
+       global-route stage's did to 593 trunk nets in run 22, and its
+       verdict would then reject the ECO.
+     - Lesser
+     - The ECO writes every clock net's wire out before its repair and
+       back after the incremental route and after its antenna repair,
+       except for nets that it changed.
+     - Run 23's ECO rounds
+   * - 37
+     - Where the rows beside a gate are full, ``repair_antennas`` puts the
+       diode tens of um away, the router joins it over a higher layer, and
+       an antenna round that routes the net afresh gives it a new path:
+       two input nets, 110 um of Metal3 from the port to a hold gate
+       through rows of scan flops, stayed over the Metal3 ratio through
+       three rounds and the ECO (run 23, first route stage).
+     - Serious
+     - Antenna rounds keep the nets' wires and only join the new diodes.
+       A pin still over the ratio on Metal2 or Metal3 gets a diode under
+       a wire of its own island where a site is free
+       (``flow/island_diode.tcl``), and a net still over it is routed
+       again with Metal2 and Metal3 closed between its port and its gate.
+     - On the first route database of run 23: both nets on Metal4 and
+       Metal5, 0 markers, 0 antenna nets; run 23's release run

@@ -1,4 +1,4 @@
-Release notes for iecc_checker 1.1
+Release notes for iecc_checker 1.2
 ==================================
 
 ``iecc_checker`` is the inline-ECC read checker of one LPDDR4 x16 channel,
@@ -27,22 +27,60 @@ release.
      - 84e6623
      - ``v1.1``
      - run 21, a fresh clone of 61de084
+   * - 1.2
+     - the commit tagged ``v1.2``
+     - ``v1.2``
+     - run 23, a fresh clone of b596012 with ``TRUNK_ROUTE=1``
 
-Release 1.1 is commit 84e6623 (tag ``v1.1``). Its figures come from run 21 (runs/21),
-a full ``make signoff`` from a fresh clone of commit 61de084, with its
-sign-off, and from the views that ``make views`` wrote from run 21's
-routed database ("run 21 views"). Later commits up to the tag change
-only the records, the documents and two scripts that print figures for
-them. A figure that run 21 has not produced is an earlier run's and says
-so. Run 21's sign-off gave SIGNOFF PASS (see ``runs/signoff_record.rst``),
-and ``signoff run --release`` on its build gave SIGNOFF PASS with 30 checks passed,
-the locked limits compared. The
-clock-trunk layer rule of the requirements, which the sign-off does not
-judge, is not met (see *Open items*), so the block is handed over signed
-off but not complete by the requirements.
+Release 1.2 is tagged ``v1.2``. Its figures come from run 23 (runs/23), a
+full ``make signoff THREADS=8 TRUNK_ROUTE=1`` from a fresh clone of commit
+b596012, with its sign-off, and from the views that its ``make views``
+wrote from run 23's routed database ("run 23 views"). The trunk-first
+route became the default of ``make signoff`` in the commit after b596012
+(``TRUNK_ROUTE ?= 1``), with a fix of the global-route stamp's recipe for
+``TRUNK_ROUTE=0`` that leaves run 23's stamps as they were (runs/23), and
+changes nothing else in the flow; later
+commits up to the tag change only the records and the documents. Run
+23's sign-off gave SIGNOFF PASS (``runs/signoff_record.rst``), and every
+own check passed, the clock report's trunk rule included. The release
+check, ``signoff run --release`` on run 23's build with the locked limits
+compared, is recorded in runs/23. A figure that run 23 has not produced
+is an earlier run's and says so.
 
-Changes since 1.0
+Changes since 1.1
 -----------------
+
+- The clock trunk meets the requirements' layer rule: every trunk
+  segment lies on Metal4 or Metal5 at 0.40 um beyond pin access at both
+  corners (run 21: 222 segments on Metal2 and Metal3). The flow routes
+  the trunk on its own after the tree (the trunk stage, ``4_4_trunk``),
+  with Metal2 and Metal3 closed outside windows at the trunk pins, pads
+  early leaf drivers on the extracted trunk, puts an antenna diode under
+  a Metal4 wire of each trunk pin's own island, and holds the trunk
+  through the global route, the detailed route and the ECO.
+- The clock arrivals move a little: skew 0.563 ns (slow) and 0.248 ns
+  (fast), latest sink 2.082 and 0.937 ns (run 21: 0.577 and 0.248 ns,
+  2.094 and 0.937 ns); the sign-off's mean arrival at the registers is
+  1.687 ns (slow) and 0.753 ns (fast).
+- Setup +0.049 ns at the slow corner (the ``chk_req_valid`` output), hold
+  +0.025 ns at the fast corner in both modes (run 21: +0.047 and
+  +0.054 ns). The ECO's first round repaired hold at three SRAM data
+  inputs.
+- The port timing and the models' arcs move with the new layout;
+  *Integration notes for iecc_checker* gives run 23 views' figures. The
+  setup arcs of ``chk_inv_valid`` and ``chk_inv_addr`` are now negative at
+  both corners (-0.201 and -0.171 ns), and that of ``phy_*`` at the fast
+  corner (-0.026 ns).
+- The hand-off carries an early timing model for each corner for the
+  SoC's hold check (``iecc_checker_slow_early.lib`` and
+  ``iecc_checker_fast_early.lib``), which ``make views-check`` compares
+  with the block: 7,789 figures, no failure (run 23 views).
+- The RTL, the outline, the pins, the macros and their placement, the
+  power grid and the tree's topology are those of release 1.1.
+
+Changes in 1.1 since 1.0
+------------------------
+
 
 - Design-review row 23 is done: a control read accepted just before
   ``core_rst_n`` falls ends with SLVERR. The R response waits one lite
@@ -77,53 +115,60 @@ block. No view is committed.
      - Figures
      - Run
    * - ``iecc_checker.gds``
-     - Die 2,146.56 x 1,447.74 um (3.108 mm2), 62,384 placed cells and eight
+     - Die 2,146.56 x 1,447.74 um (3.108 mm2), 62,455 placed cells and eight
        macros; no DRC marker, no LVS open or short
-     - run 21, sign-off
+     - run 23, sign-off
    * - ``iecc_checker.lef``
      - 517 signal pins: 199 east and 189 west on Metal3, 129 south on
        Metal2; VDD and VSS as 30 TopMetal1 stripes each; obstructions on
        Metal1 to Metal5 and TopMetal1 over the whole die; no TopMetal2
-     - run 21 views
+     - run 23 views
    * - ``iecc_checker.v``
      - Netlist after routing with 9,847 scan flops in eight chains of
        1,230 or 1,231; fill cells left out
-     - run 21
+     - run 23
    * - ``iecc_checker_slow.spef``
-     - 62,599 nets, 836.0 pF in all, at max RC (capacitance x 1.12,
+     - 62,711 nets, 842.0 pF in all, at max RC (capacitance x 1.12,
        resistance at nominal, as the sign-off scales the extraction)
-     - run 21 views
+     - run 23 views
    * - ``iecc_checker_fast.spef``
-     - 62,599 nets, 656.9 pF in all, at min RC (capacitance x 0.88,
+     - 62,711 nets, 661.5 pF in all, at min RC (capacitance x 0.88,
        resistance at nominal)
-     - run 21 views
+     - run 23 views
    * - ``iecc_checker_func.sdc``
      - core_clk 7.52 ns and lite_clk 15.04 ns, propagated; 562 input and
        464 output delays against the register nearest the mean arrival;
        derates, transition limits, drive and load as signed off
-     - run 21 views
+     - run 23 views
    * - ``iecc_checker_shift.sdc``
      - scan_clk 40 ns on ``core_clk``; every port at 20 ns against it
-     - run 21 views
+     - run 23 views
    * - ``iecc_checker_slow.lib``
      - 1.08 V, 125 C, aging derate; 266 setup, 264 hold and 221
-       clock-to-output arcs; clock tree path 1.330 to 1.910 ns
-     - run 21 views
+       clock-to-output arcs; clock tree path 1.330 to 1.898 ns
+     - run 23 views
    * - ``iecc_checker_fast.lib``
      - 1.32 V, -40 C with the macros' -55 C view, aging derate; the same
-       arcs; clock tree path 0.606 to 0.862 ns
-     - run 21 views
+       arcs; clock tree path 0.606 to 0.863 ns
+     - run 23 views
+   * - ``iecc_checker_slow_early.lib``, ``iecc_checker_fast_early.lib``
+     - Early models for hold, read with ``read_liberty -min``: the late
+       model with each clock-to-output table moved to the earliest
+       arrival of an unaged part, generated by ``flow/early_liberty.py``
+       (its ``comment`` says so); the same arcs
+     - run 23 views
 
 The ``area`` of the Liberty cell is the sum of its cell areas
-(2,833,261.75 um2 in run 21 views), not its footprint, which the LEF gives.
+(2,833,265.50 um2 in run 23 views), not its footprint, which the LEF gives.
 
 Checks on the views
 -------------------
 
 ``make views-check`` times the routed database at each corner with the
 kit's libraries and the aging derate, and compares the views with it. On
-run 21 views it compared 3,895 timing figures, besides the LEF's size,
-supply and pin items, and found no failure.
+run 23 views it compared 7,789 timing figures of the late and early
+models, besides the LEF's size, supply and pin items, and found no
+failure.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +178,16 @@ supply and pin items, and found no failure.
      - Largest difference, slow
      - Largest difference, fast
    * - Setup and hold at 266 inputs, rise and fall
-     - 8.1 ps
+     - 8.0 ps
      - 3.9 ps
    * - Clock to output at 221 outputs, rise and fall
-     - 6.8 ps, 0.24% at most
-     - 4.4 ps, 0.39% at most
+     - 7.1 ps, 0.25% at most
+     - 3.9 ps, 0.32% at most
+   * - Early clock to output
+     - 0.00% at most
+     - 0.00% at most
    * - Insertion delay, earliest and latest
-     - 9.1 ps, 0.50% at most
+     - 9.3 ps, 0.52% at most
      - 4.1 ps, 0.48% at most
    * - Output load, pin capacitance and 15 fF
      - 0.05 fF
@@ -153,10 +201,11 @@ supply and pin items, and found no failure.
 
 ``make views-check-bad`` scales the clock-to-output arc of ``axi_rvalid``
 in a copy of the slow model by 5%, and the check fails on it as it
-should. On run 21 views its commands, run by hand on the run's folder, gave
-2.73130 ns in the copy against 2.59546 ns in the block (+5.23%) and no
-other failure among 3,895 figures (run 16 views: +5.30%, run 13
-views: +5.32%, run 09 views: +5.18%).
+should. In run 23's folder after the run it gave 2.89368 ns in the copy
+against 2.75034 ns in the block (+5.21%; run 21 views: +5.23%, run 16
+views: +5.30%). ``make views-check-early-bad`` moves the same arc of the
+fast early model 5% later, and the check fails on it: 1.12531 ns against
+1.07172 ns, later than the block and so optimistic for hold.
 
 The views that run 09's own flow wrote fail the same check: their
 models were written at nominal RC (insertion delay 4 to 5% low at the
@@ -171,39 +220,31 @@ core_clk.
 Open items
 ----------
 
-The block is signed off by run 21's sign-off, except the clock-trunk layer
-rule of the requirements, which the sign-off does not judge and which is
-not met (222 segments off Metal4/Metal5 beyond pin access). Setup
-(+0.047 ns, slow, at the ``chk_req_addr[16]`` output) and hold (+0.054 ns,
-fast, both modes) are met, and so are removal and recovery. No pin is
-over the 0.6 ns slew limit (worst 0.543 ns), no net breaks an antenna
-rule, every scan port has a buffer, and the clock skew is 0.577 ns (slow)
-and 0.248 ns (fast) against 0.6 ns (run 21 sign-off and clock report).
-The ECO stage found nothing to repair, so the routed database is the
-detailed router's. The first item stands in ``signoff/pending``.
+The block is signed off by run 23's sign-off, and the clock-trunk layer
+rule of the requirements, which the sign-off does not judge, is met by
+the own clock report at both corners (0 segments off Metal4 and Metal5
+beyond pin access). Setup (+0.049 ns, slow, at the ``chk_req_valid``
+output) and hold (+0.025 ns, fast, both modes) are met, and so are
+removal and recovery. No pin is over the 0.6 ns slew limit (worst
+0.575 ns), no net breaks an antenna rule, every scan port has a buffer,
+and the clock skew is 0.563 ns (slow) and 0.248 ns (fast) against 0.6 ns
+(run 23 sign-off and clock report). ``signoff/pending`` is empty. These
+items stay open, each with the run it comes from:
 
-- 222 clock-trunk segments lie off Metal4 and Metal5, or below 0.40 um
-  wide, beyond pin access (201 on Metal3, 21 on Metal2; run 21 clock
-  report; run 16: 322). The recorded attempts (runs/08 to runs/15) have
-  not removed them. A fifth, which routes the trunk before the rest
-  (``TRUNK_ROUTE=1``, run 22), left no such segment after the detailed
-  route but is not finished and is not part of this release.
-- The worst setup path is an east output with +0.047 ns at the slow
+- The worst setup path is an east output with +0.049 ns at the slow
   corner; the SoC's budget on ``chk_req_*`` is the 4.9 ns that the
   interface gives, and nothing beyond it.
-- The IR drop of 0.105% on VDD and 0.086% on VSS (run 21 sign-off) was measured with every
-  TopMetal1 pin held at the supply, not through the SoC's TopMetal2
-  straps. The block keeps 0.5% of the 2% and the SoC 1.5%.
-- Each model of release 1.1 gives only the latest clock-to-output of a
-  port, up to 0.816 ns later than the earliest at the slow corner (run 21
-  views). From ef2d16f, ``make views`` also writes an early model for each
-  corner for the SoC's hold check, which ``make views-check`` compared
-  with a rebuild of run 21's routed database (*Integration notes for
-  iecc_checker*, Early models). Until a release carries them, the SoC
-  must allow for the spread given there.
+- Hold at the fast corner is met by 0.025 ns, at the SRAM data inputs of
+  check-line slice 3 (run 21: 0.054 ns).
+- The IR drop of 0.090% on VDD and 0.087% on VSS (run 23 sign-off) was
+  measured with every TopMetal1 pin held at the supply, not through the
+  SoC's TopMetal2 straps. The block keeps 0.5% of the 2% and the SoC 1.5%.
+- The early models are generated by ``flow/early_liberty.py`` from the
+  late ones, since ``write_timing_model`` writes only the latest
+  clock-to-output (*Integration notes for iecc_checker*, Early models).
 - The models are of the functional mode only.
 - The block is larger than the requirements' estimate of about 32,000
   instances (41,527 cells at synthesis at the smallest accepted window
-  depth, run 21); the locked 64,000 cells is the size check's ceiling.
-- Two control mutants survive the testbench (run 21 sign-off; the
+  depth, run 23); the locked 64,000 cells is the size check's ceiling.
+- Two control mutants survive the testbench (run 23 sign-off; the
   README gives the reasoning for each).

@@ -55,10 +55,10 @@ $(CTS_ODB): $(FLOW_STAMPS)/cts.stamp
 	$(call backend_openroad,flow/shift_hold.tcl,4_3_shift_hold,slow fast)
 
 # TRUNK ROUTE
-# TRUNK_ROUTE=1 routes the clock trunk on its own after the tree stage
-# (4_4_trunk) and holds it through the rest of the flow. Without it the
-# trunk is routed with the other nets, as in release 1.1.
-TRUNK_ROUTE ?= 0
+# The clock trunk is routed on its own after the tree stage (4_4_trunk)
+# and held through the rest of the flow, as in release 1.2 (run 23).
+# TRUNK_ROUTE=0 routes the trunk with the other nets, as in release 1.1.
+TRUNK_ROUTE ?= 1
 TRUNK_ODB := $(FLOW_OUT)/4_4_trunk.odb
 GRT_INPUT_ODB := $(if $(filter 1,$(TRUNK_ROUTE)),$(TRUNK_ODB),$(CTS_ODB))
 .PHONY: trunk
@@ -75,7 +75,7 @@ route: $(ROUTE_ODB)
 
 $(FLOW_STAMPS)/grt.stamp: $(FLOW_STAMPS)/cts.stamp flow-force
 	$(call flow_stamp,cat $(FLOW_STAMPS)/cts.stamp; echo ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) TRUNK_ROUTE=$(TRUNK_ROUTE); \
-	  $(if $(filter 1,$(TRUNK_ROUTE)),cat $(FLOW_STAMPS)/trunk.stamp),flow/route.tcl)
+	  $(if $(filter 1,$(TRUNK_ROUTE)),cat $(FLOW_STAMPS)/trunk.stamp,true),flow/route.tcl)
 
 $(GRT_ODB): $(GRT_INPUT_ODB) $(FLOW_STAMPS)/grt.stamp
 	$(call backend_openroad,flow/route.tcl,5_1_grt,slow fast,ROUTE_STEP=global ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) TRUNK_ROUTE=$(TRUNK_ROUTE))

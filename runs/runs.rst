@@ -239,3 +239,13 @@ area at that stage (um2, without macros).
      - 5 router markers
      - not measured
      - 22_trunk_first.rst
+   * - 23
+     - b596012 (main), fresh clone, ``TRUNK_ROUTE=1``
+     - trunk-first route to GDS, views, own checks, whole sign-off (``make signoff``): SIGNOFF PASS; 0 trunk segments off Metal4/Metal5; skew 0.563 / 0.248 ns; ECO round 1 repaired hold (3 cells)
+     - +0.049
+     - 0.00
+     - +0.025 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
+     - 1,198,545 (sign-off cell area)
+     - 23_trunk_first_finish.rst

@@ -10,60 +10,67 @@ eight two-port 256x32 SRAM macros and a 40-entry ordered window.
 
 ![Routed iecc_checker](doc/images/iecc_checker_routed.png)
 
-The picture is the routed block of run 21, written by
+The picture is the routed block of run 23, written by
 `scripts/layout_picture.tcl`: staging and check-line macros in facing
 pairs along the north and south edges, request and R-channel pins on the
 west edge, PHY and fetch pins on the east edge, control, clock and scan
 pins on the south edge.
 
-**Status: SIGNOFF PASS (run 21, commit 61de084); the clock-trunk layer
-rule of the requirements is not met, so the block is not complete by
-them.** Run 21 (runs/21) is one `make signoff THREADS=8` in a fresh clone
-of main at 61de084, with nothing pulled into the clone during the run: it
-built the block from RTL to GDS and the hand-off views, ran the own
-checks and the whole `signoff run`. The verdict is `SIGNOFF PASS
-iecc_checker: 28 passed` (`runs/signoff_record.rst`, `runs/signoff.csv`).
-Setup, hold, removal and recovery are met in both modes at every corner,
-no pin breaks a slew, capacitance or fanout limit, no net breaks an
-antenna rule, and routing, parasitics, DRC and LVS pass. The ECO stage
-found nothing to repair on the extraction. The own checks all pass
-except the clock report's trunk rule. Run 21 gave every stage line of
-run 20 (runs/20), which built the same RTL and flow in two steps.
-`signoff run signoff/iecc_checker.toml --release -j 15` on run 21's build,
-from the project's working folder where the locked limits are compared,
-gave `SIGNOFF PASS iecc_checker: 30 passed` (runs/21). Release 1.1 is
-commit 84e6623 (tag `v1.1`), with its figures from run 21 at 61de084, and
-hands this database over (doc/release_notes.rst, which also names release
-1.0's commits); doc/integration.rst gives its figures. The early timing
-models for the SoC's hold check came later (ef2d16f): `make views-check`
-passed on them, written from a rebuild of run 21's routed database (7,789
-figures), and they are not part of release 1.1's hand-off.
+**Status: release 1.2, SIGNOFF PASS (run 23, commit b596012), with the
+clock-trunk layer rule of the requirements met.** Run 23 (runs/23) is one
+`make signoff THREADS=8 TRUNK_ROUTE=1` in a fresh clone of main at
+b596012, with nothing pulled into the clone during the run: it built the
+block from RTL to GDS and the hand-off views with the clock trunk routed
+ahead of every other net and held to the end, ran the own checks and the
+whole `signoff run`. The verdict is `SIGNOFF PASS iecc_checker: 28
+passed` (`runs/signoff_record.rst`, `runs/signoff.csv`), and every own
+check passed, the clock report's trunk rule included: 0 trunk segments
+off Metal4 and Metal5 beyond pin access at both corners (run 21: 222),
+with the skew at 0.563 ns (slow) and 0.248 ns (fast). Setup, hold,
+removal and recovery are met in both modes at every corner, no pin
+breaks a slew, capacitance or fanout limit, no net breaks an antenna
+rule, and routing, parasitics, DRC and LVS pass. The ECO's first round
+repaired fast-corner hold at three SRAM data inputs with no router marker
+and no clock net rewired. The trunk-first route is the default of `make
+signoff` from the commit after b596012 (`TRUNK_ROUTE ?= 1` in
+`flow/backend.mk`, with a fix of the global-route stamp's recipe for
+`TRUNK_ROUTE=0` that leaves run 23's stamps as they were; nothing else
+in the flow changed); `make signoff
+TRUNK_ROUTE=0` runs release 1.1's way of routing the trunk with the other
+nets, which has not been run again since release 1.1 (from a1661d2 until
+the release commit, that call stopped at the global-route stamp on a
+recipe error; runs/23). The release check, `signoff run
+signoff/iecc_checker.toml --release -j 15` on run 23's build from the
+project's working folder where the locked limits are compared, gave
+`SIGNOFF PASS iecc_checker: 30 passed` (runs/23). Release 1.2 hands this database over with
+the early timing models for the SoC's hold check (doc/release_notes.rst,
+which names every release's commit; doc/integration.rst gives its
+figures). Release 1.1 (commit 84e6623, tag `v1.1`, figures from run 21 at
+61de084, the trunk routed with the other nets) was the hand-off before
+it.
 
-One item stays open in `signoff/pending`, as the project's own row, which
-the sign-off does not judge: 222 clock-trunk segments lie on Metal2 and
-Metal3 beyond pin access (run 21; run 16: 322). The recorded attempts
-(runs 08 to 15, listed in the row) have not closed it.
+`signoff/pending` is empty: the clock-trunk row is closed by run 23.
 
-Figures below come from run 21 (commit 61de084) unless a row says otherwise.
+Figures below come from run 23 (commit b596012) unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at the slow corner, OCV and aging derate | 7.52 ns | setup WNS +0.047 ns (`chk_req_addr[16]` output), met in both modes at every corner | runs/21, sign-off |
-| Hold and removal, both modes | 0 ns | hold met (+0.054 ns at the fast corner in both modes); removal and recovery met | runs/21, sign-off |
+| core_clk at the slow corner, OCV and aging derate | 7.52 ns | setup WNS +0.049 ns (`chk_req_valid` output; +0.084 ns register to register), met in both modes at every corner | runs/23, sign-off |
+| Hold and removal, both modes | 0 ns | hold met (+0.025 ns at the fast corner in both modes, at an SRAM data input); removal and recovery met | runs/23, sign-off |
 | Throughput with check-line hits | 4.0 cycles a line | 4.00 | bench `test=workload` |
 | Retire latency | 6 cycles | 5 (largest over all runs) | bench, all runs |
-| Insertion delay | 2.7 ns | latest 2.094 ns, mean 1.830 ns (slow, extracted); latest 0.937 ns (fast) | runs/21, `make clock-report` |
-| Skew over all sinks | 0.6 ns | 0.577 ns (slow), 0.248 ns (fast), 9,847 flops and 16 macro clock pins; east output registers at 1.518 to 1.541 ns (slow) | runs/21, `make clock-report` |
-| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 222 segments off Metal4/Metal5 beyond pin access (201 on Metal3, 21 on Metal2); 0 with `TRUNK_ROUTE=1` after the detailed route, on an unfinished run | runs/21, `make clock-report`; runs/22 |
-| Max transition, capacitance and fanout | 0.6 ns, Liberty's limits, 8 | no pin over (worst slew 0.543 ns); every port buffered | runs/21, sign-off |
-| Antenna | no violation | none | runs/21, sign-off |
-| DRC and LVS | clean | 0 DRC markers; LVS clean | runs/21, sign-off |
-| Static IR drop | 2% a rail | 0.105% (1.26 mV) on VDD, 0.086% (1.03 mV) on VSS, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | runs/21, sign-off |
-| Power on the workload | reported | 78.9 mW at the typical corner on the workload run, 17.7 mW of it in the clock network and 27.2 mW in the macros (activity without cell delays, so glitches are left out) | runs/21, sign-off |
-| Size | about 32,000 instances (estimate) | 41,527 cells at synthesis without buffers and ties, 51,821 with them (WINDOW_DEPTH 40, the nearest accepted depth; 41,170 at RTL freeze) | runs/21 |
-| Outline | fixed at RTL freeze | core 2106.24 x 1402.38 um, die 2146.56 x 1447.74 um (3.108 mm2); utilization 52.54% at synthesis | runs/21 |
-| Scan | 8 chains | 8 chains of 1,230 or 1,231 flops (9,847); shift simulation of the final netlist passes through every chain | runs/21 |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass; 99.7% lines, 99.6% branches; 30 of 30 and 18 of 20 | runs/21, sign-off |
+| Insertion delay | 2.7 ns | latest 2.082 ns, mean 1.834 ns (slow, extracted); latest 0.937 ns (fast) | runs/23, `make clock-report` |
+| Skew over all sinks | 0.6 ns | 0.563 ns (slow), 0.248 ns (fast), 9,847 flops and 16 macro clock pins; east output registers at 1.518 to 1.542 ns (slow) | runs/23, `make clock-report` |
+| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 0 segments off Metal4/Metal5 beyond pin access at both corners; 249.3 mm of trunk at 0.40 um on Metal4 and Metal5, 10.1 mm of pin access on Metal2 and Metal3 (run 21: 222 segments off) | runs/23, `make clock-report` |
+| Max transition, capacitance and fanout | 0.6 ns, Liberty's limits, 8 | no pin over (worst slew 0.575 ns); every port buffered | runs/23, sign-off |
+| Antenna | no violation | none | runs/23, sign-off |
+| DRC and LVS | clean | 0 DRC markers; LVS clean | runs/23, sign-off |
+| Static IR drop | 2% a rail | 0.090% (1.08 mV) on VDD, 0.087% (1.04 mV) on VSS, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | runs/23, sign-off |
+| Power on the workload | reported | 79.1 mW at the typical corner on the workload run, 17.9 mW of it in the clock network and 27.2 mW in the macros (activity without cell delays, so glitches are left out) | runs/23, sign-off |
+| Size | about 32,000 instances (estimate) | 41,527 cells at synthesis without buffers and ties, 51,821 with them (WINDOW_DEPTH 40, the nearest accepted depth; 41,170 at RTL freeze); 62,455 placed cells | runs/23 |
+| Outline | fixed at RTL freeze | core 2106.24 x 1402.38 um, die 2146.56 x 1447.74 um (3.108 mm2); utilization 52.54% at synthesis | runs/23 |
+| Scan | 8 chains | 8 chains of 1,230 or 1,231 flops (9,847); shift simulation of the final netlist passes through every chain | runs/23 |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass; 99.7% lines, 99.6% branches; 30 of 30 and 18 of 20 | runs/23, sign-off |
 
 ## RTL freeze
 
@@ -97,46 +104,45 @@ Closed: the specification and port contract; the Murphi models of the
 ordering protocol (`make model`, no errors); the RTL at full size; the
 reference model and the self-checking bench (15 runs), coverage and
 mutants; the constraints of both modes; the flow from synthesis through
-scan, the scripted clock tree, routing, the ECO stage, fill and GDS to the
-hand-off views (GDS, netlist, LEF, SPEF and Liberty at both corners, the
-late Liberty written from libraries aged by 5% and an early Liberty for
-hold, SDC of both modes), which
-`make views-check` compares with the routed block; `make signoff` to
-SIGNOFF PASS (runs 16, 20 and 21, run 21 from a fresh clone of main);
+scan, the scripted clock tree, the trunk-first route (the trunk stage,
+then global and detailed routing with the trunk held), the ECO stage,
+fill and GDS to the hand-off views (GDS, netlist, LEF, SPEF and Liberty
+at both corners, the late Liberty written from libraries aged by 5% and
+an early Liberty for hold, SDC of both modes), which `make views-check`
+compares with the routed block; `make signoff` to SIGNOFF PASS (runs 16,
+20, 21 and 23, runs 21 and 23 from fresh clones of main); the clock-trunk
+layer rule (run 23: 0 segments off Metal4 and Metal5 beyond pin access);
 design-review row 23 (a read accepted just before a core reset ends with
-SLVERR), in RTL, bench and layout (runs 20 and 21).
+SLVERR), in RTL, bench and layout (runs 20, 21 and 23).
 The own checks (reset domains, the flow's constraint check, floorplan and
 chains on the routed database, scan shift through every chain of the
 final netlist, four-state after reset, utilization, views, clock report,
-the ECO's open-net check and its verdict) ran, and each fails on its bad
-input (`make reset-domain-bad`, `reset-domain-sync-bad`,
-`constrained-bad`, `floorplan-check-bad`, `scan-sim-broken`,
-`xcheck-undriven`, `views-check-bad`, `open-net-bad`, `eco-verdict-bad`,
-`clock-report-bad`). All of them pass on run 21 except the clock report's
-trunk rule.
+the trunk stage's wiring check, the ECO's open-net check and its verdict)
+ran, and each fails on its bad input (`make reset-domain-bad`,
+`reset-domain-sync-bad`, `constrained-bad`, `floorplan-check-bad`,
+`scan-sim-broken`, `xcheck-undriven`, `views-check-bad`, `open-net-bad`,
+`eco-verdict-bad`, `clock-report-bad`, `trunk-check-bad`). All of them
+pass on run 23.
 
-Open, in `signoff/pending` with its figure and cause:
+How the trunk rule was closed: five attempts (runs 08 to 15 and 22,
+listed in runs/22) left trunk segments on Metal2 and Metal3, because the
+detailed router treats a guide's layer as a cost only. Run 22 routed the
+trunk before anything else, in a stage of its own (`4_4_trunk`,
+`flow/trunk.tcl`), with Metal2 and Metal3 closed outside windows at the
+trunk pins, and held it through the rest of the flow; it met the rule
+after the detailed route but stopped on four failures. Run 23 fixed each
+at its cause (runs/23): a diode under a Metal4 wire of each trunk pin's
+own island, joined by a via stack that the stage writes (the router had
+joined run 22's diodes over Metal5, where they could not protect the
+gate); diodes numbered again without gaps, on which `repair_antennas`
+had crashed; held wires stored half a width short at each end, since the
+router extends special wires and had kept 5 markers that the database
+does not have; and the trunk stage judged by `check_drc` on its own
+database (`flow/trunk_check.tcl`). Two input nets that stayed over the
+Metal3 antenna ratio through rows full of scan flops were routed again
+with Metal2 and Metal3 closed between their port and gate.
 
-- 222 clock trunk segments off Metal4 and Metal5 beyond pin access (run
-  21: 201 on Metal3, 21 on Metal2; run 19: 282; run 16: 322). Every trunk
-  guide of the global route lies on Metal4 and Metal5 (b223f6e), so the
-  rest comes from the detailed router, which treats a guide's layer as a
-  cost only: it joins close trunk pins on Metal3 and leaves Metal4 in
-  crowded rows. A reroute of the failing trunk nets after detailed
-  routing, with every other net held, brought run 13's 275 segments down
-  to 41, but left 21 DRC markers and raised the skew to 0.655 ns, so it
-  was not merged; its script is not in this repository, and runs/15
-  records its settings and figures. A fifth attempt, behind
-  `TRUNK_ROUTE=1` and off by default, routes the trunk before anything
-  else and holds it (run 22, commits a1661d2 and 0033f24). It left 0
-  segments off Metal4 and Metal5 both at its trunk stage and after the
-  detailed route of every other net, with the skew at 0.571 ns (slow)
-  and 0.251 ns (fast). It is not finished: the route stage's antenna
-  repair crashed, 5 router markers stand where data nets pass trunk via
-  stacks, 2 trunk nets keep an antenna breach through three diodes, and
-  the ECO and the sign-off have not been run on it (runs/22).
-
-Open outside `signoff/pending`, as doc/integration.rst lists them: the
+Open, outside `signoff/pending`, as doc/integration.rst lists them: the
 IR-drop check has not been fed through the SoC's TopMetal2 straps; the
 models cover the functional mode only; the early models for hold are
 generated from the late ones by `flow/early_liberty.py`, because
@@ -157,12 +163,23 @@ fresh clone of main.
 
 Known weaknesses:
 
-- The worst setup path of run 21 is an east output (`chk_req_addr[16]`,
-  +0.047 ns at the slow corner), and the global route's own verdict read
-  -0.118 ns there before detailed routing, short of the +0.10 ns that the
-  flow asks for at that stage; the signoff target routes on regardless
-  (`ROUTE_FORCE`). The margin of the east outputs rests on their branch
-  of the tree (design-review row 25).
+- The worst setup path of run 23 is an east output (`chk_req_valid`,
+  +0.049 ns at the slow corner; run 21: `chk_req_addr[16]`, +0.047 ns),
+  and the global route's own verdict read -0.158 ns before detailed
+  routing, short of the +0.10 ns that the flow asks for at that stage;
+  the signoff target routes on regardless (`ROUTE_FORCE`). The margin of
+  the east outputs rests on their branch of the tree (design-review row
+  25).
+- Hold at the fast corner is met by 0.025 ns (run 23), at the SRAM data
+  inputs of check-line slice 3 that the ECO repaired (run 21: 0.054 ns).
+- The trunk stage's wiring check does not count a `check_drc` marker of
+  one net whose box lies wholly in that net's own metal; it lists them
+  (10 in run 23). `check_drc` gives such markers where a wide trunk wire
+  meets its own jogs, also on run 21's block, whose GDS passed the
+  sign-off's DRC; the sign-off's DRC judges the final layout.
+- One trunk diode of run 23 found no free site and took the place of a
+  cell, which the detailed placer moved 85.1 um before any signal was
+  routed; the global-route stage's repair then timed the block with it.
 - The stages up to detailed routing time against the kit's cell
   libraries (revision 0.1.4), and the ECO and the sign-off against the
   flow platform's copies (0.1.3). The kit's pin capacitance ranges read
@@ -171,9 +188,9 @@ Known weaknesses:
   from the kit's libraries, so its arcs carry the same difference against
   the sign-off's view.
 - The finish stage's own timing line reads the nominal extraction at both
-  corners on the kit's libraries, not the sign-off's view (run 21: setup
-  +0.071 ns where the sign-off gives +0.047 ns, fast hold +0.045 ns where
-  it gives +0.054 ns). The run record shows it as the flow's progress
+  corners on the kit's libraries, not the sign-off's view (run 23: setup
+  +0.067 ns where the sign-off gives +0.049 ns, fast hold +0.014 ns where
+  it gives +0.025 ns). The run record shows it as the flow's progress
   figure; only the sign-off's figures count.
 - The ECO's verdict rules are seen to reject each bad outcome on
   figures and a router report written for the test (`make
@@ -181,9 +198,10 @@ Known weaknesses:
   rewired clock nets (runs/15), a result worse on setup and slew than its
   input (run 17's ECO, runs/17), and results with DRC markers left
   (runs/18 and run 19's two functional rounds, runs/19). The held-net
-  route leaves a new cell no clean pin access where held clock wiring
-  passes close to it, which the ECO has not yet mended; in runs 20 and 21
-  the ECO had nothing to repair, so that weakness was not exercised.
+  route left a new cell no clean pin access where held clock wiring
+  passed close to it in run 19; part of that may have been the held
+  wires' extension that run 23 corrected. In run 23 the ECO's first round
+  placed three hold cells and routed 12 nets with 0 markers.
 - With both corners loaded, OpenROAD's fast scene reads the generated
   `lite_clk`'s clock path with the slow corner's delays (capture at
   1.42 ns where the fast corner alone gives 0.87 ns, runs/18). The flow's
@@ -249,14 +267,14 @@ signs the block off.
 |---|---|
 | `make test` | The CI checks: lock, design, bench, coverage and mutants, run beside synthesis and placement; early sign-off of the placed database; the floorplan check; the reset-domain check |
 | `make place`, `make stitch` | Synthesis, floorplan, scan flops, power grid and placement, then eight scan chains by location, into `build/iecc_checker/` |
-| `make cts`, `make route`, `make eco`, `make finish`, `make views` | Clock tree and repair, global and detailed routing, the ECO on the extraction, fill and GDS, hand-off views |
-| `make signoff` | All of the above, the own checks on the routed database, the whole `signoff run`, `runs/signoff_record.rst` and `runs/signoff.csv` (outside CI; about 3 h 11 min in run 21, most of it in routing and the sign-off's DRC; it ends with an error while the clock report fails its trunk rule, after writing the record) |
+| `make cts`, `make trunk`, `make route`, `make eco`, `make finish`, `make views` | Clock tree and repair, the trunk stage (`4_4_trunk`: the clock trunk routed on its own, its antenna diodes and its wiring check), global and detailed routing with the trunk held, the ECO on the extraction, fill and GDS, hand-off views |
+| `make signoff` | All of the above, the own checks on the routed database, the whole `signoff run`, `runs/signoff_record.rst` and `runs/signoff.csv` (outside CI; 1 h 50 min in run 23 on this machine, most of it in routing and the sign-off's DRC; it ends with an error if an own check fails, after writing the record) |
 | `make model` | The Murphi models (outside CI, about six minutes) |
 | `make scan-sim`, `make xcheck`, `make utilization`, `make clock-report` | Own checks: scan shift through every chain, four-state check after reset, utilization, clock insertion, skew and trunk wiring |
-| `make signoff TRUNK_ROUTE=1`, `make trunk TRUNK_ROUTE=1`, `make clock-report-trunk` | The trunk-first route of run 22 (not finished, see above): the trunk stage `4_4_trunk` after the tree, the held trunk in the later stages, and the clock report's trunk scope on the trunk stage's database |
+| `make clock-report-trunk`, `make signoff TRUNK_ROUTE=0` | The clock report's trunk scope on the trunk stage's database; the flow of release 1.1, with the trunk routed together with the other nets |
 | `make views-check` | The hand-off views against the routed block: LEF pins and sides, SPEF corners, and every arc of the late and early Liberty models against the block's own timing at both corners |
 | `scripts/integration_figures.py build/checks/views build/iecc_checker/views`, `scripts/clock_report_excerpt.sh` | Print the port, clock and view figures that doc/integration.rst and doc/release_notes.rst quote; write the runs/ excerpt of the clock report. Each fails on a missing or unreadable input |
-| `make reset-domain-bad`, `make reset-domain-sync-bad`, `make constrained-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven`, `make views-check-bad`, `make views-check-early-bad`, `make open-net-bad`, `make eco-verdict-bad`, `make clock-report-bad` | Each own check on a bad input, which it must fail |
+| `make reset-domain-bad`, `make reset-domain-sync-bad`, `make constrained-bad`, `make floorplan-check-bad`, `make scan-sim-broken`, `make xcheck-undriven`, `make views-check-bad`, `make views-check-early-bad`, `make open-net-bad`, `make eco-verdict-bad`, `make clock-report-bad`, `make trunk-check-bad` | Each own check on a bad input, which it must fail |
 
 The test command is `make test THREADS=8`. It gives the function checks
 the seven cores of the CI machine's 15 that the flow's eight threads leave
