@@ -411,7 +411,10 @@ misses stand in ``signoff/pending``.
      - The ECO writes every clock net's wire out before its repair and
        back after the incremental route and after its antenna repair,
        except for nets that it changed.
-     - Run 23's ECO rounds
+     - Run 23's ECO round 1: 0 clock nets whose wires the incremental
+       route changed, 5,662 written back, 0 clock nets rewired, ECO PASS.
+       The case of a destroyed clock wire did not occur, so the write-back
+       has not yet been seen to restore one
    * - 37
      - Where the rows beside a gate are full, ``repair_antennas`` puts the
        diode tens of um away, the router joins it over a higher layer, and
@@ -426,4 +429,6 @@ misses stand in ``signoff/pending``.
        (``flow/island_diode.tcl``), and a net still over it is routed
        again with Metal2 and Metal3 closed between its port and its gate.
      - On the first route database of run 23: both nets on Metal4 and
-       Metal5, 0 markers, 0 antenna nets; run 23's release run
+       Metal5, 0 markers, 0 antenna nets; run 23's release run: the same
+       two nets lifted with 0 markers, 0 antenna nets after the route
+       stage and at the sign-off

@@ -28,23 +28,23 @@ release.
      - ``v1.1``
      - run 21, a fresh clone of 61de084
    * - 1.2
-     - the commit tagged ``v1.2``
+     - ccdb164
      - ``v1.2``
      - run 23, a fresh clone of b596012 with ``TRUNK_ROUTE=1``
 
-Release 1.2 is tagged ``v1.2``. Its figures come from run 23 (runs/23), a
+Release 1.2 is commit ccdb164 (tag ``v1.2``). Its figures come from run 23 (runs/23), a
 full ``make signoff THREADS=8 TRUNK_ROUTE=1`` from a fresh clone of commit
 b596012, with its sign-off, and from the views that its ``make views``
 wrote from run 23's routed database ("run 23 views"). The trunk-first
 route became the default of ``make signoff`` in the commit after b596012
 (``TRUNK_ROUTE ?= 1``), with a fix of the global-route stamp's recipe for
 ``TRUNK_ROUTE=0`` that leaves run 23's stamps as they were (runs/23), and
-changes nothing else in the flow; later
-commits up to the tag change only the records and the documents. Run
+changes nothing else in the flow; it is the release commit, and the
+commits after it change only the documents. Run
 23's sign-off gave SIGNOFF PASS (``runs/signoff_record.rst``), and every
 own check passed, the clock report's trunk rule included. The release
 check, ``signoff run --release`` on run 23's build with the locked limits
-compared, is recorded in runs/23. A figure that run 23 has not produced
+compared, gave SIGNOFF PASS with 30 checks passed (runs/23). A figure that run 23 has not produced
 is an earlier run's and says so.
 
 Changes since 1.1

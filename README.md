@@ -42,7 +42,9 @@ the release commit, that call stopped at the global-route stamp on a
 recipe error; runs/23). The release check, `signoff run
 signoff/iecc_checker.toml --release -j 15` on run 23's build from the
 project's working folder where the locked limits are compared, gave
-`SIGNOFF PASS iecc_checker: 30 passed` (runs/23). Release 1.2 hands this database over with
+`SIGNOFF PASS iecc_checker: 30 passed` (runs/23). Release 1.2 is commit
+ccdb164 (tag `v1.2`), the commit that made the trunk-first route the
+default, and hands this database over with
 the early timing models for the SoC's hold check (doc/release_notes.rst,
 which names every release's commit; doc/integration.rst gives its
 figures). Release 1.1 (commit 84e6623, tag `v1.1`, figures from run 21 at
@@ -180,6 +182,12 @@ Known weaknesses:
 - One trunk diode of run 23 found no free site and took the place of a
   cell, which the detailed placer moved 85.1 um before any signal was
   routed; the global-route stage's repair then timed the block with it.
+- Parts of the route stage's and the ECO's new antenna and clock-wire
+  steps ran in run 23 without their case arising, so they are not yet
+  seen to work: the route stage's island diode for a data net found no
+  free site for either of its two pins and wrote no stack (the
+  upper-layer reroute cleared both nets), and the ECO's clock-wire
+  write-back found no clock wire destroyed.
 - The stages up to detailed routing time against the kit's cell
   libraries (revision 0.1.4), and the ECO and the sign-off against the
   flow platform's copies (0.1.3). The kit's pin capacitance ranges read
