@@ -11,7 +11,6 @@ CTS_INPUT_ODB ?= $(STITCH_ODB)
 include flow/backend.mk
 include model/model.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 .PHONY: help test test-checks function early floorplan-check reset-domain-check reset-domain-bad reset-domain-sync-bad floorplan-check-bad constrained-bad open-net-bad eco-verdict-bad trunk-check-bad signoff picture clean
 
@@ -23,9 +22,7 @@ help:
 	@echo "make route     clock tree and routing; make finish: fill, GDS and netlist; make views: hand-off views"
 	@echo "make views-check  the views against the routed block; make views-check-bad: the same on a shifted model"
 	@echo "make views-check-early-bad  the same on an early model whose clock-to-output arc is shifted later"
-	@echo "make signoff   the block to GDS, the own checks and the whole sign-off run, then the same for the ECO"
-	@echo "make eco       release 1.3: the CE threshold ECO on release 1.2's final database (eco/eco.mk)"
-	@echo "make eco-function  signoff lock, design, bench, coverage and mutants on the ECO's configuration"
+	@echo "make signoff   the block to GDS, the own checks and the whole sign-off run"
 
 # FUNCTION
 FUNCTION_JOBS ?= $(THREADS)
@@ -52,7 +49,7 @@ CI_CORES := 15
 test:
 	$(MAKE) --no-print-directory -j 4 -O FUNCTION_JOBS=$$(( $(CI_CORES) - $(THREADS) )) test-checks
 
-test-checks: function eco-function place stitch early floorplan-check reset-domain-check
+test-checks: function place stitch early floorplan-check reset-domain-check
 
 # OWN CHECKS ON BAD INPUTS
 # Each target passes only when its check fails on the bad input.
@@ -122,8 +119,6 @@ picture:
 # ECO that fails its own check hands on the routed database (ECO_FALLBACK),
 # and its verdict stands in the record. signoff
 # renews runs/signoff.csv, which its record check compares later runs with.
-# The ECO of release 1.3 is then built on the block's final database and
-# signed off in the same way (eco/eco.mk); either failing fails the target.
 SIGNOFF_REPORT := build/signoff/$(FLOW_DESIGN)/report.json
 RUN_RECORD ?= runs/signoff_record.rst
 
@@ -135,7 +130,6 @@ signoff:
 	CHECK_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(PYTHON) scripts/run_record.py $(FLOW_OUT) $(SIGNOFF_REPORT) $(RUN_RECORD) || status=1; \
-	$(MAKE) eco-signoff ECO_FALLBACK=1 || status=1; \
 	exit $$status
 
 clean:

@@ -20,6 +20,7 @@
     "rtl/check_line_buffer.sv",
     "rtl/ecc_decoder.sv",
     "rtl/read_output.sv",
+    "rtl/ce_threshold.sv",
     "rtl/control_regs.sv",
     "rtl/iecc_checker.sv"
   ],
@@ -61,7 +62,7 @@
       "+test=invalidate",
       "+test=registers",
       "+test=core_reset",
-      "+test=lite_reset",
+      "+test=lite_reset,ce_threshold",
       "+test=protocol",
       "+test=model_cases",
       "+test=review_cases"

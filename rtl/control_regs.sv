@@ -59,18 +59,19 @@ module control_regs
 
   localparam int DRAIN_COUNT_WIDTH = $clog2(RESET_DRAIN_CYCLES);
 
-  localparam logic [9:0] INDEX_CTRL       = 10'h000;
-  localparam logic [9:0] INDEX_STATUS     = 10'h001;
-  localparam logic [9:0] INDEX_IRQ_STATUS = 10'h002;
-  localparam logic [9:0] INDEX_IRQ_ENABLE = 10'h003;
-  localparam logic [9:0] INDEX_CE_COUNT   = 10'h004;
-  localparam logic [9:0] INDEX_UE_COUNT   = 10'h005;
-  localparam logic [9:0] INDEX_PROT_COUNT = 10'h006;
-  localparam logic [9:0] INDEX_LOG_STATUS = 10'h008;
-  localparam logic [9:0] INDEX_LOG_ADDR   = 10'h009;
-  localparam logic [9:0] INDEX_INFO       = 10'h00A;
-  localparam logic [3:0] TABLE_PAGE       = 4'h1;   // 0x100 to 0x1FC
-  localparam logic [7:0] MAP_VERSION      = 8'h01;
+  localparam logic [9:0] INDEX_CTRL         = 10'h000;
+  localparam logic [9:0] INDEX_STATUS       = 10'h001;
+  localparam logic [9:0] INDEX_IRQ_STATUS   = 10'h002;
+  localparam logic [9:0] INDEX_IRQ_ENABLE   = 10'h003;
+  localparam logic [9:0] INDEX_CE_COUNT     = 10'h004;
+  localparam logic [9:0] INDEX_UE_COUNT     = 10'h005;
+  localparam logic [9:0] INDEX_PROT_COUNT   = 10'h006;
+  localparam logic [9:0] INDEX_CE_THRESHOLD = 10'h007;
+  localparam logic [9:0] INDEX_LOG_STATUS   = 10'h008;
+  localparam logic [9:0] INDEX_LOG_ADDR     = 10'h009;
+  localparam logic [9:0] INDEX_INFO         = 10'h00A;
+  localparam logic [3:0] TABLE_PAGE         = 4'h1;   // 0x100 to 0x1FC
+  localparam logic [7:0] MAP_VERSION        = 8'h02;
 
   logic        lite_clk;
   logic        lite_run;
@@ -118,6 +119,8 @@ module control_regs
   logic [31:0] prot_count;
   logic [23:0] log_status;
   logic [25:0] log_addr;
+  logic        irq_ce_next;
+  logic [15:0] ce_threshold_value;
 
   // LITE CLOCK
   // A high lite_clk_en only opens the gate after a low cycle, so two high cycles never make a short lite cycle.
@@ -236,7 +239,8 @@ module control_regs
   assign draining = draining_q;
 
   // CORE REGISTERS
-  assign irq_set   = {unmapped, phase_error, prot_drop, |err_ue, |err_ce};
+  // IRQ_STATUS.CE takes its whole next state from u_ce_threshold.
+  assign irq_set   = {unmapped, phase_error, prot_drop, |err_ue, 1'b0};
   assign irq_clear = irq_status_write_q ? write_data[4:0] : 5'b0;
 
   always_ff @(posedge core_clk) begin
@@ -250,7 +254,7 @@ module control_regs
       if (ctrl_write_q) begin
         table_en_q <= write_data[0];
       end
-      irq_status_q <= (irq_status_q & ~irq_clear) | irq_set;
+      irq_status_q <= {(irq_status_q[4:1] & ~irq_clear[4:1]) | irq_set[4:1], irq_ce_next};
       if (irq_enable_write_q) begin
         irq_enable_q <= write_data[4:0];
       end
@@ -323,20 +327,40 @@ module control_regs
     .log_addr      (log_addr)
   );
 
+  // CE THRESHOLD
+  ce_threshold u_ce_threshold (
+    .clk              (core_clk),
+    .run              (core_run),
+    .write_pulse      (write_pulse),
+    .lite_edge        (lite_edge_q),
+    .write_index      (write_index),
+    .write_data       (write_data[15:0]),
+    .write_strb       (write_strb),
+    .irq_status_write (irq_status_write_q),
+    .err_ce           (err_ce),
+    .ce_events        (ce_events_q),
+    .ce_clear         (ce_clear_q),
+    .ce_count         (ce_count),
+    .irq_ce           (irq_status_q[0]),
+    .threshold        (ce_threshold_value),
+    .irq_ce_next      (irq_ce_next)
+  );
+
   // READ-BACK
   always_comb begin
     case (read_index)
-      INDEX_CTRL:       read_data = {31'b0, table_en_q};
-      INDEX_STATUS:     read_data = {30'b0, idle_q, draining_status_q};
-      INDEX_IRQ_STATUS: read_data = {27'b0, irq_status_q};
-      INDEX_IRQ_ENABLE: read_data = {27'b0, irq_enable_q};
-      INDEX_CE_COUNT:   read_data = ce_count;
-      INDEX_UE_COUNT:   read_data = ue_count;
-      INDEX_PROT_COUNT: read_data = prot_count;
-      INDEX_LOG_STATUS: read_data = {8'b0, log_status};
-      INDEX_LOG_ADDR:   read_data = {6'b0, log_addr};
-      INDEX_INFO:       read_data = {16'h0000, MAP_VERSION, 1'b0, 7'(WINDOW_DEPTH)};
-      default:          read_data = '0;
+      INDEX_CTRL:         read_data = {31'b0, table_en_q};
+      INDEX_STATUS:       read_data = {30'b0, idle_q, draining_status_q};
+      INDEX_IRQ_STATUS:   read_data = {27'b0, irq_status_q};
+      INDEX_IRQ_ENABLE:   read_data = {27'b0, irq_enable_q};
+      INDEX_CE_COUNT:     read_data = ce_count;
+      INDEX_UE_COUNT:     read_data = ue_count;
+      INDEX_PROT_COUNT:   read_data = prot_count;
+      INDEX_CE_THRESHOLD: read_data = {16'b0, ce_threshold_value};
+      INDEX_LOG_STATUS:   read_data = {8'b0, log_status};
+      INDEX_LOG_ADDR:     read_data = {6'b0, log_addr};
+      INDEX_INFO:         read_data = {16'h0000, MAP_VERSION, 1'b0, 7'(WINDOW_DEPTH)};
+      default:            read_data = '0;
     endcase
   end
 

@@ -29,6 +29,7 @@ module phy_return (
   logic [127:0] data_q;
   logic [1:0]   beat_count;
   logic         beat_seen;
+  logic         beat_taken;                     // captured beat that the window or directory takes
   logic         line_open;
   logic [6:0]   line_tag;
   logic         line_start;
@@ -52,9 +53,13 @@ module phy_return (
   end
 
   // BEAT COUNT
-  // Lines are never interleaved, so one count serves every tag. A beat whose tag differs from the
-  // previous beat's starts a new line, so that a stray beat cannot shift the beats of later lines.
+  // Lines are never interleaved, so one count serves every tag. Only a beat that the window or the
+  // directory takes advances it: a dropped beat (no request, no fetch outstanding, four beats
+  // already, slot at or above WINDOW_DEPTH) leaves the count and the open line as they were. A
+  // taken beat whose tag differs from the last taken beat's starts a new line, so that a line cut
+  // short cannot shift the beats of later lines.
   assign beat_seen  = valid_q;
+  assign beat_taken = (dret_valid & dret_accept) | (cret_valid & cret_accept);
   assign line_start = ~line_open | (tag_q != line_tag);
   assign beat_index = line_start ? 2'd0 : beat_count;
 
@@ -66,7 +71,7 @@ module phy_return (
     end else if (draining) begin
       beat_count <= 2'd0;
       line_open  <= 1'b0;
-    end else if (beat_seen) begin
+    end else if (beat_taken) begin
       beat_count <= beat_index + 2'd1;
       line_open  <= 1'b1;
       line_tag   <= tag_q;

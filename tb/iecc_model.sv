@@ -37,10 +37,13 @@ package iecc_model_pkg;
   localparam logic [11:0] REG_CE_COUNT = 12'h010;
   localparam logic [11:0] REG_UE_COUNT = 12'h014;
   localparam logic [11:0] REG_PROT_COUNT = 12'h018;
+  localparam logic [11:0] REG_CE_THRESHOLD = 12'h01C;
   localparam logic [11:0] REG_LOG_STATUS = 12'h020;
   localparam logic [11:0] REG_LOG_ADDR = 12'h024;
   localparam logic [11:0] REG_INFO = 12'h028;
   localparam logic [11:0] REG_REGION = 12'h100;
+
+  localparam logic [7:0] MAP_VERSION = 8'h02;
 
   localparam int IRQ_CE = 0;
   localparam int IRQ_UE = 1;
@@ -513,6 +516,8 @@ package iecc_model_pkg;
     longint unsigned ce_count;
     longint unsigned ue_count;
     longint unsigned prot_count;
+    logic [15:0] ce_threshold;
+    bit ce_timed;                 // CE count and CE bit follow ce_cycle() instead of add_event()
     bit log_valid;
     bit log_overflow;
     bit log_overflow_open;
@@ -538,6 +543,7 @@ package iecc_model_pkg;
       ce_count = 0;
       ue_count = 0;
       prot_count = 0;
+      ce_threshold = '0;
       log_valid = 0;
       log_overflow = 0;
       log_overflow_open = 0;
@@ -562,8 +568,7 @@ package iecc_model_pkg;
     function void add_event(int result, bit packed_mode, int word, int beat, logic [8:0] syndrome,
                             logic [7:0] id, line_addr_t address, longint beat_key);
       if (result == CORRECTED) begin
-        ce_count = saturate(ce_count + 1);
-        irq_status[IRQ_CE] = 1'b1;
+        if (!ce_timed) ce_cycle(1);
       end else begin
         ue_count = saturate(ue_count + 1);
         irq_status[IRQ_UE] = 1'b1;
@@ -584,6 +589,18 @@ package iecc_model_pkg;
         log_overflow = 1;
         log_overflow_open = 0;
       end
+    endfunction
+
+    // CE events of one cycle, judged together against the threshold held before the cycle.
+    function void ce_cycle(int events);
+      if (events == 0) return;
+      ce_count = saturate(ce_count + longint'(events));
+      if (ce_count >= longint'(ce_threshold)) irq_status[IRQ_CE] = 1'b1;
+    endfunction
+
+    function void write_threshold(logic [31:0] data, logic [3:0] strobe);
+      if (strobe[0]) ce_threshold[7:0] = data[7:0];
+      if (strobe[1]) ce_threshold[15:8] = data[15:8];
     endfunction
 
     function void dropped_beat();
@@ -620,6 +637,7 @@ package iecc_model_pkg;
         REG_CE_COUNT: return ce_count[31:0];
         REG_UE_COUNT: return ue_count[31:0];
         REG_PROT_COUNT: return prot_count[31:0];
+        REG_CE_THRESHOLD: return {16'h0, ce_threshold};
         REG_LOG_STATUS: begin
           // After a clear only VALID and OVERFLOW are defined.
           if (log_overflow_open) ignore = 32'h2;
@@ -627,7 +645,7 @@ package iecc_model_pkg;
           return log_status();
         end
         REG_LOG_ADDR: return {6'h0, log_address};
-        REG_INFO: return {16'h0, 8'h01, 1'b0, 7'(window_depth)};
+        REG_INFO: return {16'h0, MAP_VERSION, 1'b0, 7'(window_depth)};
         default: return 32'h0;
       endcase
     endfunction
@@ -646,6 +664,7 @@ package iecc_model_pkg;
         REG_CE_COUNT: ce_count = 0;
         REG_UE_COUNT: ue_count = 0;
         REG_PROT_COUNT: prot_count = 0;
+        REG_CE_THRESHOLD: write_threshold(data, strobe);
         REG_LOG_STATUS: begin
           if (strobe[0] && data[0]) begin
             log_valid = 0;
