@@ -206,8 +206,9 @@ The SoC must keep these rules for a core reset at any time:
 - The scheduler is reset whenever ``core_rst_n`` is asserted, so that it
   sends no command for the block's tags after the reset.
 - Every return of a command sent before ``core_rst_n`` rose reaches the
-  pins within ``RESET_DRAIN_CYCLES`` (64 core cycles, 481 ns) after it
-  rises. The specification derives that figure assuming at most eight
+  pins by cycle ``R + 63``, where ``R`` is the first cycle in which
+  ``core_rst_n`` is high (63 core cycles, 474 ns, within a drain of
+  ``RESET_DRAIN_CYCLES`` = 64). The specification derives that figure assuming at most eight
   reads past the point where a scheduler reset can cancel them, and at
   most 12 core cycles in the PHY read path. If the SoC exceeds either, the
   constant is raised.

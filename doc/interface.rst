@@ -177,14 +177,15 @@ Core reset (``core_rst_n`` low):
 - The window, the check-line directory, the retire pipeline, the R FIFO,
   the layout table, ``CTRL``, ``IRQ_STATUS``, ``IRQ_ENABLE``,
   ``CE_THRESHOLD``, the counters and the error log clear. ``axi_rvalid`` and ``chk_req_valid`` go low
-  within two core cycles of the assertion.
-- After the release, the block drains for ``RESET_DRAIN_CYCLES``.
-  ``req_ready``, ``chk_req_valid`` and ``chk_inv_ready`` stay low and every
-  PHY beat is dropped without being counted. A beat is dropped as it is
-  sampled at the pins. The drain ends no earlier than
-  ``RESET_DRAIN_CYCLES`` and no later than ``RESET_DRAIN_CYCLES + 4``
-  cycles after ``core_rst_n`` rises, so every pre-reset return must reach
-  the pins within ``RESET_DRAIN_CYCLES`` cycles of the release.
+  within two core cycles of the assertion. ``csr_irq`` falls at the first
+  lite edge at or after edge ``S + 3``, where ``S`` is the first cycle in
+  which ``core_rst_n`` is low.
+- After the release, the block drains. Counted from ``R``, the first cycle
+  in which ``core_rst_n`` is high, the drain ends after a cycle from
+  ``R + 63`` to ``R + 67``. Until then every beat is dropped, and
+  ``req_ready``, ``chk_req_valid`` and ``chk_inv_ready`` are low. A beat
+  dropped in the drain is not counted, and it is dropped as it is sampled at
+  the pins. Every pre-reset return must reach the pins by cycle ``R + 63``.
 - ``req_ready`` then also waits for ``CTRL.TABLE_EN``, which software sets
   after it has written the table.
 - The control port sees the core reset through two core flops, two to
@@ -197,7 +198,8 @@ Core reset (``core_rst_n`` low):
 - A transfer that meets a core reset is answered with SLVERR and has no
   effect. For a write with its first handshake (AW or W) in cycle ``F``
   and its last in cycle ``C``, that is when ``core_rst_n`` was low in any
-  cycle from ``F - 4`` to ``C + 2``. For a read with its AR handshake in
+  cycle from ``F - 4`` to ``C + 2``. Such a write may be answered from lite
+  edge ``C`` on. For a read with its AR handshake in
   cycle ``A`` it is when ``core_rst_n`` was low in any cycle from ``A - 4``
   to ``A + 2``, and ``csr_rdata`` is then 0. So a read accepted just before
   ``core_rst_n`` falls, in cycle ``A + 1`` or ``A + 2``, ends with SLVERR.
@@ -384,8 +386,9 @@ Requests accepted in or after cycle ``I`` never use a copy fetched before
 when every request accepted before it has passed the directory and had its
 fetch, if any, accepted on ``chk_req``. No fetch for a request accepted
 before ``I`` is therefore accepted in or after cycle ``I``. ``req_ready``
-goes low from the cycle after ``chk_inv_valid`` is first seen until the
-handshake, so a stream of requests cannot hold off an invalidation.
+is low from the second cycle after ``chk_inv_valid`` is first seen up to the
+second cycle after the handshake, so a stream of requests cannot hold off
+an invalidation.
 
 The block can keep this order only if the parts around it keep theirs:
 
@@ -421,7 +424,8 @@ check lines are already buffered.
 
 The R FIFO holds at least eight beats. With ``axi_rready`` low the block
 stops reading the staging buffer before the FIFO overflows, and nothing
-is lost or reordered.
+is lost or reordered. How many lines the block moves into the FIFO while
+``axi_rready`` is low is free.
 
 Registers
 ---------
@@ -430,8 +434,9 @@ The control port decodes ``csr_awaddr[11:2]`` and ``csr_araddr[11:2]``.
 Every response is OKAY except for a transfer that meets a core reset (see
 *Clocks and resets*). Reads of an address with no register return 0 and
 writes to one are ignored. Byte lanes with ``csr_wstrb`` low are not
-written. A write takes effect on core_clk two core cycles after its last
-handshake, and its B response follows two core cycles later.
+written. A write with its last handshake at lite edge ``c`` takes effect in
+core cycle ``c + 2``, and its B response is driven from lite edge ``c + 4``,
+so the earliest B handshake is at lite edge ``c + 6``.
 
 A read with its AR handshake at lite edge ``A`` returns the values held in
 core cycle ``A + 1``, for the table as for every other register. Its R
@@ -456,7 +461,7 @@ cycles.
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] ``DRAINING``: core reset or drain in progress, [1] ``IDLE``: window empty and no fetch outstanding
+     - [0] ``DRAINING``: core reset or drain in progress, [1] ``IDLE``: window empty and no fetch outstanding, up to three cycles late. Beats past the staging buffer do not count
    * - 0x008
      - ``IRQ_STATUS``
      - W1C
@@ -510,10 +515,11 @@ cycles.
      - RW
      - [1:0] mode
 
-All registers reset to 0 on a core reset, except ``INFO``.
+Bits that no field names read 0 and ignore writes. All registers reset to
+0 on a core reset, except ``INFO``.
 
-Register map version 0x02 is release 1.3. It adds ``CE_THRESHOLD``, whose
-bits 31:16 read 0 and which is written through byte lanes 0 and 1. In
+Register map version 0x02 is release 1.3. It adds ``CE_THRESHOLD``, which
+is written through byte lanes 0 and 1. In
 version 0x01 (release 1.2) offset 0x01C has no register, so a read returns 0,
 a write is ignored and every CE event sets ``IRQ_STATUS.CE``.
 
@@ -546,14 +552,18 @@ events in one beat log word 0 and do not set ``OVERFLOW``. Any event in a
 later beat while ``VALID`` is set sets ``OVERFLOW``. Writing 1 to
 ``LOG_STATUS[0]`` clears ``VALID`` and ``OVERFLOW``, the other fields and
 ``LOG_ADDR`` keep the logged values until the next event is logged, and an
-event in the same cycle as the clear is logged.
+event in the same cycle as the clear is logged. The log takes an event in
+the event's cycle.
 
 ``IRQ_STATUS`` bits are set by: a CE event that passes the threshold, a
 UE event, a dropped beat, a ``lite_clk_en`` phase error, and an unmapped
-request. Each bit is set in the cycle of its event. A set and a
-write-1-to-clear in the same cycle leave the bit set. ``csr_irq`` is high
-while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, one lite cycle after it
-changes.
+request. Each bit is set in the cycle of its event. A dropped beat is an
+event of the second cycle after the beat, and an unmapped request one of
+the second cycle after its acceptance. A set and a write-1-to-clear in the
+same cycle leave the bit set. ``csr_irq`` is high while
+``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``csr_irq`` changes at the first
+lite edge at or after edge ``t + 2``, where ``IRQ_STATUS & IRQ_ENABLE``
+changes at edge ``t``.
 
 Corrected-error threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,9 +601,9 @@ A table write and requests meet on the table. A request accepted after the
 write's B response uses the new value. A request accepted before the
 write's W handshake uses the old value. For a request accepted in between
 either value may be used. Clearing ``CTRL.TABLE_EN`` stops acceptance
-within four cycles and lets accepted requests finish. Setting it lets
-``req_ready`` rise within 12 cycles of the write's B response, once the
-drain has ended.
+within four cycles of the write's last handshake and lets accepted requests
+finish. Setting it lets ``req_ready`` rise within 12 cycles of the write's B
+response (lite edge ``c + 4``), once the drain has ended.
 
 Scan
 ----

@@ -264,15 +264,13 @@ them.
 Further decisions came from writing the pipeline model rather than from a
 counterexample:
 
-- ``req_ready`` is low from the cycle after ``chk_inv_valid`` is first
-  seen until the handshake. The safety checks hold with or without this,
-  but without it a steady stream of requests can hold off an invalidation.
-- The interface note gives only the latest end of the drain
-  (``RESET_DRAIN_CYCLES + 4`` cycles after ``core_rst_n`` rises). The
-  integration rule on pre-reset returns needs the earliest end, so the
-  specification must also state that the drain lasts at least
-  ``RESET_DRAIN_CYCLES`` cycles after ``core_rst_n`` rises, and the
-  testbench ends every pre-reset return by then.
+- ``req_ready`` is held low while an invalidation waits (*Interface of
+  iecc_checker*, Invalidation, gives its cycles). The safety checks hold
+  with or without this, but without it a steady stream of requests can hold
+  off an invalidation.
+- The integration rule on pre-reset returns needs the earliest end of the
+  drain as well as the latest, so the interface note gives both, and the
+  testbench ends every pre-reset return by the earliest.
 - An entry can issue only one cycle after the directory has written its
   slot, because the issue registers are loaded one cycle ahead. The
   interface term ``A(n) + 8`` must cover this with the real tracker depth.
