@@ -29,8 +29,8 @@ check_line_directory   64 check slots, each with a 26-bit line tag, valid, prese
 ordered_window         ``WINDOW_DEPTH`` entries in request order, each with line address (26 bits,
                        for the log), ID, mode, check slot, field index and beat count. Head
                        pointer and retire issue.
-phy_return             Capture of the PHY beat at the east edge, tag decode, beat count, and the
-                       buffer write one cycle later.
+phy_return             Capture of the PHY beat at the east edge, tag decode, a beat count of the
+                       beats taken, and the buffer write one cycle later.
 staging_buffer         Four macros at address {window slot, beat}. Macro k holds beat bits
                        32k+31 to 32k.
 check_line_buffer      Four macros at write address {check slot, beat}, a read address for each
@@ -471,109 +471,39 @@ Starting utilization                          52.06%
 The core is 3:2 to within the row and track grid. The die adds a margin
 of 20.16 um west and east, 22.68 um south and 22.68 um north for the pins.
 
-Change 1: CE interrupt threshold (release 1.3)
-----------------------------------------------
+CE interrupt threshold
+----------------------
 
-Release 1.2 sets ``IRQ_STATUS.CE`` on every corrected codeword, so a slowly
-failing DRAM bit interrupts the SoC once per event. Release 1.3 adds
-``CE_THRESHOLD`` (0x01C, map version 0x02). Below the threshold corrected
-errors are only counted. The register and the rule are in the interface
-note. The change is made as a functional ECO on release 1.2's routed
-database: ``rtl/``, ``tb/``, the constraints and the flow scripts stay as
-they are, so ``make`` still rebuilds release 1.2, and the change is the
-patch set in ``eco/ce_threshold`` that make applies to a copy.
+``CE_THRESHOLD`` (0x01C, register map version 0x02) holds back
+``IRQ_STATUS.CE`` until corrected errors have built up, so that a slowly
+failing DRAM bit does not interrupt the SoC on every event. The register
+and the rule are in the interface note.
 
-Logic
-~~~~~
-
-The new module ``ce_threshold`` (in ``control_regs``) holds the 16
-threshold flops and makes the whole next state of ``IRQ_STATUS.CE`` and of
-read-back bits 15:0. It reads only release 1.2's registers, ``err_ce`` and
-the output of the old read multiplexer, so the ECO joins it to the layout
-at those nets and at 17 D inputs, and no old gate needs to change.
-
-The counter takes an event two edges after ``err_ce`` (``ce_events_q``,
-then the count), so the set looks ahead. The count that an event makes is
-the pending base (0 when a counter clear is in its write or strobe cycle,
-else ``CE_COUNT``), plus the events still queued in ``ce_events_q`` (none
-when the clear is in its write cycle, which drops them), plus the events
-of ``err_ce``. One subtractor gives the shortfall ``THRESHOLD -
+The module ``ce_threshold`` (in ``control_regs``) holds the 16 threshold
+flops and makes the whole next state of ``IRQ_STATUS.CE``. The counter
+takes an event two edges after ``err_ce`` (``ce_events_q``, then the
+count), so the set looks ahead. The count that an event makes is the
+pending base (0 when a counter clear is in its write or strobe cycle, else
+``CE_COUNT``), plus the events still queued in ``ce_events_q`` (none when
+the clear is in its write cycle, which drops them), plus the events of
+``err_ce``. One subtractor gives the shortfall ``THRESHOLD -
 CE_COUNT[15:0]`` from registers, and four small compares give whether
-base + k reaches the threshold for k = 1 to 4. A pending clear only
-selects the compare of ``THRESHOLD`` against k, so the lite side's strobe
-does not pass through the carry chain. ``err_ce`` only selects one of them, so the
-``err_ce`` path gains two gate levels and no carry chain, and the bit is
-set in release 1.2's cycle for every threshold. Bits 31:16 of the count
-pass every threshold when any is set.
+base + k reaches the threshold for k = 1 to 4. A pending clear only selects
+the compare of ``THRESHOLD`` against k, so the lite side's strobe does not
+pass through the carry chain. ``err_ce`` only selects one of the compares,
+so its path gains two gate levels and no carry chain, and the bit is set in
+the cycle of the event for every threshold. Bits 31:16 of the count pass
+every threshold when any is set.
 
-ECO on the routed database
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.3
+-----------
 
-The ECO stage (``eco/ce_threshold/eco.tcl``) starts from release 1.2's
-``final.odb`` as the frozen flow rebuilds it. The release has no spare
-cells, so the cone's cells go into free sites:
-
-- The module is synthesized alone by ``eco/ce_threshold/cone_synth.tcl``,
-  the block's synthesis steps mapped against 2.5 ns and a 20 fF load, and
-  its cells are added under ``u_control_regs.u_ce_threshold``. Flops take
-  their scan twin (``sg13g2_sdfrbpq_1``), and the cone's tie cell becomes
-  tie cells of at most eight loads.
-- Each new cell starts at the mean of the start cells that drive it or
-  that it drives and of its new neighbours, so the look-ahead compare and
-  the CE set logic land between ``u_ce_counter``, ``irq_status_q`` and
-  ``err_ce``'s driver, and the threshold flops and read-back terms between
-  the lite slave's holding registers and ``read_data_q``. All of these lie
-  in the west strip's south end and the south-west corner.
-- Fillers are removed, every start cell is locked, and the legalizer moves
-  only new cells, with one free site kept on each side of each.
-- Each new flop joins the nearest leaf net of the main tree (reached from
-  ``core_clk`` through buffers alone, so never behind the lite clock gate
-  or another gate) that has fewer than eight loads and whose driver lies
-  within the reach of the longest existing leaf. No gate is added and no
-  trunk net changes.
-- The new flops go to the shortest chains first, so that the lengths
-  differ by at most one, and are put at the start of their chain behind
-  the ``scan_in`` port buffer. A new buffer after them drives the rest of
-  the chain, so that a functional net does not carry the chain's first
-  wire. Their scan enables come from two new buffers on the net that feeds
-  the top of the enable tree, since the tree's leaf nets have no spare
-  fanout.
-- The changed nets lose their wires and are routed in a session of their
-  own with every clock net held as it stands. The other data nets keep
-  their wires unless the router moves them to clear a marker, and each one
-  moved counts as rerouted.
-- The stage fails on a moved, resized or removed start cell, a changed
-  clock net other than the chosen leaves, a router marker, an antenna
-  breach or unbalanced chains, and hands the database to the block's three
-  ECO rounds (setup, hold at both
-  corners, shift-mode hold, slew), its finish and its view stages, in
-  ``build/iecc_checker_ce_threshold``.
-
-ECO figures
-~~~~~~~~~~~
-
-The ECO's sign-off configuration (``signoff/iecc_checker_ce_threshold.toml``)
-holds the frozen check against the start database and bounds its figures:
-
-====================  =====  ===============================================================
-Figure                Bound  Derivation
-====================  =====  ===============================================================
-``cells_moved``       0      No start cell moves; fillers are not counted.
-``cells_resized``     0      No start cell changes master.
-``cells_removed``     0      No start cell is removed.
-``cells_added``       558    478 cells of the stage (466 of the cone, 2 tie cells, 8 chain
-                             buffers, 2 enable buffers), at most 40 antenna diodes and at
-                             most 40 cells of the timing rounds.
-``nets_rerouted``     3,500  About 600 changed nets, about 2,100 data nets within 10 um of
-                             a new cell, up to 300 that the router moves and up to 300 of
-                             the timing rounds, rounded up.
-====================  =====  ===============================================================
-
-The start cells are not set dont_touch in the timing rounds, although the
-plan asks for it: with that setting the resizer stops (RSZ-3006) on the
-first net with a dont_touch load that it would buffer, and every net on
-the cone has one. The frozen check's ``cells_resized`` and ``cells_moved``
-judge the start cells instead.
+Release 1.3 changes the frozen RTL in two places: the CE interrupt
+threshold above, and the beat count in ``phy_return``. The beat count and
+the open line's tag advance only on a beat that the window or the
+directory takes, so a dropped beat leaves the next line on its tag in
+order. Release 1.3 is laid out from this RTL by the flow. The functional
+ECO in ``eco/`` is not part of the build.
 
 Verification
 ------------
@@ -603,15 +533,16 @@ Run                        What it drives
 ``test=core_reset``        Core reset alone in mid-traffic, pre-reset returns during the drain, a
                            request and a CSR access in the first cycle after it. Then the control
                            read-back cases (below).
-``test=lite_reset``        Lite reset alone in mid-traffic with double-bit errors, an access in the
-                           first cycle after it, ``lite_clk_en`` held low.
-``test=lite_reset,``       Release 1.3 (the ECO's configuration): the lite reset run above, then in
-``ce_threshold``           the same simulation ``CE_THRESHOLD`` byte strobes, thresholds 0, 1, 2 and
-                           0x123, plain beats from T - 1 to T + 1, packed beats reaching T, counter
-                           clears, threshold rewrites and write-1-to-clears swept across an event's
-                           cycle, 0x10000 events at 0xFFFF, and each reset with a threshold set.
+``test=lite_reset,``       Lite reset alone in mid-traffic with double-bit errors, an access in the
+``ce_threshold``           first cycle after it, ``lite_clk_en`` held low. Then in the same
+                           simulation ``CE_THRESHOLD`` byte strobes, thresholds 0, 1, 2 and 0x123,
+                           plain beats from T - 1 to T + 1, packed beats reaching T, counter clears,
+                           threshold rewrites and write-1-to-clears swept across an event's cycle,
+                           0x10000 events at 0xFFFF, and each reset with a threshold set.
 ``test=protocol``          Dropped beats (free slot, fifth beat, slot at or above ``WINDOW_DEPTH``,
-                           check beat without a fetch).
+                           check beat without a fetch), and a dropped data beat, a dropped check
+                           beat and a fifth beat each followed by the next line on the same tag
+                           with no other beat between.
 ``test=model_cases``       The Murphi counterexamples as directed cases, a stale copy in every check
                            slot left by three reads one at a time, and a core reset with
                            ``test_mode`` high while stale copies are held.

@@ -207,29 +207,63 @@ set_dont_use $clocked_masters
 # to -0.498 ns. With the sign-off's view the hold margin needs to cover
 # only the reroute of the changed nets.
 global_route -start_incremental
+set stripped_nets {}
 if {$mode eq "func" && ($slew_before > 0 || $cap_before > 0)} {
+  # Only the nets that miss on the extraction are repaired, and every other
+  # net is held. With the margin on all nets, run 26's first round buffered
+  # a net that met the limit, and the new buffer, placed without a wire to
+  # see, missed by 0.15 ns once routed.
   # Antenna diodes are no logic load, and the sign-off does not count them
   # in a pin's fanout, but the resizer does. In run 17 the ten slew misses
   # started this repair, which also split ten nets that reached a fanout
   # of up to 26 only with their diodes: the new buffers, placed without a
   # wire to see, gave 52 slew misses of up to 2.11 ns and -1.389 ns of
-  # setup. The nets that carry a diode are held for this repair alone. A
-  # slew or capacitance miss on one of them then stays, and the verdict
-  # below shows it.
-  set diode_nets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend diode_nets $net
+  # setup. A missing net therefore loses its diodes before the repair, and
+  # the antenna step below gives it new ones where its new wires need them.
+  # In run 26 nine diodes held a 2.3 mm net that missed by 0.17 ns out of
+  # the repair in every round.
+  set missing {}
+  set section ""
+  set channel [open $report_dir/${eco}_before.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line]} {
+      set section $line
+    } elseif {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      if {$section in {"max slew" "max capacitance"}} {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "ECO: no net on the missing pin $pin"
+        }
+        dict set missing [[$iterm getNet] getName] [$iterm getNet]
       }
     }
   }
-  puts "ECO: [llength $diode_nets] nets with antenna diodes held in the electrical repair"
+  close $channel
+  if {[dict size $missing] == 0} {
+    error "ECO: $slew_before slew and $cap_before capacitance misses, but none read from ${eco}_before.rpt"
+  }
+  set stripped 0
+  dict for {name net} $missing {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        odb::dbInst_destroy $inst
+        incr stripped
+        dict set stripped_nets $name $net
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $missing [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "ECO: [dict size $missing] nets miss slew or capacitance ([join [dict keys $missing] { }]),\
+    $stripped diodes taken off them, [llength $held] other nets held in the electrical repair"
   repair_design -slew_margin 20 -cap_margin 20
-  foreach net $diode_nets {
+  foreach net $held {
     $net setDoNotTouch 0
   }
 }
@@ -290,7 +324,8 @@ proc changed_nets {block before} {
   return [list $cells $nets]
 }
 lassign [changed_nets $block $before] changed_cells changed_nets
-set changed [llength $changed_cells]
+set changed [expr {[llength $changed_cells] + [dict size $stripped_nets]}]
+set changed_nets [dict merge $changed_nets $stripped_nets]
 
 # The detailed router stops with DRT-1010 on a wire that runs neither
 # across nor along, which the first route can leave at off-grid pins. Such
