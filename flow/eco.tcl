@@ -208,6 +208,7 @@ set_dont_use $clocked_masters
 # only the reroute of the changed nets.
 global_route -start_incremental
 set stripped_nets {}
+set repeated {}
 if {$mode eq "func" && ($slew_before > 0 || $cap_before > 0)} {
   # Only the nets that miss on the extraction are repaired, and every other
   # net is held. With the margin on all nets, run 26's first round buffered
@@ -253,15 +254,102 @@ if {$mode eq "func" && ($slew_before > 0 || $cap_before > 0)} {
       }
     }
   }
+
+  # REPEATERS
+  # A missing net that reaches over 500 um from its driver gets a buf_8
+  # halfway to each group of its loads (loads within 150 um of each other)
+  # that lies over 300 um away, and leaves the resizer's repair. The
+  # resizer's own buffer sees no wire on the net that it drives (EST-0027):
+  # on run 26's 2.3 mm net it chose one whose output slew read 2.46 ns once
+  # routed.
+  set dbu [$block getDefUnits]
+  set repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set repeaters 0
+  dict for {name net} $missing {
+    if {[llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} continue
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$iterm isOutputSignal]} {
+        set driver $point
+      } else {
+        lappend loads [list $iterm {*}$point]
+      }
+    }
+    if {$driver eq {}} continue
+    lassign $driver driver_x driver_y
+    set reach 0
+    foreach load $loads {
+      lassign $load - x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$reach <= 500 * $dbu} continue
+
+    set groups {}
+    foreach load $loads {
+      lassign $load - x y
+      set joined [list $load]
+      set apart {}
+      foreach group $groups {
+        set near 0
+        foreach member $group {
+          lassign $member - member_x member_y
+          if {abs($member_x - $x) + abs($member_y - $y) <= 150 * $dbu} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend joined {*}$group
+        } else {
+          lappend apart $group
+        }
+      }
+      set groups [linsert $apart end $joined]
+    }
+
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        lassign $member - x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set center_x [expr {$sum_x / [llength $group]}]
+      set center_y [expr {$sum_y / [llength $group]}]
+      if {abs($center_x - $driver_x) + abs($center_y - $driver_y) <= 300 * $dbu} continue
+      incr repeaters
+      set buffer [odb::dbInst_create $block $repeater_master eco_repeater_$repeaters]
+      $buffer setLocation [expr {($center_x + $driver_x) / 2}] [expr {($center_y + $driver_y) / 2}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block eco_repeater_${repeaters}_net]
+      foreach member $group {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      dict set stripped_nets [$net getName] $net
+      dict set repeated [$net getName] $net
+      dict set repeated [$branch getName] $branch
+    }
+  }
+
   set held {}
   foreach net [$block getNets] {
-    if {![dict exists $missing [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    set name [$net getName]
+    if {([dict exists $repeated $name] || ![dict exists $missing $name])
+        && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend held $net
     }
   }
   puts "ECO: [dict size $missing] nets miss slew or capacitance ([join [dict keys $missing] { }]),\
-    $stripped diodes taken off them, [llength $held] other nets held in the electrical repair"
+    $stripped diodes taken off them, $repeaters repeaters, [llength $held] nets held in the electrical repair"
   repair_design -slew_margin 20 -cap_margin 20
   foreach net $held {
     $net setDoNotTouch 0
