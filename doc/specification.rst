@@ -540,9 +540,10 @@ Run                        What it drives
                            threshold rewrites and write-1-to-clears swept across an event's cycle,
                            0x10000 events at 0xFFFF, and each reset with a threshold set.
 ``test=protocol``          Dropped beats (free slot, fifth beat, slot at or above ``WINDOW_DEPTH``,
-                           check beat without a fetch), and a dropped data beat, a dropped check
-                           beat and a fifth beat each followed by the next line on the same tag
-                           with no other beat between.
+                           check beat without a fetch). A dropped and a fifth check beat, each
+                           followed by the next fetch into their slot, and a dropped and a fifth
+                           data beat, each followed by the next read's line on that tag, with no
+                           other beat between.
 ``test=model_cases``       The Murphi counterexamples as directed cases, a stale copy in every check
                            slot left by three reads one at a time, and a core reset with
                            ``test_mode`` high while stale copies are held.

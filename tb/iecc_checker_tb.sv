@@ -184,6 +184,8 @@ module iecc_checker_tb;
   bit hold_check [int unsigned];
   bit stray_check_now;
   int stray_count;
+  int beats_sent;                     // every beat driven, dropped ones too
+  int drop_cycle;                     // last beat sent to be dropped
   int fetch_ready_percent;
   bit fetch_hold;
   iecc_fetch fetch_outstanding [64];
@@ -702,8 +704,10 @@ module iecc_checker_tb;
     phy_valid = 1'b1;
     phy_tag = item.tag;
     phy_data = item.content[128*phy_beat +: 128];
+    beats_sent++;
     if (item.beats == 1) begin
       $display("INFO cycle %0d: beat with tag %02h sent, to be dropped", cycle, item.tag);
+      drop_cycle = cycle;
       if (item.is_check) stray_check_now = 1;
       if (core_normal()) model.status.dropped_beat();
       stray_count++;
@@ -1781,6 +1785,20 @@ module iecc_checker_tb;
     stray_queue.push_back(item);
   endfunction
 
+  // Returns once the beat is on the PHY, with the number of beats sent by then.
+  task automatic send_dropped_beat(bit check, int slot, output int sent);
+    queue_stray(check, slot, rng.line());
+    while (stray_queue.size() > 0) tick();
+    sent = beats_sent;
+  endtask
+
+  // Called in the cycle after a line's fourth beat.
+  function automatic void expect_line_after_drop(int sent, string what);
+    if (beats_sent != sent + 4) begin
+      fail($sformatf("bench fault: %0d other beats came between the dropped beat and %s", beats_sent - sent - 4, what));
+    end
+  endfunction
+
   // Returns of fetches issued while their address is held wait until released.
   function automatic void release_check(line_addr_t address);
     hold_check.delete(int'(address));
@@ -1804,6 +1822,19 @@ module iecc_checker_tb;
     longint key;
     key = model.check_key(address);
     while (!fetch_count.exists(key)) tick();
+  endtask
+
+  // A miss must take the only empty check slot.
+  task automatic wait_fetch_into(line_addr_t address, int slot, output iecc_fetch fetch);
+    wait_fetch(address);
+    fetch = open_fetch(model.check_key(address));
+    if (fetch == null) begin
+      stop_run($sformatf("bench fault: fetch of check line %07h returned before it was looked for", address));
+      tick();
+    end
+    if (fetch.slot != slot) begin
+      fail($sformatf("fetch of check line %07h took check slot %0d while check slot %0d was the only empty one", address, fetch.slot, slot));
+    end
   endtask
 
   // One read on each of count check lines, held until all are accepted, so that that many
@@ -3021,13 +3052,133 @@ module iecc_checker_tb;
 
   task automatic test_protocol();
     iecc_request held;
+    iecc_request first_read;
+    iecc_request next_read;
+    iecc_request lap [$];
+    iecc_fetch fetch;
     line_addr_t check_line;
+    line_addr_t shared_line;
+    line_addr_t hit_line;
     int slot;
+    int empty_slot;
+    int empty_count;
+    int sent;
 
     setup_standard(5'h04);
     phy_settings(0, 0, 0, 1, 10, 1, 10);
     fetch_ready_percent = 100;
     rready_percent = 100;
+
+    // CHECK SLOT FILL
+    // Sixty-three check lines fill every check slot but one, so that a miss must take that one.
+    for (int i = 0; i < CHECK_SLOTS - 1; i++) void'(issue(26'h000_1000 + line_addr_t'(8 * i), random_data_flips(5, 0, 0)));
+    wait_idle();
+    empty_slot = -1;
+    empty_count = 0;
+    for (int k = 0; k < CHECK_SLOTS; k++) begin
+      if (slot_copy[k] == null) begin
+        empty_slot = k;
+        empty_count++;
+      end
+    end
+    if (empty_count != 1) stop_run($sformatf("bench fault: %0d check slots empty after the fill", empty_count));
+
+    // CHECK BEAT FOR THE EMPTY CHECK SLOT
+    // A dropped beat must leave the beat count alone. The cases from here send the next line on
+    // the dropped beat's own tag with no other beat between, wherever such a line can exist, and
+    // the reads of that line must come out whole.
+    shared_line = 26'h000_1000 + line_addr_t'(8 * (CHECK_SLOTS - 1));
+    check_line = protecting_line(shared_line);
+    clear_events();
+    send_dropped_beat(1, empty_slot, sent);
+    held = issue(shared_line, random_data_flips(60, 20, 0));
+    held.hold_data = 1;
+    wait_fetch_into(check_line, empty_slot, fetch);
+    while (fetch.beats < 4) tick();
+    expect_line_after_drop(sent, $sformatf("check line %07h", check_line));
+    held.hold_data = 0;
+    for (int f = 1; f < 8; f++) void'(issue(shared_line + line_addr_t'(f), random_data_flips(60, 20, 0)));
+    wait_idle();
+    check_quiet_registers("check beat for the empty check slot, then its fetch");
+
+    // FIFTH CHECK BEAT
+    // An invalidation empties the slot again between two fetches of one check line. The first
+    // fetch returns after its read's data, so that nothing comes between the fifth beat and the
+    // second fetch.
+    clear_events();
+    wait_write(queue_invalidate(check_line));
+    while (!slot_known_empty(empty_slot)) tick();
+    hold_check[int'(check_line)] = 1;
+    held = issue(shared_line + 1, random_data_flips(60, 20, 0));
+    wait_fetch_into(check_line, empty_slot, fetch);
+    wait_data(held);
+    release_check(check_line);
+    while (fetch.beats == 0) tick();
+    send_dropped_beat(1, empty_slot, sent);
+    if (drop_cycle != fetch.fourth_cycle + 1) fail("bench fault: the fifth check beat did not follow the fourth");
+    wait_idle();
+    wait_write(queue_invalidate(check_line));
+    while (!slot_known_empty(empty_slot)) tick();
+    held = issue(shared_line + 2, random_data_flips(60, 20, 0));
+    held.hold_data = 1;
+    wait_fetch_into(check_line, empty_slot, fetch);
+    while (fetch.beats < 4) tick();
+    expect_line_after_drop(sent, $sformatf("check line %07h", check_line));
+    held.hold_data = 0;
+    for (int f = 3; f < 8; f++) void'(issue(shared_line + line_addr_t'(f), random_data_flips(60, 20, 0)));
+    wait_idle();
+    check_quiet_registers("fifth check beat, then the next fetch into its slot");
+
+    // DATA BEAT FOR THE NEXT READ'S SLOT
+    // The second read hits a check line of the fill.
+    clear_events();
+    send_dropped_beat(0, next_slot, sent);
+    next_read = issue(26'h000_3000 + line_addr_t'(rng.below(256)));
+    wait_data(next_read);
+    expect_line_after_drop(sent, describe(next_read));
+    send_dropped_beat(0, next_slot, sent);
+    hit_line = 26'h000_1000 + line_addr_t'(8 * rng.below(CHECK_SLOTS - 1));
+    next_read = issue(hit_line + line_addr_t'(rng.range(1, 7)), random_data_flips(60, 20, 0));
+    wait_data(next_read);
+    expect_line_after_drop(sent, describe(next_read));
+    wait_idle();
+    check_quiet_registers("data beat for the slot of the next read");
+
+    // FIFTH DATA BEAT, THEN THE NEXT READ IN ITS SLOT
+    // The slot takes its next read one lap later. The reads of the other slots keep their data
+    // back until that read's line is in.
+    clear_events();
+    first_read = issue(26'h000_3000 + line_addr_t'(rng.below(256)));
+    lap.delete();
+    for (int i = 1; i < window_depth; i++) begin
+      lap.push_back(issue(26'h000_3000 + line_addr_t'(rng.below(256))));
+      lap[i - 1].hold_data = 1;
+    end
+    while (first_read.data_beats == 0) tick();
+    send_dropped_beat(0, first_read.slot, sent);
+    if (drop_cycle != first_read.data_done_cycle + 1 || first_read.first_r_cycle >= 0) fail("bench fault: the fifth data beat did not follow the fourth");
+    hit_line = 26'h000_1000 + line_addr_t'(8 * rng.below(CHECK_SLOTS - 1));
+    next_read = issue(hit_line + line_addr_t'(rng.range(1, 7)), random_data_flips(60, 20, 0));
+    wait_data(next_read);
+    expect_line_after_drop(sent, describe(next_read));
+    foreach (lap[i]) lap[i].hold_data = 0;
+    wait_idle();
+    check_quiet_registers("fifth data beat, then the next read in its slot");
+
+    // DATA BEATS AT OR ABOVE WINDOW_DEPTH, THEN THE NEXT READ
+    // No read takes such a slot, so no line can follow on the dropped beat's own tag. The next
+    // read's line follows it on another tag instead.
+    if (window_depth < 64) begin
+      clear_events();
+      for (int high = window_depth; high < 64; high++) begin
+        send_dropped_beat(0, high, sent);
+        next_read = issue(26'h000_3000 + line_addr_t'(rng.below(256)));
+        wait_data(next_read);
+        expect_line_after_drop(sent, describe(next_read));
+      end
+      wait_idle();
+      check_quiet_registers("data beats at or above WINDOW_DEPTH, then the next read");
+    end
 
     // DATA BEAT FOR A SLOT WITH NO READ
     queue_stray(0, window_depth - 1, rng.line());
@@ -4086,6 +4237,8 @@ module iecc_checker_tb;
     phy_beat = 0;
     phy_settings(0, 0, 0, 1, 20, 1, 20);
     stray_count = 0;
+    beats_sent = 0;
+    drop_cycle = -1;
     fetch_ready_percent = 100;
     fetch_hold = 0;
     fetch_total = 0;
