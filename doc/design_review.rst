@@ -13,9 +13,10 @@ come from the review of the trunk-first route (``TRUNK_ROUTE=1``), the
 fifth attempt on the clock-trunk layer rule, and are judged by run 22.
 Rows 32 to 37 come from run 22's failures that were faults of the flow
 and from one that run 23 met on its way, and are judged by run 23. Rows 38
-to 46 come from the review of change 1, the CE interrupt threshold made
-as a functional ECO, and are judged by the bench on the patched RTL and
-by the ECO trials and run 25 (runs/24). At commit de7fb70 all
+to 46 come from the review of change 1, the CE interrupt threshold, when
+it was planned as a functional ECO. Release 1.3 lays it out from the RTL
+by the flow instead, so these rows are judged by the bench and by run 27
+(runs/26), and the ECO's own fixes are not used. At commit de7fb70 all
 twelve bench runs pass, ``make model`` finds no error in either model,
 ``scripts/reset_domain_check.py`` passes on the synthesized netlist and
 fails on both bad cases in ``tests/cases``, and a trial global route of the
@@ -447,37 +448,31 @@ misses stand in ``signoff/pending``.
      - The set looks ahead in release 1.2's cycle: the shortfall of the
        pending base against the threshold is computed from registers, and
        ``err_ce`` only selects the compare for its count
-       (``rtl/ce_threshold.sv`` in the patch).
-     - ``+test=lite_reset,ce_threshold`` on the patched RTL passes,
-       with the two-beats-of-two case at a threshold of 4, crossings from
-       T - 1 to T + 1, rewrites and write-1-to-clears swept across an
-       event's cycle; on release 1.2's RTL the run fails (64 failures with
-       the map version set back). The sign-off's equivalence check proved
-       trial 5's ECO netlist against the patched RTL's synthesis (runs/24).
-       The cone's path to ``IRQ_STATUS.CE`` misses setup by 1.83 ns in
-       trial 5 (row 43)
+       (``rtl/ce_threshold.sv``).
+     - ``+test=lite_reset,ce_threshold`` passes, with the
+       two-beats-of-two case at a threshold of 4, crossings from T - 1 to
+       T + 1, rewrites and write-1-to-clears swept across an event's
+       cycle; on release 1.2's RTL the run fails (64 failures with the
+       map version set back). Run 27 meets setup on every path, the
+       look-ahead into ``IRQ_STATUS.CE`` included
    * - 39
      - Sixteen new flops on one chain give a spread of 16 against the
        floorplan check's limit of 1.
      - Serious
-     - The new flops go to the shortest chains first, each at the start of
-       its chain behind the ``scan_in`` port buffer.
-     - Trial 5 (runs/24): chains of 1,233 (seven) and 1,232; the
-       floorplan check passes and the scan shift simulation passes
-       through all eight chains of the finished ECO database
+     - The flow's stitch spreads every scan flop, the new ones included,
+       over the eight chains.
+     - Run 27: 9,863 flops in chains of 1,233 (seven) and 1,232; the
+       floorplan check and the scan shift simulation of the final
+       netlist pass
    * - 40
      - A new clock gate on a leaf net makes that net a trunk net at 0.20
        um, a gate or buffer on a trunk net reroutes a trunk net among
        signals, and the ECO verdict fails on any changed clock net.
      - Serious
-     - Load-enable flops without a gate, each on an existing main-tree leaf
-       with a spare load within leaf reach and not behind the lite clock
-       gate. The stage's verdict lets exactly those leaves change and
-       compares every other clock net's wiring, trunk nets included.
-     - Trial 5 (runs/24): 11 leaf nets changed, 0 other clock nets
-       rewired; the clock report passes on the finished ECO database at
-       both corners, 0 trunk segments off Metal4 and Metal5, skew 0.564
-       and 0.248 ns
+     - Load-enable flops without a gate. The tree and the trunk stage
+       build the clock for them like every other flop.
+     - Run 27: the clock report passes at both corners, 0 trunk segments
+       off Metal4 and Metal5, skew 0.538 and 0.224 ns
    * - 41
      - "Exactly as release 1.2" cannot be literal: a read of 0x01C returns
        the threshold, ``INFO[15:8]`` reads 0x02, and ``scan_out`` in shift
@@ -485,56 +480,35 @@ misses stand in ``signoff/pending``.
      - Lesser
      - These three are the listed exceptions (doc/interface.rst).
      - The release-1.2 runs with only the map version and the read of
-       0x01C changed pass on the patched RTL (bench 15 of 15)
+       0x01C changed pass on release 1.3's RTL (bench 15 of 15)
    * - 42
      - The scan-enable tree's leaf nets hold up to eight pins, so sixteen
        more SCE pins there break the fanout limit of 8.
      - Lesser
-     - Two new buffers on the net that feeds the top of the enable tree
-       drive the new flops' enables, eight each.
-     - Trial 5: two ``sg13g2_buf_2`` on the top enable net, eight
-       loads each, and no enable pin in the fanout misses. The sign-off's
-       fanout check fails elsewhere: ten pins, start registers whose Q
-       gained the cone as a load (``ce_count[9]_reg/Q``, 10), listed in
-       signoff/pending
+     - The flow builds the enable tree with the new flops in it.
+     - Run 27: the sign-off's fanout check passes
    * - 43
      - A compare placed by the control port lengthens the ``err_ce`` path,
        whose slew is already 0.575 ns, by about 1.2 mm.
      - Lesser
-     - Each new cell starts at the mean of the start cells that it reads
-       or drives and of its new neighbours, so the compare and the CE set
-       logic lie between the counter, ``irq_status_q`` and ``err_ce``'s
-       driver, and the threshold flops by the lite slave's holding
-       registers and ``read_data_q``.
-     - Not met. In trial 5 the cone spreads over about 200 x 150 um of
-       the south-west corner (the free sites are scattered and each new
-       cell keeps a free site on each side), and setup at
-       ``u_control_regs.irq_status_q[0]_reg/D`` reads -1.830 ns on the
-       extraction, with 139 slew misses on the cone's nets. The block's
-       first repair round reached -0.551 ns and 8 slew pins but could not
-       route its changes (114 markers). Listed in signoff/pending
+     - The placer places the compare and the set logic with the rest of
+       the block.
+     - Run 27: setup and slew met (the ECO's cone, spread over free
+       sites, missed setup by 1.83 ns in trial 5, runs/24)
    * - 44
      - The ECO route also releases data nets whose wiring crosses a
        changed cell, such as the ``csr_*`` and ``scan_*`` pin nets, where
        shift-mode hold was tightest in run 17.
      - Lesser
-     - The nets-rerouted bound counts them, and the shift-hold round
-       stays.
-     - Trial 5 routed 596 changed nets with 2,066 data nets within
-       10 um of a new cell; the sign-off's frozen check passes on it with
-       2,379 nets rerouted and 478 cells added (bounds 3,500 and 558). Shift-mode hold of the
-       finished database misses by 0.013 ns at three new chain links from
-       ``scan_in[5]``, before any repair round
+     - No ECO route is made. The shift-hold round of the flow stays.
+     - Run 27: shift-mode hold met at both corners
    * - 45
      - A resize cannot be legalized on a full database without moving the
        start cell, which fails the frozen placement check.
      - Lesser
-     - Every start cell is dont_touch in the ECO rounds.
-     - Not as planned: with every start cell dont_touch the resizer
-       stops (RSZ-3006, trial 4) on the first net with such a load that
-       it would buffer, so the start cells are left free and the frozen
-       check's ``cells_resized`` and ``cells_moved`` (goals of 0) judge
-       them instead
+     - No start database is kept, so no cell is frozen.
+     - Does not arise in release 1.3. In the ECO, dont_touch start cells
+       stopped the resizer (RSZ-3006, trial 4, runs/24)
    * - 46
      - The three-way race of a threshold write, a counter clear and a CE
        event in one cycle cannot occur: the control port makes one core

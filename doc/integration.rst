@@ -10,17 +10,19 @@ ports and registers is defined in *Interface of iecc_checker*, and its
 internal design in *Specification of iecc_checker*. This note gives what
 the SoC must provide around the block.
 
-Every figure names the run it comes from. "Run 23" is the routed database
-of runs/23, a ``make signoff THREADS=8 TRUNK_ROUTE=1`` from a fresh clone
-of commit b596012, with the own checks and the sign-off that it ran on
-it; it is release 1.2's database. "Run 23 views" are the hand-off views
+Every figure names the run it comes from. "Run 27" is release 1.3's
+routed database: ``make signoff THREADS=8`` laid the block out from
+release 1.3's RTL (run 26, a fresh clone of aabc931, up to the detailed
+route) and finished it with the ECO rounds of commit 1e5dc7a, with the
+own checks and the sign-off that it ran on it (runs/26). "Run 27 views" are the hand-off views
 that ``make views`` wrote from that database, and the block's own timing
 that ``make views-check`` measured on it; the port and clock figures
 below were read from them by ``scripts/integration_figures.py``. Where run
-23 has not given a figure, the figure is an earlier run's and says so:
-"run 21" is release 1.1's database (a fresh clone of 61de084, the trunk
-routed with the other nets), and "run 21 rebuild" the same flow run again
-from commit 63cd29a. Run 23's sign-off passes, and the clock-trunk layer
+27 has not given a figure, the figure is an earlier run's and says so:
+"run 23" is release 1.2's database (a ``make signoff THREADS=8
+TRUNK_ROUTE=1`` from a fresh clone of b596012), and "run 21 rebuild" is
+release 1.1's flow (the trunk routed with the other nets) run again from
+commit 63cd29a. Run 27's sign-off passes, and the clock-trunk layer
 rule is met (see *Open items*).
 
 Pins
@@ -30,8 +32,8 @@ Signal pins are 0.2 um wide and 0.72 um deep at the die edge (0.8 um deep
 for ``core_clk`` and ``core_rst_n``), on Metal3 along the east and west
 edges and on Metal2 along the south edge. The north edge has no pin,
 since the staging and check-line macros are flush with it. Positions are
-the pin centres along the edge, from the south-west corner (run 23
-views, whose LEF pins equal run 21 views'; unchanged from run 09).
+the pin centres along the edge, from the south-west corner (run 27
+views, unchanged from run 09).
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +75,7 @@ views, whose LEF pins equal run 21 views'; unchanged from run 09).
      - x 1,107.4 and 1,117.4
 
 The 517 signal pins are the same in the LEF, the netlist, both Liberty
-models and the routed database (``make views-check``, run 23 views).
+models and the routed database (``make views-check``, run 27 views).
 ``core_clk`` enters in the central gap between the south macro pairs, and
 its trunk runs north from there.
 
@@ -125,44 +127,44 @@ clock-to-output arcs include the insertion delay.
      - Model clock tree path, min to max
      - Block's own, min to max
    * - Slow
-     - 1.687 ns (run 23)
-     - 1.518 / 1.834 / 2.082 ns (run 23)
-     - 1.330 to 1.898 ns (run 23 views)
-     - 1.330 to 1.889 ns (run 23 views)
+     - 1.729 ns (run 27)
+     - 1.518 / 1.880 / 2.056 ns (run 27)
+     - 1.331 to 1.871 ns (run 27 views)
+     - 1.331 to 1.865 ns (run 27 views)
    * - Typical
-     - 1.093 ns (run 23)
+     - 1.120 ns (run 27)
      - not measured
      - no model
      - not measured
    * - Fast
-     - 0.753 ns (run 23)
-     - 0.689 / 0.822 / 0.937 ns (run 23)
-     - 0.606 to 0.863 ns (run 23 views)
-     - 0.606 to 0.859 ns (run 23 views)
+     - 0.771 ns (run 27)
+     - 0.690 / 0.843 / 0.914 ns (run 27)
+     - 0.607 to 0.848 ns (run 27 views)
+     - 0.607 to 0.845 ns (run 27 views)
 
 The sign-off's mean lies midway between its early and late arrivals under
 5% OCV and 5% aging on cells. The clock report (``make clock-report``)
 gives the late arrival with the same derates, on the extraction scaled as
 the sign-off scales it (capacitance x1.12 at the slow corner and x0.88 at
-the fast one, resistance at nominal), over all 9,847 flops and 16 macro
+the fast one, resistance at nominal), over all 9,863 flops and 16 macro
 clock pins. The model and the block's own figures carry the aging derate
 alone, rising edge.
 
-In run 23 the ECO stage repaired hold at three SRAM data inputs and
-rewired no clock net, so the clock tree is the detailed route's, with
-the trunk as the trunk stage routed it (runs/23). The extraction has no
-open net, so these arrivals read the whole tree. At the slow corner run
-23's clock report gives a mean of 1.834 ns and a latest sink at
-2.082 ns, inside the plan's window of 1.60 to 2.15 ns, and a skew of
-0.563 ns over all sinks (0.248 ns at the fast corner). The macro clock
-pins arrive 0.132 to 0.258 ns before the flop mean, within the 0.4 ns
-that the specification allows. The 35 east output registers arrive at
-1.518 to 1.542 ns, below the 1.60 to 1.65 ns that the plan gives their
-branch; the worst setup path of the block is one of their outputs
-(``chk_req_valid``, +0.049 ns at the slow corner), and the sign-off's
-clock check passes with every port register within 0.284 ns of the
-mean. Every trunk segment lies on Metal4 or Metal5 at 0.40 um beyond pin
-access. The SoC tree should be balanced to run 23's figures.
+In run 27 the ECO stage rewired no clock net, so the clock tree is the
+detailed route's, with the trunk as the trunk stage routed it
+(``runs/signoff_record.rst``). The extraction has no open net, so these
+arrivals read the whole tree. At the slow corner run 27's clock report
+gives a mean of 1.880 ns and a latest sink at 2.056 ns, inside the plan's
+window of 1.60 to 2.15 ns, and a skew of 0.538 ns over all sinks
+(0.224 ns at the fast corner). The macro clock pins arrive 0.089 to
+0.208 ns before the flop mean, within the 0.4 ns that the specification
+allows. The 35 east output registers arrive at 1.518 to 1.541 ns, below
+the 1.60 to 1.65 ns that the plan gives their branch; the worst setup
+path of the block is one of their outputs (``chk_req_addr[2]``, +0.096 ns
+at the slow corner), and the sign-off's clock check passes with every
+port register within 0.325 ns of the mean. Every trunk
+segment lies on Metal4 or Metal5 at 0.40 um beyond pin access. The SoC
+tree should be balanced to run 27's figures.
 
 Resets
 ------
@@ -242,8 +244,8 @@ Ports                   Edge   Input delay (func)            Output delay (func)
 The Liberty models give the block's side of each budget. The table lists
 the largest setup and hold at each interface, and the latest
 clock-to-output at 15 fF, all against the rising edge at the ``core_clk``
-pin, as the block's own timing gives them (run 23 views, aging derate, no
-OCV). The models match them to within 8.0 ps on setup and hold and 0.32%
+pin, as the block's own timing gives them (run 27 views, aging derate, no
+OCV). The models match them to within 10.1 ps on setup and hold and 0.30%
 on clock-to-output.
 
 .. list-table::
@@ -254,59 +256,59 @@ on clock-to-output.
      - Hold, slow / fast
      - Clock to output, slow / fast
    * - ``phy_*``
-     - 0.082 / -0.026 ns
-     - 0.784 / 0.387 ns
+     - 0.021 / -0.070 ns
+     - 0.761 / 0.388 ns
      -
    * - ``chk_req_ready``
-     - 0.440 / 0.081 ns
-     - 0.575 / 0.356 ns
+     - 0.320 / 0.036 ns
+     - 0.518 / 0.328 ns
      -
    * - ``chk_inv_valid``, ``chk_inv_addr``
-     - -0.201 / -0.171 ns
-     - 0.748 / 0.390 ns
+     - -0.276 / -0.200 ns
+     - 0.731 / 0.385 ns
      -
    * - ``req_valid``, ``req_id``, ``req_addr``
-     - 1.634 / 0.517 ns
-     - 0.562 / 0.352 ns
+     - 0.830 / 0.229 ns
+     - 0.741 / 0.382 ns
      -
    * - ``axi_rready``
-     - 1.578 / 0.488 ns
-     - 0.304 / 0.248 ns
+     - 1.370 / 0.407 ns
+     - 0.521 / 0.348 ns
      -
    * - ``csr_*`` inputs
-     - 1.425 / 0.462 ns
-     - 0.995 / 0.485 ns
+     - 1.687 / 0.565 ns
+     - 1.051 / 0.507 ns
      -
    * - ``lite_clk_en``
-     - 0.528 / 0.165 ns
-     - 0.565 / 0.319 ns
+     - 0.524 / 0.169 ns
+     - 0.596 / 0.338 ns
      -
    * - ``chk_req_*`` outputs
      -
      -
-     - 2.159 / 0.938 ns
+     - 2.116 / 0.922 ns
    * - ``chk_inv_ready``
      -
      -
-     - 2.145 / 0.932 ns
+     - 2.102 / 0.920 ns
    * - ``req_ready``, ``req_slot``
      -
      -
-     - 3.151 / 1.315 ns
+     - 3.212 / 1.339 ns
    * - ``axi_r*`` outputs
      -
      -
-     - 2.750 / 1.158 ns
+     - 2.621 / 1.121 ns
    * - ``csr_*`` outputs
      -
      -
-     - 3.324 / 1.406 ns
+     - 3.350 / 1.384 ns
 
 The hold figures are positive because the block's clock arrives late:
 with the SoC tree balanced as above, they are covered by the SoC's own
 insertion delay. For the same reason the setup of ``chk_inv_valid`` and
-``chk_inv_addr`` is negative at both corners in run 23 (-0.201 and
--0.171 ns), and that of ``phy_*`` at the fast corner (-0.026 ns), since
+``chk_inv_addr`` is negative at both corners in run 27 (-0.276 and
+-0.200 ns), and that of ``phy_*`` at the fast corner (-0.070 ns), since
 the data reaches their registers before the clock does. What the models do not say:
 
 - They are of the functional mode only. Shift timing at the SoC uses the
@@ -360,7 +362,7 @@ the late model with two kinds of tables changed:
 
 The table gives the earliest clock-to-output of an unaged part over each
 group of outputs, beside the latest from the late models, at 15 fF and
-against the rising edge at the ``core_clk`` pin (run 23 views, no OCV).
+against the rising edge at the ``core_clk`` pin (run 27 views, no OCV).
 
 .. list-table::
    :header-rows: 1
@@ -369,26 +371,26 @@ against the rising edge at the ``core_clk`` pin (run 23 views, no OCV).
      - Earliest, slow / fast
      - Latest, slow / fast
    * - ``chk_req_*`` outputs
-     - 1.841 / 0.809 ns
-     - 2.159 / 0.938 ns
+     - 1.828 / 0.804 ns
+     - 2.116 / 0.922 ns
    * - ``chk_inv_ready``
-     - 2.006 / 0.870 ns
-     - 2.145 / 0.932 ns
+     - 1.969 / 0.859 ns
+     - 2.102 / 0.920 ns
    * - ``req_ready``, ``req_slot``
-     - 2.496 / 1.053 ns
-     - 3.151 / 1.315 ns
+     - 2.666 / 1.112 ns
+     - 3.212 / 1.339 ns
    * - ``axi_r*`` outputs
-     - 1.929 / 0.838 ns
-     - 2.750 / 1.158 ns
+     - 2.077 / 0.894 ns
+     - 2.621 / 1.121 ns
    * - ``csr_*`` outputs
-     - 2.003 / 0.871 ns
-     - 3.324 / 1.406 ns
+     - 2.128 / 0.914 ns
+     - 3.350 / 1.384 ns
 
 A flow that reads one model per corner must time hold with the early
 model. With the late model alone, a hold check on an output is optimistic
-by the spread between the two, up to 0.933 ns at the slow corner and
-0.377 ns at the fast corner (``csr_wready``), and 0.174 ns and 0.082 ns at
-the median output (run 23 views).
+by the spread between the two, up to 0.859 ns at the slow corner and
+0.326 ns at the fast corner (``csr_wready``), and 0.192 ns and 0.090 ns at
+the median output (run 27 views).
 
 The installed OpenROAD (26Q2) cannot write the early model by itself.
 ``write_timing_model`` takes only the scene, library and cell names, and
@@ -463,7 +465,7 @@ Power
 -----
 
 The block has two supply pins, each a set of vertical TopMetal1 stripes
-(run 23 views, unchanged from run 09). The SRAM supplies ``VDD!`` and
+(run 27 views, unchanged from run 09). The SRAM supplies ``VDD!`` and
 ``VDDARRAY!`` are joined to VDD inside the block, and its grid runs on
 Metal5 and TopMetal1.
 
@@ -481,17 +483,17 @@ TopVia2 where a strap crosses a stripe of its own net. The LEF obstructs
 TopMetal1 over the whole block apart from the pins, so the SoC routes
 nothing else there.
 
-Run 23's sign-off gives 79.1 mW at the typical corner (1.20 V, 25 C) with
+Run 27's sign-off gives 79.1 mW at the typical corner (1.20 V, 25 C) with
 the activity of the testbench's workload run, 27.2 mW of it in the macros
-and 17.9 mW in the clock tree (run 21: 78.9 and 17.7 mW). That activity comes from a simulation
+and 17.9 mW in the clock tree (run 23: 79.1 and 17.9 mW). That activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 Static IR drop is limited to 2% per rail (24 mV at 1.2 V) at the cells,
 and the drops of the block and of the SoC grid add. We keep 0.5% (6 mV)
 for the block, and the SoC keeps 1.5% (18 mV) from its supply to the
-block's TopMetal1 pins. Run 23's sign-off measured 0.090% (1.08 mV) on VDD
-and 0.087% (1.04 mV) on VSS at the activity of the workload run, with
-every TopMetal1 pin shape held at the supply (run 21: 0.105% and 0.086%).
+block's TopMetal1 pins. Run 27's sign-off measured 0.089% (1.07 mV) on VDD
+and 0.081% (0.98 mV) on VSS at the activity of the workload run, with
+every TopMetal1 pin shape held at the supply (run 23: 0.090% and 0.087%).
 The SoC's real feed, through its TopMetal2 straps only, has not been given
 to the check yet, so the block's share is a budget that a check with that
 feed must confirm.
@@ -509,18 +511,18 @@ low, ``scan_out`` is 0 and ``scan_en`` must be low.
 =====  ===============  ================  =====  =====
 Chain  Input            Output            Flops  Run
 =====  ===============  ================  =====  =====
-0      ``scan_in[0]``   ``scan_out[0]``   1,230  21
-1      ``scan_in[1]``   ``scan_out[1]``   1,231  21
-2      ``scan_in[2]``   ``scan_out[2]``   1,231  21
-3      ``scan_in[3]``   ``scan_out[3]``   1,231  21
-4      ``scan_in[4]``   ``scan_out[4]``   1,231  21
-5      ``scan_in[5]``   ``scan_out[5]``   1,231  21
-6      ``scan_in[6]``   ``scan_out[6]``   1,231  21
-7      ``scan_in[7]``   ``scan_out[7]``   1,231  21
+0      ``scan_in[0]``   ``scan_out[0]``   1,232  27
+1      ``scan_in[1]``   ``scan_out[1]``   1,233  27
+2      ``scan_in[2]``   ``scan_out[2]``   1,233  27
+3      ``scan_in[3]``   ``scan_out[3]``   1,233  27
+4      ``scan_in[4]``   ``scan_out[4]``   1,233  27
+5      ``scan_in[5]``   ``scan_out[5]``   1,233  27
+6      ``scan_in[6]``   ``scan_out[6]``   1,233  27
+7      ``scan_in[7]``   ``scan_out[7]``   1,233  27
 =====  ===============  ================  =====  =====
 
-The chains hold 9,847 flops. A full load takes 1,231 shift cycles,
-49.2 us at 25 MHz. The shift simulation of run 23's final database passes
+The chains hold 9,863 flops. A full load takes 1,233 shift cycles,
+49.3 us at 25 MHz. The shift simulation of run 27's final database passes
 through every chain, with 256 bits compared on each. In shift mode every
 scan port is held to 20 ns in and out against the scan clock.
 
@@ -587,51 +589,51 @@ Each model is written in an OpenROAD session with its corner alone, from
 driving cell and times the AXI4-Lite slave on core_clk. The early model of
 a corner is built in a session of its own with the kit's libraries. The
 mode SDCs reference internal register pins and suit timing with the
-netlist and SPEF. ``make views-check`` of run 23 views compared 7,789
+netlist and SPEF. ``make views-check`` of run 27 views compared 7,789
 timing figures of the late and early models, besides the LEF's size,
 supply and pin items, with no failure. The largest differences were
-8.0 ps (slow) and 3.9 ps (fast) on setup and hold, 0.32% on
-clock-to-output, 0.52% on insertion delay and 0.00% on the early
+10.1 ps (slow) and 3.7 ps (fast) on setup and hold, 0.30% on
+clock-to-output, 0.40% on insertion delay and 0.00% on the early
 clock-to-output.
 
 Open items
 ----------
 
-Register map version 0x02 (release 1.3, ``CE_THRESHOLD`` at 0x01C) is not
-released: its ECO is not signed off (runs/24), and no view of the ECO'd
-block is handed off. The views and figures in this note are release
-1.2's, whose map version is 0x01. Software that reads ``INFO[15:8]`` can
-tell the two apart.
+Release 1.3 is the hand-off. The flow laid it out from RTL, not by an
+ECO, with register map version 0x02 (``CE_THRESHOLD`` at 0x01C), and the
+views and figures in this note are release 1.3's. Software reads
+``INFO[15:8]`` to tell it from release 1.2, whose map version is 0x01.
 
-The block is signed off by run 23's sign-off, and the clock-trunk layer
+The block is signed off by run 27's sign-off, and the clock-trunk layer
 rule of the requirements, which the sign-off does not judge, is met: the
 own clock report finds no trunk segment off Metal4 and Metal5, or below
 0.40 um wide, beyond pin access at either corner. The verdict is SIGNOFF
-PASS (see ``runs/signoff_record.rst``). Setup is met by 0.049 ns at the
-slow corner (at the ``chk_req_valid`` output) and hold by 0.025 ns at the
+PASS (see ``runs/signoff_record.rst``). Setup is met by 0.096 ns at the
+slow corner (at the ``chk_req_addr[2]`` output) and hold by 0.028 ns at the
 fast corner in both modes, and removal and recovery are met in both
-modes. No pin is over the 0.6 ns slew limit (worst 0.575 ns at
-``_42360_/A2``), no net breaks an antenna rule, every scan port has a
-buffer, and routing, DRC, LVS and parasitics pass (run 23 sign-off).
+modes. No pin is over the 0.6 ns slew limit (worst 0.564 ns at
+``u_staging_buffer.g_slice[3].u_sram.u_macro/A_DIN[9]``), no net breaks an
+antenna rule, every scan port has a buffer, and routing, DRC, LVS and
+parasitics pass (run 27 sign-off).
 ``signoff/pending`` is empty. These items stay open, each with the run it
 comes from.
 
-- The east outputs keep the least margin of the block: ``chk_req_valid``
-  meets its 4.9 ns output budget by 0.049 ns at the slow corner (run 23
+- The east outputs keep the least margin of the block: ``chk_req_addr[2]``
+  meets its 4.9 ns output budget by 0.096 ns at the slow corner (run 27
   sign-off), so the SoC budget on ``chk_req_*`` cannot be tightened.
-- Hold at the fast corner is met by 0.025 ns, at the SRAM data inputs of
-  check-line slice 3 (run 23 sign-off; run 21: 0.054 ns).
+- Hold at the fast corner is met by 0.028 ns, at the SRAM data input
+  ``A_DIN[20]`` of check-line slice 2 (run 27 sign-off; run 23: 0.025 ns).
 - The IR-drop check has not yet been fed through the SoC's TopMetal2
-  straps (run 23).
+  straps (run 27).
 - The models cover the functional mode only, and their setup arcs are an
   aged part's (see *Port timing*).
 - The early models are generated by ``flow/early_liberty.py``, since
   ``write_timing_model`` in OpenROAD 26Q2 writes only the latest
   clock-to-output (see *Early models*).
 - The block is larger than the requirements' estimate of about 32,000
-  instances: synthesis gives 41,527 cells at a window depth of 40, the
-  smallest accepted depth (run 23). The locked cell count of 64,000 is the
+  instances: synthesis gives 41,787 cells at a window depth of 40, the
+  smallest accepted depth (run 27). The locked cell count of 64,000 is the
   ceiling that the size check applies, not a planned size.
 - Two control mutants survive the testbench, 30 of 30 and 18 of 20 being
-  caught (run 23 sign-off). By our reading neither changes a port, but
+  caught (run 27 sign-off). By our reading neither changes a port, but
   that is not proven (the README gives the reasoning).
