@@ -269,3 +269,23 @@ area at that stage (um2, without macros).
      - block clean; ECO trial 5: 1 router marker after its antenna step
      - 1,198,545 (block)
      - 24_ce_threshold_eco.rst
+   * - 26
+     - aabc931 (main), fresh clone
+     - release 1.3 from RTL to GDS, views, own checks, whole sign-off: SIGNOFF FAIL, 27 passed, electrical (12 slew pins on one 2.3 mm net with nine diodes, which the ECO rounds held out of their repair)
+     - -0.353 (global route); +0.096 (sign-off)
+     - -3.5 (global route); 0.00
+     - +0.028 (fast)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
+     - 1,193,200 (sign-off cell area)
+     - 26_release_1_3.rst
+   * - 27
+     - run 26's build from the detailed route on, ECO rounds of 1e5dc7a, views and sign-off at 6a96307
+     - ECO rounds with repeaters on the missing net, views, own checks, whole sign-off: SIGNOFF PASS, 28 passed; skew 0.538 / 0.224 ns, 0 trunk segments off Metal4/Metal5
+     - +0.096
+     - 0.00
+     - +0.028 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
+     - 1,193,200 (sign-off cell area)
+     - 26_release_1_3.rst

@@ -10,45 +10,44 @@ eight two-port 256x32 SRAM macros and a 40-entry ordered window.
 
 ![Routed iecc_checker](doc/images/iecc_checker_routed.png)
 
-The picture is the routed block of run 23, written by
+The picture is the routed block of run 27, written by
 `scripts/layout_picture.tcl`: staging and check-line macros in facing
 pairs along the north and south edges, request and R-channel pins on the
 west edge, PHY and fetch pins on the east edge, control, clock and scan
 pins on the south edge.
 
-**Status: release 1.2 is signed off and is the hand-off; release 1.3
-(change 1, the CE interrupt threshold) is not signed off.** Release 1.2 is
-commit ccdb164, with its figures from run 23, a fresh clone of b596012:
-`SIGNOFF PASS iecc_checker: 28 passed` with every own check passing, and
-30 passed under `--release`. Run 25, a fresh clone of main, rebuilt it
-with the same verdict and the same figures (runs/24). Change 1 is
-specified, patched into a copy of the RTL and bench (`eco/ce_threshold`),
-and passes the bench, coverage and mutants, but its ECO on the routed
-database misses setup at `IRQ_STATUS.CE` by about 1.8 ns and leaves a
-router marker, so its sign-off rows stand in `signoff/pending` (runs/24).
-doc/release_notes.rst gives each release's commit and figures, and what
-remains of 1.3.
+**Status: release 1.3 is signed off and is the hand-off.** It adds the
+corrected-error interrupt threshold (`CE_THRESHOLD`, register map version
+0x02) and mends the beat count of `phy_return`, which wrote the next line
+on a dropped beat's tag one beat rotated. Both are in the RTL, and the
+block was laid out again by the flow. Run 27 (runs/26) gave `SIGNOFF PASS
+iecc_checker: 28 passed` with every own check passing. Its figures are
+from run 26's database up to the detailed route (a fresh clone of
+aabc931), finished by the ECO rounds of commit 1e5dc7a, with views and
+sign-off at 6a96307. doc/release_notes.rst gives each release's commit
+and figures. Release 1.2 (commit ccdb164, run 23) is the previous
+hand-off.
 
-Figures below come from run 23 (commit b596012) unless a row says otherwise.
+Figures below come from run 27 unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at the slow corner, OCV and aging derate | 7.52 ns | setup WNS +0.049 ns (`chk_req_valid` output; +0.084 ns register to register), met in both modes at every corner | runs/23, sign-off |
-| Hold and removal, both modes | 0 ns | hold met (+0.025 ns at the fast corner in both modes, at an SRAM data input); removal and recovery met | runs/23, sign-off |
+| core_clk at the slow corner, OCV and aging derate | 7.52 ns | setup WNS +0.096 ns (`chk_req_addr[2]` output), met in both modes at every corner | runs/26, run 27 sign-off |
+| Hold and removal, both modes | 0 ns | hold met (+0.028 ns at the fast corner in both modes, at an SRAM data input); removal and recovery met | run 27 sign-off |
 | Throughput with check-line hits | 4.0 cycles a line | 4.00 | bench `test=workload` |
 | Retire latency | 6 cycles | 5 (largest over all runs) | bench, all runs |
-| Insertion delay | 2.7 ns | latest 2.082 ns, mean 1.834 ns (slow, extracted); latest 0.937 ns (fast) | runs/23, `make clock-report` |
-| Skew over all sinks | 0.6 ns | 0.563 ns (slow), 0.248 ns (fast), 9,847 flops and 16 macro clock pins; east output registers at 1.518 to 1.542 ns (slow) | runs/23, `make clock-report` |
-| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 0 segments off Metal4/Metal5 beyond pin access at both corners; 249.3 mm of trunk at 0.40 um on Metal4 and Metal5, 10.1 mm of pin access on Metal2 and Metal3 (run 21: 222 segments off) | runs/23, `make clock-report` |
-| Max transition, capacitance and fanout | 0.6 ns, Liberty's limits, 8 | no pin over (worst slew 0.575 ns); every port buffered | runs/23, sign-off |
-| Antenna | no violation | none | runs/23, sign-off |
-| DRC and LVS | clean | 0 DRC markers; LVS clean | runs/23, sign-off |
-| Static IR drop | 2% a rail | 0.090% (1.08 mV) on VDD, 0.087% (1.04 mV) on VSS, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | runs/23, sign-off |
-| Power on the workload | reported | 79.1 mW at the typical corner on the workload run, 17.9 mW of it in the clock network and 27.2 mW in the macros (activity without cell delays, so glitches are left out) | runs/23, sign-off |
-| Size | about 32,000 instances (estimate) | 41,527 cells at synthesis without buffers and ties, 51,821 with them (WINDOW_DEPTH 40, the nearest accepted depth; 41,170 at RTL freeze); 62,455 placed cells | runs/23 |
-| Outline | fixed at RTL freeze | core 2106.24 x 1402.38 um, die 2146.56 x 1447.74 um (3.108 mm2); utilization 52.54% at synthesis | runs/23 |
-| Scan | 8 chains | 8 chains of 1,230 or 1,231 flops (9,847); shift simulation of the final netlist passes through every chain | runs/23 |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass; 99.7% lines, 99.6% branches; 30 of 30 and 18 of 20 | runs/23, sign-off |
+| Insertion delay | 2.7 ns | latest 2.056 ns, mean 1.880 ns (slow, extracted); latest 0.914 ns (fast) | run 27, `make clock-report` |
+| Skew over all sinks | 0.6 ns | 0.538 ns (slow), 0.224 ns (fast), 9,863 flops and 16 macro clock pins; east output registers at 1.518 to 1.541 ns (slow) | run 27, `make clock-report` |
+| Clock trunks on Metal4/Metal5 at double width | all trunk segments | 0 segments off Metal4/Metal5 beyond pin access at both corners | run 27, `make clock-report` (runs/27_clock_report.txt) |
+| Max transition, capacitance and fanout | 0.6 ns, Liberty's limits, 8 | no pin over (worst slew 0.564 ns, at an SRAM data input); every port buffered | run 27 sign-off |
+| Antenna | no violation | none | run 27 sign-off |
+| DRC and LVS | clean | 0 DRC markers; LVS clean | run 27 sign-off |
+| Static IR drop | 2% a rail | 0.089% (1.07 mV) on VDD, 0.081% (0.98 mV) on VSS, fed over all TopMetal1 pins, which shows little; the SoC feed points are not yet given to the check | run 27 sign-off |
+| Power on the workload | reported | 79.1 mW at the typical corner on the workload run, 17.9 mW of it in the clock network and 27.2 mW in the macros (activity without cell delays, so glitches are left out) | run 27 sign-off |
+| Size | about 32,000 instances (estimate) | 41,787 cells at synthesis without buffers and ties, 52,119 with them (WINDOW_DEPTH 40, the nearest accepted depth; 41,170 at RTL freeze); 62,104 placed cells | run 27 |
+| Outline | fixed at RTL freeze | core 2106.24 x 1402.38 um, die 2146.56 x 1447.74 um (3.108 mm2); utilization 52.61% at synthesis | run 27 |
+| Scan | 8 chains | 8 chains of 1,232 or 1,233 flops (9,863); shift simulation of the final netlist passes through every chain | run 27 |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass; 99.7% lines, 99.6% branches; 30 of 30 and 18 of 20 | run 27 sign-off |
 
 ## RTL freeze
 
@@ -56,8 +55,9 @@ The RTL was frozen at commit 3d53c58, where the flow's synthesis gave
 41,170 cells (buffers and ties aside) and 767,655 um2 of cells. With the
 770,133 um2 of the eight macros a 3:2 core at 52% utilization was
 2,106.24 x 1,402.38 um in a die of 2,146.56 x 1,447.74 um (3.108 mm2),
-and the floorplan has taken those figures as given since. Five RTL
-changes came after the freeze, each with a report as its reason:
+and the floorplan has taken those figures as given since. These RTL
+changes came after the freeze, each with a report, a review or a failing
+test as its reason:
 
 - The table's read word is registered beside the table (0a71032) and
   chosen by a one-hot word select loaded at the AR handshake (b5e4bed),
@@ -75,6 +75,12 @@ changes came after the freeze, each with a report as its reason:
   `axi_rdata[50..52]` that run 17's sign-off (-0.176 ns) and run 19's
   (-0.374 ns, through ten buffers in series, and eight slew pins on the
   same cone) named.
+- Release 1.3 (aabc931): the CE interrupt threshold (module
+  `ce_threshold`, `CE_THRESHOLD` at 0x01C, map version 0x02), specified
+  in doc/interface.rst and reviewed in design-review rows 38 to 46, and
+  the beat count of `phy_return`, which now advances only on a beat that
+  the window or the directory takes. The directed cases of
+  `test=protocol` fail without that change (runs/26).
 
 ## What is closed and what is open
 
@@ -88,10 +94,12 @@ fill and GDS to the hand-off views (GDS, netlist, LEF, SPEF and Liberty
 at both corners, the late Liberty written from libraries aged by 5% and
 an early Liberty for hold, SDC of both modes), which `make views-check`
 compares with the routed block; `make signoff` to SIGNOFF PASS (runs 16,
-20, 21 and 23, runs 21 and 23 from fresh clones of main); the clock-trunk
-layer rule (run 23: 0 segments off Metal4 and Metal5 beyond pin access);
-design-review row 23 (a read accepted just before a core reset ends with
-SLVERR), in RTL, bench and layout (runs 20, 21 and 23).
+20, 21, 23 and 27, runs 21 and 23 from fresh clones of main); the
+clock-trunk layer rule (run 27: 0 segments off Metal4 and Metal5 beyond
+pin access); design-review row 23 (a read accepted just before a core
+reset ends with SLVERR), in RTL, bench and layout (runs 20, 21 and 23);
+release 1.3's CE interrupt threshold and beat-count mend, in RTL, bench
+and layout (runs 26 and 27).
 The own checks (reset domains, the flow's constraint check, floorplan and
 chains on the routed database, scan shift through every chain of the
 final netlist, four-state after reset, utilization, views, clock report,
@@ -99,8 +107,9 @@ the trunk stage's wiring check, the ECO's open-net check and its verdict)
 ran, and each fails on its bad input (`make reset-domain-bad`,
 `reset-domain-sync-bad`, `constrained-bad`, `floorplan-check-bad`,
 `scan-sim-broken`, `xcheck-undriven`, `views-check-bad`, `open-net-bad`,
-`eco-verdict-bad`, `clock-report-bad`, `trunk-check-bad`). All of them
-pass on run 23.
+`eco-verdict-bad`, `clock-report-bad`, `trunk-check-bad`). The own
+checks pass on run 27; the bad-input targets last ran on run 23's
+build.
 
 How the trunk rule was closed: five attempts (runs 08 to 15 and 22,
 listed in runs/22) left trunk segments on Metal2 and Metal3, because the
@@ -120,25 +129,13 @@ database (`flow/trunk_check.tcl`). Two input nets that stayed over the
 Metal3 antenna ratio through rows full of scan flops were routed again
 with Metal2 and Metal3 closed between their port and gate.
 
-Change 1 (release 1.3, the CE interrupt threshold) is open. Closed for
-it: the specification (doc/interface.rst, doc/specification.rst), the RTL
-patch, the patched model and bench, which pass the sign-off's lock,
-design, bench (15 of 15), coverage and mutants checks on the ECO's
-configuration (CI runs them), and the ECO stage, whose netlist the
-sign-off's equivalence check proves against the patched RTL, with the
-frozen check passing (no start cell moved, resized or removed). Open, in
-`signoff/pending`: on the ECO's database the cone misses setup at
-`IRQ_STATUS.CE` by 1.83 ns, 139 pins of its nets miss the slew limit, ten
-pins break the fanout limit of 8 (start registers whose Q gained the
-cone as a load), three new chain links miss fast-corner hold by up to
-0.013 ns, and the ECO stage's antenna step leaves one Metal2 short with
-VDD, which routing and LVS report (runs/24: `SIGNOFF FAIL
-iecc_checker_ce_threshold`, 26 passed). The block's first repair round on it took setup to -0.551 ns and the
-slew misses to 8, but its route with every other net held kept 114
-markers, so it handed its input on unchanged. The cone, spread over about
-200 x 150 um of the south-west corner, and the rounds' route are the
-next work. The figures come from trial 5 of the ECO stage (commit 0ffac53) on
-run 24's database, finished without the repair rounds.
+Change 1 (the CE interrupt threshold) was first made as a functional ECO
+on release 1.2's routed database. It did not close (runs/24: setup
+-1.83 ns at `IRQ_STATUS.CE` with the cone spread over free sites, and a
+router marker left by its antenna step), and release 1.3 lays the change
+out from the RTL instead. The ECO's scripts, patches and configuration
+stay in `eco/` outside the build and CI. They run at commit 3ed3230
+(`make eco`, `make eco-signoff`), where `rtl/` is still release 1.2's.
 
 Open, outside `signoff/pending`, as doc/integration.rst lists them: the
 IR-drop check has not been fed through the SoC's TopMetal2 straps; the
@@ -161,23 +158,32 @@ fresh clone of main.
 
 Known weaknesses:
 
-- The worst setup path of run 23 is an east output (`chk_req_valid`,
-  +0.049 ns at the slow corner; run 21: `chk_req_addr[16]`, +0.047 ns),
-  and the global route's own verdict read -0.158 ns before detailed
-  routing, short of the +0.10 ns that the flow asks for at that stage;
-  the signoff target routes on regardless (`ROUTE_FORCE`). The margin of
-  the east outputs rests on their branch of the tree (design-review row
-  25).
-- Hold at the fast corner is met by 0.025 ns (run 23), at the SRAM data
-  inputs of check-line slice 3 that the ECO repaired (run 21: 0.054 ns).
+- The worst setup path of run 27 is an east output (`chk_req_addr[2]`,
+  +0.096 ns at the slow corner; run 23: `chk_req_valid`, +0.049 ns), and
+  the global route's own verdict read -0.353 ns before detailed routing,
+  on the request tracker's region-match and offset path, short of the
+  +0.10 ns that the flow asks for at that stage; the signoff target
+  routes on regardless (`ROUTE_FORCE`). The margin of the east outputs
+  rests on their branch of the tree (design-review row 25).
+- Hold at the fast corner is met by 0.028 ns (run 27), at an SRAM data
+  input of check-line slice 2.
+- The ECO rounds' repeater rule (a buf_8 halfway to each far group of a
+  missing net's loads) has met one net, run 27's `net32047`, and its
+  thresholds (500 um of reach, groups of 150 um, 300 um away) come from
+  that net alone.
+- A dropped beat between two beats of one line, and a check beat for a
+  slot whose fetch is waiting on `chk_req` but not yet accepted, are in
+  no directed case, and the interface note does not say what either does.
+  The RTL keeps a line whole around a dropped beat and counts a fetch as
+  outstanding from its handshake.
 - The trunk stage's wiring check does not count a `check_drc` marker of
   one net whose box lies wholly in that net's own metal; it lists them
   (10 in run 23). `check_drc` gives such markers where a wide trunk wire
   meets its own jogs, also on run 21's block, whose GDS passed the
   sign-off's DRC; the sign-off's DRC judges the final layout.
-- One trunk diode of run 23 found no free site and took the place of a
-  cell, which the detailed placer moved 85.1 um before any signal was
-  routed; the global-route stage's repair then timed the block with it.
+- A trunk diode that finds no free site takes the place of a cell, which
+  the detailed placer then moves (85.1 um in run 23) before any signal is
+  routed; the global-route stage's repair times the block with it.
 - Parts of the route stage's and the ECO's new antenna and clock-wire
   steps ran in run 23 without their case arising, so they are not yet
   seen to work: the route stage's island diode for a data net found no
@@ -192,9 +198,9 @@ Known weaknesses:
   from the kit's libraries, so its arcs carry the same difference against
   the sign-off's view.
 - The finish stage's own timing line reads the nominal extraction at both
-  corners on the kit's libraries, not the sign-off's view (run 23: setup
-  +0.067 ns where the sign-off gives +0.049 ns, fast hold +0.014 ns where
-  it gives +0.025 ns). The run record shows it as the flow's progress
+  corners on the kit's libraries, not the sign-off's view (run 27: setup
+  +0.115 ns where the sign-off gives +0.096 ns, fast hold +0.019 ns where
+  it gives +0.028 ns). The run record shows it as the flow's progress
   figure; only the sign-off's figures count.
 - The ECO's verdict rules are seen to reject each bad outcome on
   figures and a router report written for the test (`make
@@ -204,8 +210,10 @@ Known weaknesses:
   (runs/18 and run 19's two functional rounds, runs/19). The held-net
   route left a new cell no clean pin access where held clock wiring
   passed close to it in run 19; part of that may have been the held
-  wires' extension that run 23 corrected. In run 23 the ECO's first round
-  placed three hold cells and routed 12 nets with 0 markers.
+  wires' extension that run 23 corrected. In run 26 they rejected two
+  rounds that left more slew misses than they found (runs/26). In run 27
+  the first round placed two repeaters and four hold cells and routed 34
+  nets with 0 markers.
 - With both corners loaded, OpenROAD's fast scene reads the generated
   `lite_clk`'s clock path with the slow corner's delays (capture at
   1.42 ns where the fast corner alone gives 0.87 ns, runs/18). The flow's
@@ -213,16 +221,16 @@ Known weaknesses:
   the lite flops is pessimistic. The hand-off models and the timing views
   are written with one corner loaded in each session.
 
-Two mutants survive (survivors 106 and 108 of the sign-off's draw on
-main). By our reading no port can tell either from the design, but that
+Two mutants survive (survivors 107 and 109 of the sign-off's draw in
+run 27). By our reading no port can tell either from the design, but that
 is reasoning, not a proof.
 
-- 106: the stale flags without their reset. They are read only together
+- 107: the stale flags without their reset. They are read only together
   with the slot's valid bit, which the reset clears. Every slot is unheld
   in and just after a reset, so the first edge in the reset (or, in test
   mode, the first after it) clears the flags before a slot can be valid
   again.
-- 108: slot 8's count-is-zero term stuck at 1 frees a stale slot at its
+- 109: slot 8's count-is-zero term stuck at 1 frees a stale slot at its
   first release instead of its last. Its valid and stale bits then clear
   early, but a stale slot is never hit and is not taken again until its
   count is zero, when the design clears both bits as well. The bench
@@ -269,11 +277,10 @@ signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: lock, design, bench, coverage and mutants of the block and of change 1's configuration, run beside synthesis and placement; early sign-off of the placed database; the floorplan check; the reset-domain check |
+| `make test` | The CI checks: lock, design, bench, coverage and mutants, run beside synthesis and placement; early sign-off of the placed database; the floorplan check; the reset-domain check |
 | `make place`, `make stitch` | Synthesis, floorplan, scan flops, power grid and placement, then eight scan chains by location, into `build/iecc_checker/` |
 | `make cts`, `make trunk`, `make route`, `make route-eco`, `make finish`, `make views` | Clock tree and repair, the trunk stage (`4_4_trunk`: the clock trunk routed on its own, its antenna diodes and its wiring check), global and detailed routing with the trunk held, the repair rounds on the extraction, fill and GDS, hand-off views |
-| `make eco-src`, `make eco-synth`, `make eco`, `make eco-views`, `make eco-checks`, `make eco-function` | Change 1 (eco/eco.mk, into `build/iecc_checker_ce_threshold/`): the patched copy of `rtl/` and `tb/`, its synthesis and the cone's, the ECO stage on release 1.2's final database followed by the block's repair rounds and finish, the views, the own checks on the ECO database, and the function checks of `signoff/iecc_checker_ce_threshold.toml` |
-| `make signoff` | All of the above, the own checks on the routed database, the whole `signoff run`, `runs/signoff_record.rst` and `runs/signoff.csv`, then the same for change 1's ECO (`make eco-signoff`, `runs/signoff_record_ce_threshold.rst`) (outside CI; the block alone took 1 h 50 min in run 23 on this machine, most of it in routing and the sign-off's DRC; it ends with an error if either part or an own check fails, after writing the records) |
+| `make signoff` | All of the above, the own checks on the routed database, the whole `signoff run`, `runs/signoff_record.rst` and `runs/signoff.csv` (outside CI; 1 h 50 min in run 23 on this machine, most of it in routing and the sign-off's DRC; it ends with an error if the sign-off or an own check fails, after writing the record) |
 | `make model` | The Murphi models (outside CI, about six minutes) |
 | `make scan-sim`, `make xcheck`, `make utilization`, `make clock-report` | Own checks: scan shift through every chain, four-state check after reset, utilization, clock insertion, skew and trunk wiring |
 | `make clock-report-trunk`, `make signoff TRUNK_ROUTE=0` | The clock report's trunk scope on the trunk stage's database; the flow of release 1.1, with the trunk routed together with the other nets |
@@ -296,7 +303,7 @@ changes.
 | `model/` | Murphi models |
 | `constraints/` | SDC of the functional and shift modes, and of the timing models |
 | `flow/` | Tcl flow and its make fragments |
-| `eco/` | Change 1 as a functional ECO: patches to the frozen RTL and bench, the cone's synthesis, the ECO stage and its route session, and their make fragment |
+| `eco/` | Change 1 as a functional ECO on release 1.2, set aside and outside the build and CI: patches, the cone's synthesis, the ECO stage, its route session, its configuration and its make fragment, which run at commit 3ed3230 |
 | `scripts/` | Own checks and the run record |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Specification, interface, integration notes, release notes, design review, model checking |
