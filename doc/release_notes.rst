@@ -47,7 +47,10 @@ whose stage inputs had not changed, through the new rounds, the finish,
 the views, the own checks and the sign-off, with the clone at 6a96307
 for the views and the sign-off. Run 27's sign-off gave SIGNOFF PASS (28
 passed, ``runs/signoff_record.rst``), and every own check passed, the
-clock report's trunk rule included. RELEASE_CHECK A figure that run 27
+clock report's trunk rule included. The release check, ``signoff run
+--release`` on run 27's build from the project's folder with the locked
+limits compared, gave SIGNOFF PASS with 30 checks passed (runs/26). A
+figure that run 27
 has not produced is an earlier run's and says so.
 
 Changes since 1.2

@@ -121,14 +121,45 @@ The worst setup path of run 27 is the ``chk_req_addr[2]`` output
 Release check
 -------------
 
-``signoff run signoff/iecc_checker.toml --release`` on run 27's build, from
-the project's folder with the lock compared: see the release notes.
+``signoff run signoff/iecc_checker.toml -j 6 --release`` on run 27's build,
+from the project's folder at 5b8abff with the lock compared::
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... setup_slack_ns=0.095994 hold_slack_ns=0.027724 ...
+    SIGNOFF PASS iecc_checker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+While it ran, a make of the bad-input targets in run 27's folder was
+started with ``THREADS=4``. The thread count is part of each stage's
+stamp, so make began the synthesis again. It was stopped within a
+minute, and the files that it had written (the synthesis netlist, its
+JSON and reports, the first three databases, their logs and two stamps)
+were put back from run 26's folder. The netlist and reports that it
+wrote were byte-identical to run 26's, and the final database and GDS
+were not touched. Run 28 repeats the release check on a clean build.
 
 Run 28
 ------
 
 A fresh clone of 6a96307, ``make signoff THREADS=8``, to show that the
-committed files rebuild release 1.3 from nothing. See the runs table.
+committed files rebuild release 1.3 from nothing. It gave ``SIGNOFF PASS
+iecc_checker: 28 passed`` with every own check passing, and the same
+figures as run 27: its ``runs/signoff.csv`` equals run 27's, its sign-off
+record differs from run 27's only in the stages' times, and its clock
+report excerpt and the figures of ``scripts/integration_figures.py`` on
+its views are identical. Its ECO round 1 placed the same two repeaters
+and four hold buffers. Each own check on a bad input was then run in its
+folder (``make -k reset-domain-bad ... trunk-check-bad THREADS=8``):
+ten of the twelve targets passed (each check failed on its bad input),
+and two stopped in their own damage step before the check could judge
+anything. ``scan-sim-broken`` traced the chain from ``scan_in[3]`` and met
+the port buffer, so it traced no cell and stopped (``Empty command
+name``), and the ``pin`` case of ``clock-report-bad`` could not move a
+trunk buffer that the trunk stage had left FIRM (ODB-0359). The tracing
+now passes through buffers and stops with a message when it traces fewer
+than three cells, and the damage step sets the buffer PLACED before
+moving it. Run again in the same folder, both targets pass: the broken
+chain gives ``SCAN FAIL 138 mismatches`` with ``SCAN MISMATCH chain 3``,
+and the moved buffer ``FAIL: 2 tree nets are open``. The release check on its build: RELEASE28.
 
 Not checked
 -----------

@@ -289,3 +289,13 @@ area at that stage (um2, without macros).
      - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
      - 1,193,200 (sign-off cell area)
      - 26_release_1_3.rst
+   * - 28
+     - 6a96307 (main), fresh clone
+     - release 1.3 rebuilt to GDS, views, own checks, whole sign-off: SIGNOFF PASS, 28 passed, figures equal to run 27's
+     - +0.096
+     - 0.00
+     - +0.028 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
+     - 1,193,200 (sign-off cell area)
+     - 26_release_1_3.rst

@@ -133,6 +133,8 @@ if {[info exists ::env(CLOCK_REPORT_BREAK)] && $::env(CLOCK_REPORT_BREAK) ne ""}
       odb::dbWire_destroy [$victim getWire]
     }
     pin {
+      # Clock cells are FIRM once the trunk stage has placed them.
+      $driver setPlacementStatus PLACED
       lassign [$driver getLocation] x y
       $driver setLocation [expr {$x + round(20 * $dbu)}] $y
     }

@@ -1,11 +1,20 @@
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 
+# A port or repair buffer on the chain is passed through.
 proc chain_input {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return $iterm
+  for {set hops 0} {$hops < 8} {incr hops} {
+    set buffer {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $iterm
+      }
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
     }
+    if {$buffer eq {}} break
+    set net [[$buffer findITerm X] getNet]
   }
   return {}
 }
@@ -19,6 +28,9 @@ if {[info exists ::env(SCAN_BREAK)]} {
   while {[set iterm [chain_input $net]] ne {}} {
     lappend inputs $iterm
     set net [[[$iterm getInst] findITerm Q] getNet]
+  }
+  if {[llength $inputs] < 3} {
+    error "chain $::env(SCAN_BREAK): only [llength $inputs] cells traced from scan_in"
   }
   set middle [expr {[llength $inputs] / 2}]
   set bypassed [[lindex $inputs $middle] getInst]

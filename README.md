@@ -108,8 +108,8 @@ ran, and each fails on its bad input (`make reset-domain-bad`,
 `reset-domain-sync-bad`, `constrained-bad`, `floorplan-check-bad`,
 `scan-sim-broken`, `xcheck-undriven`, `views-check-bad`, `open-net-bad`,
 `eco-verdict-bad`, `clock-report-bad`, `trunk-check-bad`). The own
-checks pass on run 27; the bad-input targets last ran on run 23's
-build.
+checks pass on runs 27 and 28, and every bad-input target passed in run
+28's folder once two of them had their damage steps mended (runs/26).
 
 How the trunk rule was closed: five attempts (runs 08 to 15 and 22,
 listed in runs/22) left trunk segments on Metal2 and Metal3, because the
