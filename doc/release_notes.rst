@@ -32,13 +32,13 @@ release.
      - ``v1.2``
      - run 23, a fresh clone of b596012 with ``TRUNK_ROUTE=1``
    * - 1.3
-     - RELEASE_COMMIT
+     - the commit tagged ``v1.3``
      - ``v1.3``
      - run 27: run 26's database (a fresh clone of aabc931) up to the
        detailed route, the ECO rounds of 1e5dc7a, views and sign-off at
        6a96307
 
-Release 1.3 is commit RELEASE_COMMIT (tag ``v1.3``). Its figures come from run
+Release 1.3 is tagged ``v1.3``. Its figures come from run
 27 (runs/26). Run 26, ``make signoff THREADS=8`` in a fresh clone of
 aabc931, laid the block out from release 1.3's RTL and failed its
 sign-off on one net's slew alone. The ECO rounds were then changed
@@ -49,8 +49,10 @@ for the views and the sign-off. Run 27's sign-off gave SIGNOFF PASS (28
 passed, ``runs/signoff_record.rst``), and every own check passed, the
 clock report's trunk rule included. The release check, ``signoff run
 --release`` on run 27's build from the project's folder with the locked
-limits compared, gave SIGNOFF PASS with 30 checks passed (runs/26). A
-figure that run 27
+limits compared, gave SIGNOFF PASS with 30 checks passed (runs/26). Run
+28, ``make signoff THREADS=8`` in a fresh clone of 6a96307, rebuilt the
+block from nothing with the same verdict and figures, and the release
+check on its build passed as well. A figure that run 27
 has not produced is an earlier run's and says so.
 
 Changes since 1.2

@@ -159,7 +159,10 @@ now passes through buffers and stops with a message when it traces fewer
 than three cells, and the damage step sets the buffer PLACED before
 moving it. Run again in the same folder, both targets pass: the broken
 chain gives ``SCAN FAIL 138 mismatches`` with ``SCAN MISMATCH chain 3``,
-and the moved buffer ``FAIL: 2 tree nets are open``. The release check on its build: RELEASE28.
+and the moved buffer ``FAIL: 2 tree nets are open``. The release check, ``signoff run signoff/iecc_checker.toml -j 6
+--release`` on its build from the project's folder at ad36115 with the
+lock compared, gave ``SIGNOFF PASS iecc_checker: 30 passed`` with the same
+figures.
 
 Not checked
 -----------

@@ -24,9 +24,11 @@ block was laid out again by the flow. Run 27 (runs/26) gave `SIGNOFF PASS
 iecc_checker: 28 passed` with every own check passing. Its figures are
 from run 26's database up to the detailed route (a fresh clone of
 aabc931), finished by the ECO rounds of commit 1e5dc7a, with views and
-sign-off at 6a96307. doc/release_notes.rst gives each release's commit
-and figures. Release 1.2 (commit ccdb164, run 23) is the previous
-hand-off.
+sign-off at 6a96307. Run 28, a fresh clone of 6a96307, rebuilt it from
+nothing with the same verdict and figures, and `signoff run --release`
+passed on both builds (30 passed). doc/release_notes.rst gives each
+release's commit and figures. Release 1.2 (commit ccdb164, run 23) is
+the previous hand-off. `signoff/pending` is empty.
 
 Figures below come from run 27 unless a row says otherwise.
 
