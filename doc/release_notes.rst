@@ -32,13 +32,13 @@ release.
      - ``v1.2``
      - run 23, a fresh clone of b596012 with ``TRUNK_ROUTE=1``
    * - 1.3
-     - the commit tagged ``v1.3``
+     - 1ed767a
      - ``v1.3``
      - run 27: run 26's database (a fresh clone of aabc931) up to the
        detailed route, the ECO rounds of 1e5dc7a, views and sign-off at
        6a96307
 
-Release 1.3 is tagged ``v1.3``. Its figures come from run
+Release 1.3 is commit 1ed767a (tag ``v1.3``). Its figures come from run
 27 (runs/26). Run 26, ``make signoff THREADS=8`` in a fresh clone of
 aabc931, laid the block out from release 1.3's RTL and failed its
 sign-off on one net's slew alone. The ECO rounds were then changed

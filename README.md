@@ -16,7 +16,8 @@ pairs along the north and south edges, request and R-channel pins on the
 west edge, PHY and fetch pins on the east edge, control, clock and scan
 pins on the south edge.
 
-**Status: release 1.3 is signed off and is the hand-off.** It adds the
+**Status: release 1.3 (commit 1ed767a, tag `v1.3`) is signed off and is
+the hand-off.** It adds the
 corrected-error interrupt threshold (`CE_THRESHOLD`, register map version
 0x02) and mends the beat count of `phy_return`, which wrote the next line
 on a dropped beat's tag one beat rotated. Both are in the RTL, and the
